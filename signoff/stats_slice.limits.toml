@@ -1,0 +1,28 @@
+# Statistics slice partition: limits from the specification.
+# Port budgets of the partition follow the top's floorplan and live in the
+# slice's own configuration.
+kind = "block"
+kit = "asap7"
+cells = 46000                  # ceiling: twice the planned 23,000
+
+[limits]
+ir_drop_pct = 1.0              # half of the 2% per rail; the top's drop adds to it
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_128x64 = 2.5
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.952              # 1.05 GHz at SS, 0.63 V, 100 C
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift"]
+period_ns = 10.0               # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.030]
