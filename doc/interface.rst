@@ -1,0 +1,749 @@
+============================
+Statistics engine interface
+============================
+
+The statistics engine (``stats_engine``) counts packets and bytes for one group
+of four packet pipelines. It takes one update per cycle on each of four update
+ports, keeps 2,048 counter pairs in two epoch copies, exports a frozen copy as
+128-bit records on an AXI4-Stream port, and gives software access to the active
+counters, the profile tables and its control registers through a register port
+on its own clock. This document gives what is seen at those ports, which is
+what the testbench checks. The reasons behind the design are in the *Statistics
+engine specification*.
+
+Ports
+=====
+
+Update ports and the export stream run on ``core_clk``. The register port runs
+on ``reg_clk``. The two clocks are asynchronous. Every input is sampled on the
+rising edge of its clock, and every output changes only after a rising edge.
+``P`` stands for the pipeline number 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 6 10 54
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Use
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.05 GHz
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - Register port clock, 125 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core domain reset, active low
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - Register domain reset, active low
+   * - ``updP_valid``
+     - in
+     - 1
+     - core
+     - Update present on pipeline P
+   * - ``updP_ready``
+     - out
+     - 1
+     - core
+     - Pipeline P can take an update (register output)
+   * - ``updP_id``
+     - in
+     - 8
+     - core
+     - Port or queue ID, selects the profile entry
+   * - ``updP_class``
+     - in
+     - 3
+     - core
+     - Event class
+   * - ``updP_length``
+     - in
+     - 14
+     - core
+     - Byte length of the packet
+   * - ``exp_tvalid``
+     - out
+     - 1
+     - core
+     - Export record present
+   * - ``exp_tready``
+     - in
+     - 1
+     - core
+     - Receiver takes the record
+   * - ``exp_tdata``
+     - out
+     - 128
+     - core
+     - Export record
+   * - ``exp_tlast``
+     - out
+     - 1
+     - core
+     - Last record of an epoch
+   * - ``csr_req``
+     - in
+     - 1
+     - reg
+     - Register request
+   * - ``csr_ack``
+     - out
+     - 1
+     - reg
+     - Register acknowledge
+   * - ``csr_write``
+     - in
+     - 1
+     - reg
+     - 1 for a write, 0 for a read
+   * - ``csr_addr``
+     - in
+     - 16
+     - reg
+     - Word address
+   * - ``csr_wdata``
+     - in
+     - 32
+     - reg
+     - Write data
+   * - ``csr_rdata``
+     - out
+     - 32
+     - reg
+     - Read data, valid while ``csr_ack`` is high
+   * - ``csr_error``
+     - out
+     - 1
+     - reg
+     - Access refused, valid while ``csr_ack`` is high
+   * - ``csr_irq``
+     - out
+     - 1
+     - reg
+     - Interrupt, active high level
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, low in functional mode
+   * - ``scan_in``
+     - in
+     - 21
+     -
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 21
+     -
+     - Scan chain outputs
+
+``scan_en`` must be held low in functional mode. The scan ports are described
+in the *Statistics engine integration notes*.
+
+Update ports
+============
+
+Transfer
+--------
+
+An update is transferred at a rising edge of ``core_clk`` where ``updP_valid``
+and ``updP_ready`` are both high. ``updP_ready`` is a register output and does
+not depend on ``updP_valid``. It is low during a core reset and the clear sweep
+that follows it, and otherwise low only when the two-entry skid buffer of that
+port is full. The sender may raise ``updP_valid`` whether or not ready is high.
+The ports are independent, so a stall on one pipeline never holds another.
+
+Profile lookup
+--------------
+
+Each pipeline has its own profile table of 256 words, indexed by ``updP_id``.
+A profile word holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [10:0]
+     - ``base``
+     - First counter of the set
+   * - [23:16]
+     - ``enable``
+     - Bit ``c`` enables event class ``c``
+   * - [15:11], [31:24]
+     -
+     - Stored as zero. Writes ignore them and reads return zero.
+
+An update of class ``c`` is dropped when ``enable[c]`` is 0. A dropped update
+increments ``DROP_COUNTP`` of its pipeline and touches no counter. Otherwise it
+goes to counter
+
+    index = (base + c) mod 2048
+
+and adds one to the packet count and ``updP_length`` to the byte count. Both
+fields saturate independently, the packet count at 2\ :sup:`24` - 1 and the
+byte count at 2\ :sup:`32` - 1. A length of zero counts a packet and adds no
+bytes.
+
+The index selects the slice by bits [1:0], the bank by bit [2] and the entry by
+bits [10:3]. Eight consecutive counters therefore fall on eight different
+banks.
+
+After a core reset every profile word is zero, so every update is dropped until
+software writes the profiles.
+
+Example
+-------
+
+Pipeline 1 has the word ``0x001F_07FC`` at ID ``0x2A``, that is ``base`` = 2044
+and ``enable`` = ``0x1F``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Class
+     - Length
+     - Result
+   * - 3
+     - 1500
+     - Counter 2047 (slice 3, bank 1, entry 255) gains 1 packet and 1500 bytes
+   * - 4
+     - 64
+     - Counter 0 (slice 0, bank 0, entry 0) gains 1 packet and 64 bytes, because
+       the index wraps
+   * - 5
+     - 64
+     - Dropped, ``DROP_COUNT1`` increments
+
+If counter 2047 holds ``0xFFFFFE`` packets and ``0xFFFF_FF00`` bytes, two
+updates of length 200 leave it at ``0xFFFFFF`` packets and ``0xFFFF_FFFF``
+bytes.
+
+Register port
+=============
+
+Handshake
+---------
+
+The register port is a four-phase request and acknowledge handshake, sampled on
+the rising edge of ``reg_clk``:
+
+1. The requester raises ``csr_req`` with ``csr_write``, ``csr_addr`` and
+   ``csr_wdata`` valid, and holds them stable while ``csr_req`` is high.
+2. The block raises ``csr_ack`` with ``csr_rdata`` and ``csr_error`` valid.
+   They stay stable while ``csr_ack`` is high.
+3. The requester drops ``csr_req``.
+4. The block drops ``csr_ack``.
+
+The requester raises ``csr_req`` again only after it has seen ``csr_ack`` low.
+Every request runs exactly one operation. ``csr_rdata`` is zero for writes and
+whenever ``csr_error`` is set. The requester must sample ``csr_rdata`` and
+``csr_error`` only while ``csr_ack`` is high.
+
+The time from ``csr_req`` to ``csr_ack`` is not fixed. It includes the crossing
+into the core clock domain and back, a slot in the bank's arbiter for a counter
+operation or in the pipeline's profile SRAM for a profile access, and waiting
+for the end of a core reset. A requester must wait for ``csr_ack`` and must not
+count cycles.
+
+The example below reads and clears counter 130. Edge numbers count ``reg_clk``
+rising edges. The acknowledge edges ``n`` and ``m`` depend on the core's load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 70
+
+   * - Edge
+     - ``csr_req``
+     - ``csr_ack``
+     - Event
+   * - 0
+     - 1
+     - 0
+     - Request sampled, ``csr_addr`` = ``0x1104`` (packets word), read
+   * - n
+     - 1
+     - 1
+     - ``csr_rdata`` = packets removed, ``csr_error`` = 0
+   * - n+1
+     - 0
+     - 1
+     - Requester drops the request
+   * - n+k
+     - 0
+     - 0
+     - Block drops the acknowledge
+   * - n+k+1
+     - 1
+     - 0
+     - Next request, ``csr_addr`` = ``0x1105`` (bytes word), read
+   * - m
+     - 1
+     - 1
+     - ``csr_rdata`` = bytes removed, from the snapshot
+   * - m+1
+     - 0
+     - 1
+     -
+   * - m+j
+     - 0
+     - 0
+     -
+
+Address map
+-----------
+
+``csr_addr`` is a word address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Range
+     - Region
+     - Decoding
+   * - ``0x0000``-``0x0FFF``
+     - Counter read
+     - ``addr[11:1]`` counter index, ``addr[0]`` 0 for packets, 1 for bytes
+   * - ``0x1000``-``0x1FFF``
+     - Counter read-and-clear
+     - Same as the read region
+   * - ``0x2000``-``0x23FF``
+     - Profile tables
+     - ``addr[9:8]`` pipeline, ``addr[7:0]`` ID
+   * - ``0x3000``-``0x300F``
+     - Control and status registers
+     - ``addr[3:0]`` register offset
+   * - All other addresses
+     -
+     - ``csr_error`` = 1, no effect
+
+For example, the packets word of counter 2047 is read at ``0x0FFE`` and its
+bytes word at ``0x0FFF``, and the profile word of pipeline 1 at ID ``0x2A`` is at
+``0x212A``.
+
+Counter regions
+---------------
+
+A counter pair is read in two accesses, packets word first. The packets-word
+access runs one operation on the counter, which reads the packets and bytes
+together. The block returns the packets and keeps the bytes in a snapshot
+register tagged with the counter index. The bytes-word access then returns the
+snapshot and runs no operation, so the pair that software sees is always from
+the same moment.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Region
+     - Access
+     - Effect
+   * - Read
+     - read packets
+     - Reads the counter. Returns ``{8'h00, packets}``. Loads the snapshot with
+       the bytes and the index.
+   * - Read
+     - read bytes
+     - Returns the snapshot if its tag equals this index. Otherwise
+       ``csr_error`` = 1. No operation.
+   * - Read
+     - write packets
+     - Stores ``csr_wdata[23:0]`` in the preset staging register, tagged with
+       the index. No operation.
+   * - Read
+     - write bytes
+     - If the staging tag equals this index, one operation sets packets to the
+       staged value and bytes to ``csr_wdata``. Otherwise ``csr_error`` = 1 and
+       no operation.
+   * - Read-and-clear
+     - read packets
+     - Reads the counter and clears both fields in one operation. Returns
+       ``{8'h00, packets}``. Loads the snapshot with the bytes and the index, and
+       loads the recovery registers.
+   * - Read-and-clear
+     - read bytes
+     - As in the read region. It clears nothing.
+   * - Read-and-clear
+     - write
+     - ``csr_error`` = 1, no effect
+
+There is one snapshot register, shared by both regions, and it holds the result
+of the latest packets-word access. A bytes-word read whose index differs from
+its tag, or one made before any packets-word access since the core reset,
+returns ``csr_error`` = 1 and zero. The same rule, with its own tag, holds for
+the preset staging register.
+
+Example: a read of ``0x0104`` (counter 130, packets) followed by a read of
+``0x0107`` (counter 131, bytes) gives an error on the second access. Reading
+``0x0105`` instead returns the bytes of counter 130 from the first access.
+
+A preset writes both fields at once. It is meant for tests and for software
+that restores counts, and it can start a counter near saturation. For example, writing ``0xFFFFF0`` to ``0x0104`` and then
+``0xFFFF_F000`` to ``0x0105`` sets counter 130 to those values.
+
+Every counter operation acts on the active epoch copy.
+
+Profile tables
+--------------
+
+A read returns the profile word with the unused bits as zero. A write stores
+``base`` and ``enable``. Every update transferred after ``csr_ack`` of the write
+has risen is looked up in the new word. A profile access takes one cycle of its
+pipeline's profile SRAM, which holds that pipeline's lookups for one cycle.
+
+Control and status registers
+----------------------------
+
+The registers are at ``0x3000`` plus the offset. They live in the core domain
+and are reset by the core reset. Every field resets to zero. Offsets ``0x10``
+to ``0xFF`` of this page return ``csr_error`` = 1. Bits not listed read as
+zero and are ignored on writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 10 62
+
+   * - Offset
+     - Register
+     - Access
+     - Fields
+   * - 0x0
+     - ``EPOCH_CTRL``
+     - R/W
+     - Write: bit 0 = 1 requests an epoch swap. Read: bit 0 swap pending, bit 1
+       export busy, bits [3:2] active epoch number.
+   * - 0x1
+     - ``EPOCH_TIMER``
+     - R/W
+     - Bits [31:0] period in ``core_clk`` cycles, 0 turns the timer off. When
+       it is not zero, a swap is requested every period. The count runs freely
+       and restarts on every write of this register.
+   * - 0x2
+     - ``IRQ_STATUS``
+     - R/W1C
+     - Bit 0 uncorrectable ECC error, bit 1 corrected ECC error, bit 2 epoch
+       export done. Writing 1 clears a bit.
+   * - 0x3
+     - ``IRQ_ENABLE``
+     - R/W
+     - Bits [2:0] enable the matching status bits onto ``csr_irq``.
+   * - 0x4-0x7
+     - ``DROP_COUNT0``-``DROP_COUNT3``
+     - R, W clears
+     - Dropped updates of pipeline 0 to 3, saturating at 2\ :sup:`32` - 1.
+       Any write clears the register.
+   * - 0x8
+     - ``ECC_CORRECTED``
+     - R, W clears
+     - Corrected errors found by the bank pipelines, saturating.
+   * - 0x9
+     - ``ECC_UNCORRECTABLE``
+     - R, W clears
+     - Uncorrectable errors found by the bank pipelines, saturating.
+   * - 0xA
+     - ``ECC_LAST``
+     - R, W clears
+     - Bit 31 valid, bit 30 uncorrectable (1) or corrected (0), bits [10:0]
+       counter index of the latest event. Of several events in one cycle the
+       lowest index is logged.
+   * - 0xB
+     - ``ECC_INJECT``
+     - R/W
+     - Write: bit 31 arms, bit 12 selects a double error, bits [10:0] counter
+       index. Read: bit 31 still armed, bits 12 and [10:0] as written.
+   * - 0xC
+     - ``RECOVERY_INDEX``
+     - R, W clears valid
+     - Bit 31 valid, bits [10:0] index of the latest read-and-clear.
+   * - 0xD
+     - ``RECOVERY_PACKETS``
+     - R
+     - Packets removed by the latest read-and-clear.
+   * - 0xE
+     - ``RECOVERY_BYTES``
+     - R
+     - Bytes removed by the latest read-and-clear.
+   * - 0xF
+     - ``SCRATCH``
+     - R/W
+     - 32 bits with no function.
+
+The three recovery registers keep the result of every read-and-clear, so that a
+value is never lost when the register domain is reset before software sees the
+acknowledge.
+
+ECC errors and injection
+------------------------
+
+Each counter word is protected by a SEC-DED code. The bank pipelines check the
+word on every update and counter operation. A correctable error is corrected,
+the counter is written back clean by the same operation, ``ECC_CORRECTED``
+increments, ``ECC_LAST`` logs it and ``IRQ_STATUS`` bit 1 is set. On an
+uncorrectable error the counter restarts from the operation's own increment
+(one packet and its length for an update, zero for a read or read-and-clear,
+which then return zero). ``ECC_UNCORRECTABLE`` increments, ``ECC_LAST`` logs it
+and ``IRQ_STATUS`` bit 0 is set. A preset reads nothing, so it finds no error
+and simply writes its value. A bad word is counted once, however many
+operations to the same counter are in flight.
+
+The export scanner corrects the frozen copy too, but its findings appear only
+in the record flags, not in these registers or the interrupt.
+
+``ECC_INJECT`` lets the testbench and software test this. Once armed, the next
+write of the chosen counter by its bank pipeline stores the word with data bit 0
+flipped (single) or data bits 0 and 1 flipped (double), and then the arm bit
+clears. The next update, read or read-and-clear of that counter that takes the
+word from memory finds the error. Note that an operation following within five
+bank slots takes the forwarded value instead and writes the counter back clean,
+so an error injected in the middle of a burst to one counter is never seen.
+
+Interrupt
+---------
+
+``csr_irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``. The status bits are
+sticky until written with 1. The level is formed in the core domain and reaches
+``csr_irq`` a few ``reg_clk`` cycles later.
+
+Export stream
+=============
+
+Records
+-------
+
+Each record carries one entry of one slice, that is, one even-bank counter and
+one odd-bank counter of the exported epoch copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bits
+     - Field
+   * - [127:126]
+     - Epoch number of the exported copy
+   * - [125:124]
+     - Slice
+   * - [123:116]
+     - Entry
+   * - [115]
+     - Odd counter uncorrectable
+   * - [114]
+     - Odd counter corrected
+   * - [113]
+     - Even counter uncorrectable
+   * - [112]
+     - Even counter corrected
+   * - [111:80]
+     - Odd counter bytes
+   * - [79:56]
+     - Odd counter packets
+   * - [55:24]
+     - Even counter bytes
+   * - [23:0]
+     - Even counter packets
+
+The even counter's index is ``{entry, 1'b0, slice}`` and the odd counter's is
+``{entry, 1'b1, slice}``. A record of slice 2 at entry ``0x10`` carries
+counters 130 and 134. A half whose word was uncorrectable carries zero counts
+and its uncorrectable flag. A corrected half carries the corrected counts and
+its corrected flag.
+
+Export order
+------------
+
+An epoch exports 1,024 records, 256 from each slice. Each slice sends its
+entries in ascending order, and the order between slices is free. ``exp_tlast``
+is high on the 1,024th record of the epoch and low on all others. Every counter
+appears exactly once in an epoch's export. After the export the frozen copy is
+all zero.
+
+The stream follows AXI4-Stream rules. A record transfers at a rising edge of
+``core_clk`` where ``exp_tvalid`` and ``exp_tready`` are both high. Once
+``exp_tvalid`` is high it stays high, with ``exp_tdata`` and ``exp_tlast``
+stable, until the transfer. ``exp_tready`` may stay low for any time. The block
+then stops the scanners and loses nothing.
+
+Epochs
+------
+
+Copy A is active after a core reset, with active epoch number 0. A swap is
+requested by writing 1 to ``EPOCH_CTRL`` bit 0 or by the epoch timer. It is
+granted once no export is in progress. At the grant the active epoch number
+increments modulo 4, updates go to the other copy, and the old copy is exported
+under the old number. Export busy (``EPOCH_CTRL`` bit 1) is high from the grant
+until the ``exp_tlast`` record has been transferred. ``IRQ_STATUS`` bit 2 is set
+at that transfer.
+
+For example, a swap right after reset exports copy B, which the reset cleared,
+as 1,024 zero records with epoch number 0, and the active number reads 1.
+
+Ordering and collisions
+=======================
+
+A counter operation from the register port takes a slot in its bank's arbiter,
+like an update. It includes every update that reached that arbiter before it
+and none after. Updates that are still in the top pipeline or an input queue
+when the register access starts may fall on either side, and the testbench
+must accept both. No increment is ever lost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests that meet
+     - Outcome
+   * - Updates to one counter, in any cycles
+     - All are counted. Saturating addition of positive increments does not
+       depend on order, so the counter ends at the sum of all increments,
+       limited to the maximum of each field.
+   * - Update and read of one counter
+     - Order free for updates in flight. The read returns packets and bytes of
+       one moment in the bank's order.
+   * - Update and read-and-clear of one counter
+     - Order free for updates in flight. Each update is either in the returned
+       value or in the counter afterwards, never both and never neither.
+   * - Preset and updates to one counter
+     - Updates ordered before the preset are replaced by it, those after add to
+       the preset values. Order free for updates in flight.
+   * - Epoch swap and updates
+     - Each update lands in the copy that is active when its bank grants it.
+       Updates in flight at the swap may fall in either epoch. Each update is
+       counted in exactly one epoch.
+   * - Epoch swap and read-and-clear
+     - The operation acts on the copy that is active at its grant. If that is
+       the old copy, the value it removes is not exported. The returned values,
+       the exported records and the active counters together hold every
+       update once.
+   * - Swap requested during an export
+     - The request waits and ``EPOCH_CTRL`` bit 0 reads 1. It is granted once
+       the ``exp_tlast`` record has been transferred. Further requests while it
+       is pending, from either source, merge into it.
+   * - Profile write and a lookup of the same entry
+     - An update transferred before ``csr_ack`` of the write has risen may see
+       the old or the new word. Every later update sees the new word.
+   * - ECC injection and operations on its counter
+     - The error is stored by whichever bank pipeline write of that counter
+       comes first after the arm.
+
+Resets
+======
+
+Both resets are asynchronous at the pins and active low. Each must stay low for
+at least four cycles of its own clock, and both clocks must keep running during
+reset. Inside, a reset takes a few cycles to reach every register. No port
+accepts a transfer while the logic behind it is in reset.
+
+Core reset
+----------
+
+While ``core_rst_n`` is low, and during the clear sweep after it, the core
+domain holds every ``updP_ready`` low and ``exp_tvalid`` low, and a register
+request waits without acknowledge. The sweep writes zero into every word of both
+epoch copies and every profile entry. When it ends, every counter and profile
+word is zero, every register is at its reset value and the active epoch number
+is 0. The update ports then raise ready and a waiting register request runs.
+
+A core reset in mid-traffic clears every count, exported or not, and ends any
+export in progress.
+
+Register domain reset
+---------------------
+
+A reset of the register domain alone clears the register port logic beside the
+pins but never the handshake with the core. ``csr_ack`` is held low while
+``reg_rst_n`` is low. An access that the register side had already handed to
+the core runs there to its end, once. The control and status registers, the
+snapshot, the staging register and the counters are in the core domain and are
+not affected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 32 20
+
+   * - Phase when ``reg_rst_n`` falls
+     - During the reset
+     - After the reset
+     - Operation
+   * - Idle
+     - ``csr_ack`` low
+     - Idle
+     - None
+   * - ``csr_req`` high, not yet handed to the core
+     - ``csr_ack`` low
+     - If ``csr_req`` is still high, it is taken as a new request
+     - Runs once, after the reset
+   * - ``csr_req`` high, handed to the core, ``csr_ack`` low
+     - ``csr_ack`` low
+     - If ``csr_req`` is still high, ``csr_ack`` rises with the held
+       ``csr_rdata`` and ``csr_error``. Otherwise the result is dropped.
+     - Runs once
+   * - ``csr_req`` and ``csr_ack`` high
+     - ``csr_ack`` falls
+     - If ``csr_req`` is still high, ``csr_ack`` rises again with the same
+       result. Otherwise idle.
+     - Ran once, not repeated
+   * - ``csr_req`` low, ``csr_ack`` high
+     - ``csr_ack`` falls
+     - Idle
+     - Ran once
+
+When a result is dropped, a read-and-clear's index, packets and bytes stay in
+the recovery registers, so software can read them and no count is lost. A new
+request raised after the reset is answered with its own result, never with
+the result of an access from before the reset.
+
+Core domain reset
+-----------------
+
+A reset of the core domain alone leaves the register side as it is. An access
+that the core had caught is answered with ``csr_error`` = 1 and ``csr_rdata`` =
+0 once the sweep ends. Whether it ran does not matter, because the reset clears
+all that it could have changed. An access raised during the reset or the sweep
+waits and then runs once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 32 20
+
+   * - Phase when ``core_rst_n`` falls
+     - During the reset
+     - After the sweep
+     - Operation
+   * - Idle
+     - A new request waits
+     - The request runs
+     - Runs once
+   * - ``csr_req`` high, not yet caught by the core
+     - ``csr_ack`` low
+     - The request runs
+     - Runs once
+   * - ``csr_req`` high, caught by the core, ``csr_ack`` low
+     - ``csr_ack`` low
+     - ``csr_ack`` rises with ``csr_error`` = 1 and ``csr_rdata`` = 0
+     - Effect cleared by the reset
+   * - ``csr_req`` and ``csr_ack`` high
+     - ``csr_ack`` stays high with its result
+     - The handshake ends normally
+     - Ran once
+   * - ``csr_req`` low, ``csr_ack`` high
+     - ``csr_ack`` falls
+     - Idle
+     - Ran once
+
+An access in the first cycle after either reset ends is served normally.
