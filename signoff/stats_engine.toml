@@ -1,0 +1,50 @@
+# Statistics engine, top level: implementation settings on top of the locked limits.
+include = "signoff/stats_engine.limits.toml"
+design = "designs/stats_engine.json"
+
+[files]
+synth = "build/synth/stats_engine/synth.v"
+def = "build/stats_engine/final/stats_engine.def"
+gds = "build/stats_engine/final/stats_engine.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/stats_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/stats_engine_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.v"]
+
+# Hardened slice, placed four times
+[[macro]]
+name = "stats_slice"
+lef = "build/stats_slice/views/stats_slice.lef"
+gds = "build/stats_slice/final/stats_slice.gds"
+lib = { slow = "build/stats_slice/views/stats_slice_slow.lib", typical = "build/stats_slice/views/stats_slice_typical.lib", fast = "build/stats_slice/views/stats_slice_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each sampled by a synchronizer in its own domain before the stretch"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "while shifting every flop takes its scan input, so the reset pins reach the synchronizers only through deselected scan inputs"
