@@ -10,7 +10,9 @@ SLVT_MAX_PCT := 28
 SS_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 MACRO_LIBS = $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib $(ASAP7_LIB_DIR)/fakeram7_256x32.lib
 
-RTL_FILES = rtl/stats_pkg.sv $(filter-out rtl/stats_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# Packages first, since the sources form one compilation unit
+RTL_PACKAGES = rtl/stats_pkg.sv $(filter-out rtl/stats_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
+RTL_FILES = $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
 
 # Rewrites STAMP only when the digest of FILES and TEXT changes, so that a fresh
 # checkout with new dates but the same content rebuilds nothing.
