@@ -1,0 +1,37 @@
+# Equivalence of netlists with the RTL, by eqcheck
+
+EQ_DIR := $(BUILD)/eq
+EQ_THREADS := 4
+EQ_BUDGET_S := 1800
+EQ_SLICE_NETLIST ?= $(BUILD)/synth/stats_slice/synth.v
+
+# eqcheck refuses paths through a link and inputs in its own folder, so it runs in
+# the real folder with its inputs in in/. Only exit 0, a proof, passes.
+# $(call eq_run,DIR,TOP,RTL,NETLIST,HINTS,CLOCK)
+define eq_run
+	@rm -rf $(1) && mkdir -p $(1)/in
+	@gatesyn ref --top $(2) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+		--findings $(1)/in/ref.findings -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1 || { cat $(1)/ref.log; exit 1; }
+	@! grep -E '^(x|undriven|full_case|parallel_case|z) ' $(1)/in/ref.findings || echo "note: the reference holds values that the RTL leaves open"
+	@tclsh tools/eqcheck_job.tcl -template tools/eqcheck_job.yaml.in -netlist $(4) -out $(1) -top $(2) \
+		-budget $(EQ_BUDGET_S) -threads $(EQ_THREADS) -clock $(6) $(addprefix -hints ,$(5)) \
+		$(addprefix -lib ,$(SS_LIBS) $(MACRO_LIBS)) -drop scan_out
+	@cd $$(realpath $(1)) && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+		grep -h 'Verdict' run.log || tail -5 run.log; echo "eqcheck exit $$status"; exit $$status; }
+endef
+
+.PHONY: eq-slice
+eq-slice: $(EQ_SLICE_NETLIST) $(BUILD)/synth/stats_slice/synth.v
+	$(call eq_run,$(EQ_DIR)/stats_slice,stats_slice,$(RTL_FILES),$(EQ_SLICE_NETLIST),$(BUILD)/synth/stats_slice/stages,core_clk)
+
+# The same job on a register mapped by hand, once right and once with its enable swapped
+.PHONY: test-eq eq-case-good eq-case-bad
+eq-case-good:
+	$(call eq_run,$(EQ_DIR)/case_good,eq_case,tests/cases/eq_case.sv,tests/cases/eq_case_good.v,,clk)
+
+eq-case-bad:
+	$(call eq_run,$(EQ_DIR)/case_bad,eq_case,tests/cases/eq_case.sv,tests/cases/eq_case_bad.v,,clk)
+
+test-eq: eq-case-good
+	@if $(MAKE) --no-print-directory eq-case-bad; then echo "FAIL: equivalence passed a wrong netlist"; exit 1; \
+	else echo "ok: equivalence rejected tests/cases/eq_case_bad.v"; fi
