@@ -32,6 +32,8 @@ eq-case-good:
 eq-case-bad:
 	$(call eq_run,$(EQ_DIR)/case_bad,eq_case,tests/cases/eq_case.sv,tests/cases/eq_case_bad.v,,clk)
 
+# Only a verdict of not equivalent (exit 1) counts as a rejection, not a tool that failed to run
 test-eq: eq-case-good
-	@if $(MAKE) --no-print-directory eq-case-bad; then echo "FAIL: equivalence passed a wrong netlist"; exit 1; \
-	else echo "ok: equivalence rejected tests/cases/eq_case_bad.v"; fi
+	@$(MAKE) --no-print-directory eq-case-bad > $(EQ_DIR)/case_bad.log 2>&1; \
+	if grep -q '^eqcheck exit 1$$' $(EQ_DIR)/case_bad.log; then echo "ok: equivalence rejected tests/cases/eq_case_bad.v"; \
+	else cat $(EQ_DIR)/case_bad.log; echo "FAIL: no verdict of not equivalent on tests/cases/eq_case_bad.v"; exit 1; fi
