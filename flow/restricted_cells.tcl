@@ -35,10 +35,10 @@ proc cell_kind {body} {
     if {[regexp {clock_gating_integrated_cell\s*:} $body]} {
         return clock_gate
     }
-    if {[regexp {\n\s*ff\s*\(} $body]} {
+    if {[regexp {\n\s*ff(?:_bank)?\s*\(} $body]} {
         return flop
     }
-    if {[regexp {\n\s*latch\s*\(} $body]} {
+    if {[regexp {\n\s*latch(?:_bank)?\s*\(} $body]} {
         return latch
     }
     return logic
@@ -239,6 +239,15 @@ puts $report "Liberty files read: [llength $library_files] (SS corner, from $lib
 puts $report "Cells in the kit:   [llength $all_cells]"
 puts $report "Cells removed:      [llength $restricted]"
 puts $report "Cells left:         [expr {[llength $all_cells] - [llength $restricted]}]"
+set by_flavour [dict create]
+foreach cell $restricted {
+    dict incr by_flavour $threshold($cell)
+}
+set split {}
+dict for {flavour count} $by_flavour {
+    lappend split "$flavour $count"
+}
+puts $report "Removed by flavour: [join [lsort $split] {, }]"
 foreach rule {a b c} {
     array unset flavours
     set total 0
