@@ -19,19 +19,25 @@ module epoch_control
 );
 
   // Timer
-  // The count runs from 1 to the period, so a period of 1 requests a swap in every cycle.
-  logic [31:0] timer_count;
+  // A down count with a registered last-cycle flag keeps the 32-bit compare off the reload.
+  logic [31:0] timer_remaining;
+  logic        timer_last;
   logic        timer_off;
   logic        timer_expired;
 
   assign timer_off = timer_period == '0;
-  assign timer_expired = !timer_off && timer_count == timer_period;
+  assign timer_expired = timer_last && !timer_off;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || timer_restart || timer_off || timer_expired) begin
-      timer_count <= 32'd1;
+    if (!rst_n) begin
+      timer_remaining <= '0;
+      timer_last <= 1'b0;
+    end else if (timer_restart || timer_off || timer_last) begin
+      timer_remaining <= timer_period;
+      timer_last <= timer_period == 32'd1;
     end else begin
-      timer_count <= timer_count + 1'b1;
+      timer_remaining <= timer_remaining - 1'b1;
+      timer_last <= timer_remaining == 32'd2;
     end
   end
 

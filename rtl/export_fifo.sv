@@ -24,15 +24,16 @@ module export_fifo
   logic [ADDRESS_WIDTH-1:0] write_address;
   logic [ADDRESS_WIDTH-1:0] read_address;
   logic [ADDRESS_WIDTH:0]   count;
-  logic [ADDRESS_WIDTH:0]   count_next;
+  logic [ADDRESS_WIDTH:0]   count_written;
   logic                     empty;
   logic                     read_enable;
   logic                     read_taken;
 
   // Pointers and fill count
+  // read_taken arrives late from exp_tready, so it only picks between precomputed values.
   assign read_enable = !empty && !output_full;
   assign read_taken = read_enable && output_accept;
-  assign count_next = count + {{ADDRESS_WIDTH{1'b0}}, write_valid} - {{ADDRESS_WIDTH{1'b0}}, read_taken};
+  assign count_written = count + {{ADDRESS_WIDTH{1'b0}}, write_valid};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -48,10 +49,14 @@ module export_fifo
       end
       if (read_taken) begin
         read_address <= read_address + 1'b1;
+        count <= count_written - 1'b1;
+        empty <= count_written == (ADDRESS_WIDTH + 1)'(1);
+        full <= 1'b0;
+      end else begin
+        count <= count_written;
+        empty <= count_written == '0;
+        full <= count_written == (ADDRESS_WIDTH + 1)'(EXPORT_FIFO_DEPTH);
       end
-      count <= count_next;
-      empty <= count_next == '0;
-      full <= count_next == (ADDRESS_WIDTH + 1)'(EXPORT_FIFO_DEPTH);
       read_valid <= read_taken;
     end
   end

@@ -1,15 +1,15 @@
-// Profile lookup of one pipeline: spine register (T1), SRAM address (T2) and the two-entry
-// buffer (T3) that captures the SRAM word in the cycle after every lookup read. A read is
+// Profile lookup of one pipeline: SRAM address register (T2) and the two-entry buffer (T3) that captures the SRAM word in the cycle after every lookup read. A read is
 // issued only when its buffer slot is free at the end of the cycle, so a slot is reserved at
-// the read and filled one cycle later. The register port and the reset sweep take the SRAM
-// in cycles where no lookup is issued, and the reserved slot keeps a lookup in flight safe.
+// the read and filled one cycle later, with the counter index and the class-enable bit
+// already formed from the word. The register port and the reset sweep take the SRAM in
+// cycles where no lookup is issued, and the reserved slot keeps a lookup in flight safe.
 module profile_lookup
   import stats_pkg::*;
 (
   input  logic                     clk,
   input  logic                     rst_n,
 
-  // From the port register
+  // From the spine register
   input  logic                     in_valid,
   output logic                     in_ready,
   input  logic [ID_WIDTH-1:0]      in_id,
@@ -29,17 +29,10 @@ module profile_lookup
   // Buffer head
   output logic                     head_valid,
   input  logic                     head_pop,
-  output logic [BASE_WIDTH-1:0]    head_base,
+  output logic [INDEX_WIDTH-1:0]   head_index,
   output logic                     head_enabled,
-  output logic [CLASS_WIDTH-1:0]   head_class,
   output logic [LENGTH_WIDTH-1:0]  head_length
 );
-
-  // Spine register (T1)
-  logic                    t1_valid;
-  logic [ID_WIDTH-1:0]     t1_id;
-  logic [CLASS_WIDTH-1:0]  t1_class;
-  logic [LENGTH_WIDTH-1:0] t1_length;
 
   // SRAM address register (T2)
   logic                    t2_valid;
@@ -54,7 +47,7 @@ module profile_lookup
   logic                    read_slot;
   logic                    full;
   logic                    in_flight;
-  logic [BASE_WIDTH-1:0]   slot_base [2];
+  logic [INDEX_WIDTH-1:0]  slot_index [2];
   logic [1:0]              slot_enabled;
   logic [CLASS_WIDTH-1:0]  slot_class [2];
   logic [LENGTH_WIDTH-1:0] slot_length [2];
@@ -68,32 +61,21 @@ module profile_lookup
   // head may release now.
   assign lookup = t2_valid && !access_cycle && (!full || head_pop);
   assign t2_ready = !t2_valid || lookup;
-  assign in_ready = !t1_valid || t2_ready;
+  assign in_ready = t2_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      t1_valid <= 1'b0;
       t2_valid <= 1'b0;
-    end else begin
-      if (in_ready) begin
-        t1_valid <= in_valid;
-      end
-      if (t2_ready) begin
-        t2_valid <= t1_valid;
-      end
+    end else if (t2_ready) begin
+      t2_valid <= in_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_ready) begin
-      t1_id <= in_id;
-      t1_class <= in_class;
-      t1_length <= in_length;
-    end
     if (t2_ready) begin
-      t2_id <= t1_id;
-      t2_class <= t1_class;
-      t2_length <= t1_length;
+      t2_id <= in_id;
+      t2_class <= in_class;
+      t2_length <= in_length;
     end
   end
 
@@ -167,7 +149,11 @@ module profile_lookup
   end
 
   // Buffer data
-  // The update fields enter the slot at the read and the profile word one cycle later.
+  // The update fields enter the slot at the read, and the index and enable bit one cycle
+  // later, when the word leaves the SRAM.
+  logic [BASE_WIDTH-1:0] base;
+
+  assign base = read_data[BASE_WIDTH-1:0];
   assign enable_mask = read_data[16+ENABLE_WIDTH-1:16];
 
   always_ff @(posedge clk) begin
@@ -177,16 +163,15 @@ module profile_lookup
         slot_length[slot] <= t2_length;
       end
       if (in_flight && capture_slot == slot[0]) begin
-        slot_base[slot] <= read_data[BASE_WIDTH-1:0];
+        slot_index[slot] <= base + INDEX_WIDTH'(slot_class[slot]);
         slot_enabled[slot] <= enable_mask[slot_class[slot]];
       end
     end
   end
 
   assign head_valid = slot_valid[read_slot];
-  assign head_base = slot_base[read_slot];
+  assign head_index = slot_index[read_slot];
   assign head_enabled = slot_enabled[read_slot];
-  assign head_class = slot_class[read_slot];
   assign head_length = slot_length[read_slot];
 
 endmodule

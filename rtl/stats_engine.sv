@@ -54,6 +54,7 @@ module stats_engine
 );
 
   localparam int QUEUES = NUM_SLICES * NUM_BANKS;
+  localparam int FIELDS_WIDTH = ID_WIDTH + CLASS_WIDTH + LENGTH_WIDTH;
 
   // Reset fan-out copies of the core domain
   localparam int RESET_SLICE = 0;
@@ -165,42 +166,54 @@ module stats_engine
   for (genvar pipe = 0; pipe < NUM_PIPES; pipe++) begin : g_pipe
     logic                    t0_valid;
     logic                    t0_ready;
-    logic [ID_WIDTH-1:0]     t0_id;
-    logic [CLASS_WIDTH-1:0]  t0_class;
-    logic [LENGTH_WIDTH-1:0] t0_length;
+    logic [FIELDS_WIDTH-1:0] t0_fields;
+    logic                    t1_valid;
+    logic                    t1_ready;
+    logic [ID_WIDTH-1:0]     t1_id;
+    logic [CLASS_WIDTH-1:0]  t1_class;
+    logic [LENGTH_WIDTH-1:0] t1_length;
     logic                    head_valid;
     logic                    head_pop;
-    logic [BASE_WIDTH-1:0]   head_base;
+    logic [INDEX_WIDTH-1:0]  head_index;
     logic                    head_enabled;
-    logic [CLASS_WIDTH-1:0]  head_class;
     logic [LENGTH_WIDTH-1:0] head_length;
     logic [QUEUES-1:0]       credit_return;
     logic [NUM_SLICES-1:0]   route_valid;
 
-    update_port u_port (
-      .clk        (core_clk),
-      .rst_n      (core_reset_n[RESET_PIPE + pipe]),
-      .enable     (core_ready),
-      .upd_valid  (port_valid[pipe]),
-      .upd_ready  (port_ready[pipe]),
-      .upd_id     (port_id[pipe]),
-      .upd_class  (port_class[pipe]),
-      .upd_length (port_length[pipe]),
-      .out_valid  (t0_valid),
-      .out_ready  (t0_ready),
-      .out_id     (t0_id),
-      .out_class  (t0_class),
-      .out_length (t0_length)
+    // Port register (T0) beside the west pins and spine register (T1) past the west slice.
+    // Both have registered ready, so no handshake path crosses the slice in one cycle.
+    skid_buffer #(.WIDTH(FIELDS_WIDTH)) u_port (
+      .clk       (core_clk),
+      .rst_n     (core_reset_n[RESET_PIPE + pipe]),
+      .enable    (core_ready),
+      .in_valid  (port_valid[pipe]),
+      .in_ready  (port_ready[pipe]),
+      .in_data   ({port_id[pipe], port_class[pipe], port_length[pipe]}),
+      .out_valid (t0_valid),
+      .out_ready (t0_ready),
+      .out_data  (t0_fields)
+    );
+
+    skid_buffer #(.WIDTH(FIELDS_WIDTH)) u_spine (
+      .clk       (core_clk),
+      .rst_n     (core_reset_n[RESET_PIPE + pipe]),
+      .enable    (core_ready),
+      .in_valid  (t0_valid),
+      .in_ready  (t0_ready),
+      .in_data   (t0_fields),
+      .out_valid (t1_valid),
+      .out_ready (t1_ready),
+      .out_data  ({t1_id, t1_class, t1_length})
     );
 
     profile_lookup u_lookup (
       .clk          (core_clk),
       .rst_n        (core_reset_n[RESET_PIPE + pipe]),
-      .in_valid     (t0_valid),
-      .in_ready     (t0_ready),
-      .in_id        (t0_id),
-      .in_class     (t0_class),
-      .in_length    (t0_length),
+      .in_valid     (t1_valid),
+      .in_ready     (t1_ready),
+      .in_id        (t1_id),
+      .in_class     (t1_class),
+      .in_length    (t1_length),
       .sweep_active (sweep_active),
       .sweep_id     (sweep_id),
       .access_cycle (access_cycle[pipe]),
@@ -211,9 +224,8 @@ module stats_engine
       .read_data    (profile_read_data[pipe]),
       .head_valid   (head_valid),
       .head_pop     (head_pop),
-      .head_base    (head_base),
+      .head_index   (head_index),
       .head_enabled (head_enabled),
-      .head_class   (head_class),
       .head_length  (head_length)
     );
 
@@ -229,9 +241,8 @@ module stats_engine
       .core_ready    (core_ready),
       .head_valid    (head_valid),
       .head_pop      (head_pop),
-      .head_base     (head_base),
+      .head_index    (head_index),
       .head_enabled  (head_enabled),
-      .head_class    (head_class),
       .head_length   (head_length),
       .drop_event    (drop_event[pipe]),
       .credit_return (credit_return),

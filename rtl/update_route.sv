@@ -1,4 +1,4 @@
-// Index stage (T4) and crossbar output register (T5) of one pipeline
+// Credit check stage (T4) and crossbar output register (T5) of one pipeline
 module update_route
   import stats_pkg::*;
 (
@@ -9,9 +9,8 @@ module update_route
   // Profile buffer head
   input  logic                            head_valid,
   output logic                            head_pop,
-  input  logic [BASE_WIDTH-1:0]           head_base,
+  input  logic [INDEX_WIDTH-1:0]          head_index,
   input  logic                            head_enabled,
-  input  logic [CLASS_WIDTH-1:0]          head_class,
   input  logic [LENGTH_WIDTH-1:0]         head_length,
 
   output logic                            drop_event,
@@ -35,7 +34,7 @@ module update_route
 
   logic [NUM_SLICES*NUM_BANKS-1:0] has_credit;
 
-  // Class-enable test and index add
+  // Drop or enter T4
   assign head_pop = head_valid && (!head_enabled || t4_ready);
 
   always_ff @(posedge clk) begin
@@ -52,7 +51,7 @@ module update_route
 
   always_ff @(posedge clk) begin
     if (t4_ready) begin
-      t4_index <= head_base + INDEX_WIDTH'(head_class);
+      t4_index <= head_index;
       t4_length <= head_length;
     end
   end
