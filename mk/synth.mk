@@ -65,3 +65,21 @@ test-netlist-checks: $(LIB_DIR)/dont_use.txt
 	$(call expect_fail,tclsh checks/banned_cells.tcl -list $(LIB_DIR)/restricted_dont_use.txt tests/cases/missing.v,a missing netlist (banned cells))
 	$(call expect_fail,tclsh checks/slvt_share.tcl -max $(SLVT_MAX_PCT) tests/cases/missing.v,a missing netlist (SLVT share))
 	$(call expect_fail,tclsh checks/banned_cells.tcl -list tests/cases/missing.txt tests/cases/netlist_clean.v,a missing dont-use list)
+
+# Cells that the rules must remove, and cells that must stay (the wrapper's clock gate among them)
+RESTRICTED_REMOVED := AOI31xp33_ASAP7_75t_R OAI322xp33_ASAP7_75t_L AO33x2_ASAP7_75t_SL NAND2xp33_ASAP7_75t_R \
+	BUFx2_ASAP7_75t_L ICGx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_SL ICGx2_ASAP7_75t_SL
+RESTRICTED_KEPT := ICGx2_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R NAND3x1_ASAP7_75t_R \
+	NAND2xp5_ASAP7_75t_SL AOI21xp5_ASAP7_75t_L A2O1A1Ixp33_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+
+# $(call check_restricted,LIST)
+check_restricted = ( test -s $(1) \
+	&& for cell in $(RESTRICTED_REMOVED); do grep -qx $$cell $(1) || { echo "FAIL: $$cell should be removed"; exit 1; }; done \
+	&& for cell in $(RESTRICTED_KEPT); do ! grep -qx $$cell $(1) || { echo "FAIL: $$cell should stay"; exit 1; }; done )
+
+.PHONY: test-restricted-list
+test-restricted-list: $(LIB_DIR)/restricted_dont_use.txt
+	@mkdir -p $(CHECK_DIR)
+	@$(call check_restricted,$<)
+	@echo "ok: restricted list removes $(words $(RESTRICTED_REMOVED)) and keeps $(words $(RESTRICTED_KEPT)) sample cells"
+	$(call expect_fail,$(call check_restricted,tests/cases/restricted_list_bad.txt),a list that keeps AOI31xp33 and removes ICGx2)
