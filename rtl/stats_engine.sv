@@ -127,6 +127,11 @@ module stats_engine
   logic                     inject_double;
   logic                     inject_done;
 
+  // The interrupt leaves the engine on csr_irq, from the register side of the port.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                     irq;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // Profile sweep and register-port access
   logic                                    sweep_active;
   logic [ID_WIDTH-1:0]                     sweep_id;
@@ -582,7 +587,7 @@ module stats_engine
     .inject_index      (inject_index),
     .inject_double     (inject_double),
     .inject_done       (inject_done),
-    .irq               ()
+    .irq               (irq)
   );
 
 endmodule
