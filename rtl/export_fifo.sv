@@ -30,7 +30,7 @@ module export_fifo
   logic                     read_taken;
 
   // Pointers and fill count
-  // read_taken arrives late from exp_tready, so it only picks between precomputed values.
+  // read_taken arrives late from exp_tready and only picks between precomputed values.
   assign read_enable = !empty && !output_full;
   assign read_taken = read_enable && output_accept;
   assign count_written = count + {{ADDRESS_WIDTH{1'b0}}, write_valid};
@@ -63,7 +63,7 @@ module export_fifo
 
   // Storage
   // The read address equals the write address only when the FIFO is empty or full, and then
-  // either the read or the write is off, so the macros never see a same-address read.
+  // either the read or the write is off. The macros never see a read of the address written.
   for (genvar half = 0; half < 2; half++) begin : g_half
     sram_1r1w_128x64 u_sram (
       .clk           (clk),

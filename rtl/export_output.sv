@@ -45,7 +45,7 @@ module export_output
   assign output_valid_next = output_free ? (hold_valid || read_valid) : 1'b1;
   assign hold_valid_next = output_free ? (hold_valid && read_valid) : (hold_valid || read_valid);
 
-  // A read issued now lands in the next cycle, so it is taken only if one register stays free.
+  // A read issued now lands in the next cycle and is taken only if one register stays free.
   assign accept = !(output_valid_next && hold_valid_next);
 
   always_ff @(posedge clk) begin

@@ -21,8 +21,8 @@ module profile_access
   logic start;
 
   // Sequence
-  // The request stays high for a cycle or two after the acknowledge, so a new access starts
-  // only once it has been seen low.
+  // The request stays high for a cycle or two after the acknowledge. A new access starts
+  // only after it has been seen low.
   assign start = prof_req && !answered && !(|access_cycle) && !read_wait && !prof_ack;
 
   always_ff @(posedge clk) begin

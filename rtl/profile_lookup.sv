@@ -1,8 +1,9 @@
-// Profile lookup of one pipeline: SRAM address register (T2) and the two-entry buffer (T3) that captures the SRAM word in the cycle after every lookup read. A read is
-// issued only when its buffer slot is free at the end of the cycle, so a slot is reserved at
-// the read and filled one cycle later, with the counter index and the class-enable bit
-// already formed from the word. The register port and the reset sweep take the SRAM in
-// cycles where no lookup is issued, and the reserved slot keeps a lookup in flight safe.
+// Profile lookup of one pipeline: the SRAM address register (T2) and the two-entry buffer
+// (T3) that captures the SRAM word in the cycle after every lookup read. A read is issued
+// only when its buffer slot is free at the end of the cycle, so the slot is reserved at the
+// read and filled one cycle later with the counter index and the class-enable bit. The
+// register port and the reset sweep take the SRAM in cycles without a lookup, and the
+// reserved slot keeps a lookup in flight safe.
 module profile_lookup
   import stats_pkg::*;
 (

@@ -22,8 +22,8 @@ module reset_control
   );
 
   // Stretch
-  // The stretch counter is reset by the synchronized pin itself, so the reset stays asserted
-  // for RESET_STRETCH cycles after the pin has been seen high.
+  // The counter takes its reset from the synchronized pin, and the domain stays in reset for
+  // RESET_STRETCH cycles after the pin is seen high.
   logic [COUNT_WIDTH-1:0] count;
   logic                   released;
 

@@ -25,8 +25,8 @@ module skid_buffer #(
   assign main_free = !out_valid || out_ready;
 
   // Entry valids and ready
-  // Ready is high only when the skid entry will be empty, so an entry accepted while the
-  // main entry is held always finds room.
+  // Ready is high only when the skid entry will be empty. An entry accepted while the main
+  // entry is held then always finds room.
   assign skid_valid_next = main_free ? 1'b0 : (skid_valid || accept);
 
   always_ff @(posedge clk) begin

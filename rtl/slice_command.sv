@@ -89,8 +89,8 @@ module slice_command
   end
 
   // Response
-  // Only one command is outstanding in the whole engine, so the responding slice is the
-  // only one with a valid.
+  // Only one command is outstanding in the engine, and only the slice that answers it raises
+  // a valid.
   logic response_clk;
   logic [PACKETS_WIDTH-1:0] packets_merged;
   logic [BYTES_WIDTH-1:0]   bytes_merged;

@@ -186,7 +186,7 @@ module stats_engine
     logic [NUM_SLICES-1:0]   route_valid;
 
     // Port register (T0) beside the west pins and spine register (T1) past the west slice.
-    // Both have registered ready, so no handshake path crosses the slice in one cycle.
+    // Both give registered ready, which keeps every handshake path off the slice crossing.
     skid_buffer #(.WIDTH(FIELDS_WIDTH)) u_port (
       .clk       (core_clk),
       .rst_n     (core_reset_n[RESET_PIPE + pipe]),
@@ -337,7 +337,7 @@ module stats_engine
   logic [NUM_SLICES-1:0][NUM_BANKS-1:0]              slice_ecc_uncorrectable;
   logic [NUM_SLICES-1:0][NUM_BANKS*ENTRY_WIDTH-1:0]  slice_ecc_entry;
 
-  // The engine counts exported records itself, so the slices' scan_done pulses are not used.
+  // The output stage counts the records of an epoch, and the slices' scan_done is not used.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [NUM_SLICES-1:0]                             slice_scan_done;
   /* verilator lint_on UNUSEDSIGNAL */
