@@ -56,10 +56,14 @@ Resets
 Both resets are active low and may be asserted and released asynchronously.
 Each is synchronized inside its own domain and stretched to 16 cycles of its
 clock. The clocks must run throughout reset, since the block only sees a reset
-on clock edges. At power-up both resets are asserted together. No order is
-required when they are released, and either may later be pulsed alone. The
-effect of each reset alone on a register access in flight is given in the
-*Statistics engine interface*, section Resets.
+on clock edges. At power-up both resets must be low together for at least
+eight ``reg_clk`` cycles (64 ns), so that the register handshake between the
+domains is cleared on both sides. No order is required when they are released,
+and either may later be pulsed alone. The effect of each reset on a register
+access in flight is given in the *Statistics engine interface*, section Resets.
+After a reset of the register domain alone, software should run the recovery
+steps given there, section Read-and-clear recovery, before it issues a
+read-and-clear.
 
 After ``core_rst_n`` rises, the core domain passes the synchronizer, the
 16-cycle stretch and the reset fan-out, and then clears both epoch copies of
@@ -137,7 +141,7 @@ to the block after the setup uncertainty of 30 ps.
      - 3.2 ns
      - 4.77 ns
 
-For hold, the minimum input and output delays are zero: an input may change
+For hold, the minimum input and output delays are zero. An input may change
 right at the clock edge, and a receiver must accept an output that changes
 right after it. The hold uncertainty is 8 ps. ``scan_en``, ``scan_in`` and
 ``scan_out`` are timed only in shift mode.

@@ -251,7 +251,9 @@ the rising edge of ``reg_clk``:
 4. The block drops ``csr_ack``.
 
 The requester raises ``csr_req`` again only after it has seen ``csr_ack`` low.
-Every request runs exactly one operation. ``csr_rdata`` is zero for writes and
+It samples ``csr_ack`` at every ``reg_clk`` edge, and an answer counts as
+delivered once ``csr_ack`` has been high at one edge. Every request runs exactly
+one operation. ``csr_rdata`` is zero for writes and
 whenever ``csr_error`` is set. The requester must sample ``csr_rdata`` and
 ``csr_error`` only while ``csr_ack`` is high.
 
@@ -375,7 +377,8 @@ the same moment.
      - read packets
      - Reads the counter and clears both fields in one operation. Returns
        ``{8'h00, packets}``. Loads the snapshot with the bytes and the index, and
-       loads the recovery registers.
+       loads the recovery registers. Refused with ``csr_error`` = 1 while
+       ``RECOVERY_INDEX`` bit 31 is set.
    * - Read-and-clear
      - read bytes
      - As in the read region. It clears nothing.
@@ -389,7 +392,7 @@ its tag, or one made before any packets-word access since the core reset,
 returns ``csr_error`` = 1 and zero. The same rule, with its own tag, holds for
 the preset staging register.
 
-Example: a read of ``0x0104`` (counter 130, packets) followed by a read of
+For example, a read of ``0x0104`` (counter 130, packets) followed by a read of
 ``0x0107`` (counter 131, bytes) gives an error on the second access. Reading
 ``0x0105`` instead returns the bytes of counter 130 from the first access.
 
@@ -470,7 +473,8 @@ zero and are ignored on writes.
    * - 0xC
      - ``RECOVERY_INDEX``
      - R, W clears valid
-     - Bit 31 valid, bits [10:0] index of the latest read-and-clear.
+     - Bit 31 valid (a read-and-clear answer was not delivered), bits [10:0]
+       index of the latest read-and-clear. See `Read-and-clear recovery`_.
    * - 0xD
      - ``RECOVERY_PACKETS``
      - R
@@ -484,9 +488,8 @@ zero and are ignored on writes.
      - R/W
      - 32 bits with no function.
 
-The three recovery registers keep the result of every read-and-clear, so that a
-value is never lost when the register domain is reset before software sees the
-acknowledge.
+The recovery registers keep the result of a read-and-clear whose answer a
+register domain reset has dropped, so that no count is lost.
 
 ECC errors and injection
 ------------------------
@@ -646,7 +649,8 @@ Resets
 
 Both resets are asynchronous at the pins and active low. Each must stay low for
 at least four cycles of its own clock, and both clocks must keep running during
-reset. Inside, a reset takes a few cycles to reach every register. No port
+reset. At power-up both must be low together for at least eight ``reg_clk``
+cycles. Inside, a reset takes a few cycles to reach every register. No port
 accepts a transfer while the logic behind it is in reset.
 
 Core reset
@@ -656,25 +660,28 @@ While ``core_rst_n`` is low, and during the clear sweep after it, the core
 domain holds every ``updP_ready`` low and ``exp_tvalid`` low, and a register
 request waits without acknowledge. The sweep writes zero into every word of both
 epoch copies and every profile entry. When it ends, every counter and profile
-word is zero, every register is at its reset value and the active epoch number
-is 0. The update ports then raise ready and a waiting register request runs.
+word is zero, every register (the recovery registers included) is at its reset
+value and the active epoch number is 0. The update ports then raise ready and a
+waiting register request runs.
 
 A core reset in mid-traffic clears every count, exported or not, and ends any
 export in progress.
 
-Register domain reset
----------------------
+Register handshake through a reset
+----------------------------------
 
-A reset of the register domain alone clears the register port logic beside the
-pins but never the handshake with the core. ``csr_ack`` is held low while
-``reg_rst_n`` is low. An access that the register side had already handed to
-the core runs there to its end, once. The control and status registers, the
-snapshot, the staging register and the counters are in the core domain and are
-not affected.
+Neither reset alone cuts the register handshake. In the tables, an access is
+*taken* once the register side has sampled ``csr_req`` high and passed the
+request on to the core, and its answer is *delivered* once ``csr_ack`` has been
+high at a ``reg_clk`` edge. The register side samples ``csr_req`` at every edge,
+during its own reset too, and an access whose ``csr_req`` has been sampled low
+once is never answered afterwards. The control and status registers, the
+snapshot, the staging register and the counters are in the core domain, and a
+register domain reset does not touch them.
 
-.. list-table::
+.. list-table:: Register domain reset alone
    :header-rows: 1
-   :widths: 26 22 32 20
+   :widths: 24 24 34 18
 
    * - Phase when ``reg_rst_n`` falls
      - During the reset
@@ -684,66 +691,95 @@ not affected.
      - ``csr_ack`` low
      - Idle
      - None
-   * - ``csr_req`` high, not yet handed to the core
+   * - ``csr_req`` high, not yet taken
      - ``csr_ack`` low
-     - If ``csr_req`` is still high, it is taken as a new request
+     - If ``csr_req`` stayed high, the access is taken and answered normally
      - Runs once, after the reset
-   * - ``csr_req`` high, handed to the core, ``csr_ack`` low
+   * - Taken, ``csr_ack`` not yet high
      - ``csr_ack`` low
-     - If ``csr_req`` is still high, ``csr_ack`` rises with the held
-       ``csr_rdata`` and ``csr_error``. Otherwise the result is dropped.
+     - If ``csr_req`` stayed high, ``csr_ack`` rises with the access's own
+       ``csr_rdata`` and ``csr_error``. If not, the answer is dropped.
      - Runs once
    * - ``csr_req`` and ``csr_ack`` high
      - ``csr_ack`` falls
-     - If ``csr_req`` is still high, ``csr_ack`` rises again with the same
-       result. Otherwise idle.
+     - If ``csr_req`` stayed high, ``csr_ack`` rises again with the same
+       ``csr_rdata`` and ``csr_error``. If not, idle, and the answer counts as
+       delivered.
      - Ran once, not repeated
    * - ``csr_req`` low, ``csr_ack`` high
      - ``csr_ack`` falls
-     - Idle
+     - Idle, the answer counts as delivered
      - Ran once
 
-When a result is dropped, a read-and-clear's index, packets and bytes stay in
-the recovery registers, so software can read them and no count is lost. A new
-request raised after the reset is answered with its own result, never with
-the result of an access from before the reset.
+A request that the requester raises again after dropping ``csr_req``, during
+the reset or after it, is a new access and gets its own answer, never the
+answer of the access before the reset.
 
-Core domain reset
------------------
-
-A reset of the core domain alone leaves the register side as it is. An access
-that the core had caught is answered with ``csr_error`` = 1 and ``csr_rdata`` =
-0 once the sweep ends. Whether it ran does not matter, because the reset clears
-all that it could have changed. An access raised during the reset or the sweep
-waits and then runs once.
-
-.. list-table::
+.. list-table:: Core domain reset alone
    :header-rows: 1
-   :widths: 26 22 32 20
+   :widths: 24 24 34 18
 
    * - Phase when ``core_rst_n`` falls
-     - During the reset
+     - During the reset and sweep
      - After the sweep
      - Operation
-   * - Idle
-     - A new request waits
-     - The request runs
-     - Runs once
-   * - ``csr_req`` high, not yet caught by the core
+   * - Idle, or a request raised during the reset
      - ``csr_ack`` low
-     - The request runs
-     - Runs once
-   * - ``csr_req`` high, caught by the core, ``csr_ack`` low
+     - The access runs and is answered normally
+     - Runs once, after the sweep
+   * - Taken, not yet seen by the core
+     - ``csr_ack`` low
+     - The access runs and is answered normally
+     - Runs once, after the sweep
+   * - Seen by the core, operation not finished
      - ``csr_ack`` low
      - ``csr_ack`` rises with ``csr_error`` = 1 and ``csr_rdata`` = 0
-     - Effect cleared by the reset
-   * - ``csr_req`` and ``csr_ack`` high
-     - ``csr_ack`` stays high with its result
+     - May have started, every effect is cleared by the reset
+   * - Operation finished, ``csr_ack`` not yet high
+     - ``csr_ack`` may rise, with the operation's own ``csr_rdata`` and
+       ``csr_error``
+     - Answered normally if not already answered
+     - Ran once, its effect is then cleared by the reset
+   * - ``csr_ack`` high
+     - ``csr_ack``, ``csr_rdata`` and ``csr_error`` stay as they are
      - The handshake ends normally
-     - Ran once
-   * - ``csr_req`` low, ``csr_ack`` high
-     - ``csr_ack`` falls
-     - Idle
-     - Ran once
+     - Ran once, its effect is then cleared by the reset
+
+When both domains are in reset at the same time, an access in flight is
+withdrawn and gets no ``csr_ack``. If ``csr_req`` is still high when
+``reg_rst_n`` rises, it is taken as a new access and runs once after the
+sweep.
+
+Read-and-clear recovery
+-----------------------
+
+Every read-and-clear loads ``RECOVERY_INDEX``, ``RECOVERY_PACKETS`` and
+``RECOVERY_BYTES``, and bit 31 of ``RECOVERY_INDEX`` is set until the answer of
+that access is delivered. In normal operation the bit is therefore set and
+cleared within the access and reads 0. It stays 1 only when a register domain
+reset dropped the answer, and then the registers hold the counts that the
+read-and-clear removed.
+
+While bit 31 is 1, a packets-word read in the read-and-clear region runs no
+operation and returns ``csr_error`` = 1 and zero, so a second dropped answer
+can never overwrite the first. Reads, presets, profile accesses and the other
+registers are served as usual. A write of ``RECOVERY_INDEX`` clears bit 31 only
+when the answer of that write is delivered.
+
+Software recovers a dropped result after a register domain reset as follows:
+
+1. Read ``RECOVERY_INDEX``. If bit 31 is 0, nothing was lost.
+2. Read ``RECOVERY_PACKETS`` and ``RECOVERY_BYTES`` and add them to the counts
+   of the counter in bits [10:0].
+3. Write ``RECOVERY_INDEX`` as the next access.
+4. If that write is not acknowledged, start again at step 1. While bit 31 stays
+   1 the registers hold the same result, so it is never counted twice.
+
+For example, counter 5 holds 5 packets and a read-and-clear of it is taken, but
+``reg_rst_n`` falls before ``csr_ack`` rises and the requester drops
+``csr_req``. Afterwards ``RECOVERY_INDEX`` reads ``0x8000_0005`` and
+``RECOVERY_PACKETS`` reads 5, and a read-and-clear of counter 3 returns
+``csr_error`` and leaves counter 3 as it was until software has written
+``RECOVERY_INDEX``.
 
 An access in the first cycle after either reset ends is served normally.

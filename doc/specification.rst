@@ -282,12 +282,62 @@ pair, the packets-word access runs the operation and keeps the bytes in a
 snapshot tagged with the index, and the bytes-word access returns the snapshot.
 This makes a read-and-clear of the pair atomic without a 56-bit data port.
 
-Neither reset alone cuts the handshake between the domains. The handshake flops
-on each side are reset only while that side is idle, or while the other domain
-is in reset as well, as at power-up. A read-and-clear's result is always copied
-into the recovery registers, so that a result dropped by a register domain
-reset can still be read. The outcome of each reset in each phase is listed in
-the *Statistics engine interface*, section Resets.
+Neither reset alone cuts the handshake between the domains. The register side
+holds its request level up until the answer has been delivered to the requester
+or dropped, and lowers it together with a delivered flag, so that the core
+knows whether a read-and-clear's result reached software. The core side holds
+its acknowledge, read data and error through a core reset. Each side's
+handshake flops are reset only while that side is idle, and the register side
+also withdraws an access in flight when it sees the core's reset. Every
+read-and-clear loads the recovery registers, and their valid bit stays set while
+the answer is undelivered. The outcome of each reset in each phase is listed in
+the *Statistics engine interface*, section Resets. The rules were settled by
+the handshake model (see `Protocol model decisions`_).
+
+Protocol model decisions
+========================
+
+The register handshake and the bank pipeline were model-checked before their
+RTL was written. The *Protocol models* document gives each model's scope, size
+and run time, what it leaves out, and the counterexamples with the testbench
+runs that replay them. What the models settled is kept here.
+
+Register handshake
+------------------
+
+The handshake model covers one requester, read-and-clear as the operation,
+the recovery registers, and resets of either domain or both in every phase.
+It settled these rules:
+
+* The plan allowed each side's handshake flops to be reset while the other
+  domain was also in reset. On the core side that ran a request twice. When a
+  register domain reset and then a core reset hit an answered access, the core
+  dropped its acknowledge and, seeing the request still raised, ran it again
+  after the sweep. The rule is therefore kept on the register side only, where
+  it withdraws the access, and the core side is reset only while idle.
+* The register side lowers its request together with a delivered flag. Without
+  it the recovery registers either lose a dropped result or show a delivered one
+  as pending.
+* The recovery valid bit means that a read-and-clear's answer was not delivered.
+  While it is set every read-and-clear is refused with an error, so a second
+  dropped answer cannot overwrite the first.
+* A write of ``RECOVERY_INDEX`` clears the valid bit only when its own answer is
+  delivered, so software always knows whether its clear took effect.
+* A reset of both domains withdraws an access in flight. A request still raised
+  afterwards is a new access.
+* The core keeps its acknowledge, read data and error through a core reset.
+* The register side samples ``csr_req`` during its own reset too. Otherwise a
+  request dropped and raised again during the reset would take the old answer.
+
+The rules rest on three timing facts that the RTL must keep. The register
+domain's stretched reset (16 cycles of 8 ns) outlasts the three-stage
+synchronizer into the core. The register side takes its view of the core reset
+from the core's stretched reset, not from the end of the sweep, so a withdrawal
+reaches the core long before the 256-cycle sweep ends. At power-up both resets
+are low together for at least eight ``reg_clk`` cycles, which clears the
+handshake flops that start unknown. The model starts from a clean state and
+leaves out the power-up contents, metastability, plain reads and other
+registers, and the bytes snapshot, which follows the packets word.
 
 Memories
 ========
