@@ -1,0 +1,85 @@
+# Layout of the slice through placement, its floorplan check and the early sign-off run
+
+SLICE_DIR := $(BUILD)/stats_slice
+SLICE_NETLIST ?= $(BUILD)/synth/stats_slice/synth.v
+export SLICE_NETLIST
+SLICE_COMMON := flow/stats_slice/setup.tcl flow/lib/stage.tcl flow/lib/scan.tcl tools/pnr_stage.tcl \
+	constraints/stats_slice_func.sdc $(BUILD)/lib/restricted_dont_use.txt $(BUILD)/lib/flow_dont_use.txt
+
+# Rewrites STAMP only when the digest of FILES and TEXT changes, so that a stage runs
+# again only when the content of its inputs changed, whatever their dates.
+# $(call layout_stamp,STAMP,FILES,TEXT)
+define layout_stamp
+	@mkdir -p $(dir $(1))
+	@{ printf '%s\n' $(3); sha256sum $(2); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Stages, each from the database of the one before
+$(SLICE_DIR)/floorplan/inputs.sha: $(SLICE_NETLIST) $(BUILD)/lib/dont_use.txt FORCE
+	$(call layout_stamp,$@,$(SLICE_COMMON) flow/stats_slice/floorplan.tcl $(SLICE_NETLIST),"$(LAYOUT_TOOL)")
+
+$(SLICE_DIR)/grid/inputs.sha: $(SLICE_DIR)/floorplan/stats_slice.odb FORCE
+	$(call layout_stamp,$@,$(SLICE_COMMON) flow/stats_slice/grid.tcl $<,"$(LAYOUT_TOOL)")
+
+$(SLICE_DIR)/pins/inputs.sha: $(SLICE_DIR)/grid/stats_slice.odb FORCE
+	$(call layout_stamp,$@,$(SLICE_COMMON) flow/stats_slice/pins.tcl $<,"$(LAYOUT_TOOL)")
+
+$(SLICE_DIR)/global_place/inputs.sha: $(SLICE_DIR)/pins/stats_slice.odb FORCE
+	$(call layout_stamp,$@,$(SLICE_COMMON) flow/stats_slice/global_place.tcl $<,"$(LAYOUT_TOOL)" $(PLACE_THREADS))
+
+$(SLICE_DIR)/place/inputs.sha: $(SLICE_DIR)/global_place/stats_slice.odb FORCE
+	$(call layout_stamp,$@,$(SLICE_COMMON) flow/stats_slice/place.tcl $<,"$(LAYOUT_TOOL)" $(PLACE_THREADS))
+
+$(SLICE_DIR)/floorplan/stats_slice.odb: $(SLICE_DIR)/floorplan/inputs.sha
+	$(call layout_stage,stats_slice,floorplan,$(LAYOUT_THREADS))
+
+$(SLICE_DIR)/grid/stats_slice.odb: $(SLICE_DIR)/grid/inputs.sha
+	$(call layout_stage,stats_slice,grid,$(LAYOUT_THREADS))
+
+$(SLICE_DIR)/pins/stats_slice.odb: $(SLICE_DIR)/pins/inputs.sha
+	$(call layout_stage,stats_slice,pins,$(LAYOUT_THREADS))
+
+$(SLICE_DIR)/global_place/stats_slice.odb: $(SLICE_DIR)/global_place/inputs.sha
+	$(call layout_stage,stats_slice,global_place,$(PLACE_THREADS))
+
+$(SLICE_DIR)/place/stats_slice.odb: $(SLICE_DIR)/place/inputs.sha
+	$(call layout_stage,stats_slice,place,$(PLACE_THREADS))
+
+$(SLICE_DIR)/place/stats_slice.png: $(SLICE_DIR)/place/stats_slice.odb flow/lib/picture.tcl
+	$(call layout_picture,$(SLICE_DIR)/place/stats_slice.def,$@)
+
+.PHONY: global-place-slice place-slice
+global-place-slice: $(SLICE_DIR)/global_place/stats_slice.odb
+place-slice: $(SLICE_DIR)/place/stats_slice.odb $(SLICE_DIR)/place/stats_slice.png
+
+# Floorplan and scan targets on the placed slice, and the check itself on a bad input
+.PHONY: floorplan-check test-floorplan-check
+floorplan-check: $(SLICE_DIR)/place/stats_slice.odb
+	$(call layout_check,checks/floorplan_check.tcl,$(SLICE_DIR)/place/stats_slice.def,$(SLICE_DIR)/place/floorplan_check.log)
+
+test-floorplan-check:
+	@mkdir -p $(SLICE_DIR)/check_test
+	@if $(MAKE) --no-print-directory floorplan-check-on CHECK_INPUT=tests/cases/floorplan_bad.def > $(SLICE_DIR)/check_test/bad.log 2>&1; \
+		then cat $(SLICE_DIR)/check_test/bad.log; echo "FAIL: the floorplan check accepted tests/cases/floorplan_bad.def"; exit 1; \
+		else grep -c '^MISS' $(SLICE_DIR)/check_test/bad.log | xargs echo "ok: the floorplan check rejected tests/cases/floorplan_bad.def, misses:"; fi
+
+.PHONY: floorplan-check-on
+floorplan-check-on:
+	$(call layout_check,checks/floorplan_check.tcl,$(CHECK_INPUT),$(SLICE_DIR)/check_test/check.log)
+
+# Constraints and taps of the placed slice, before routing
+.PHONY: early-slice
+early-slice: $(SLICE_DIR)/place/stats_slice.odb
+	signoff run signoff/stats_slice.toml --early $(SLICE_DIR)/place/stats_slice.def --out $(SLICE_DIR)/early
+
+# The flow's own checks, each on a bad input
+.PHONY: test-layout-checks
+test-layout-checks: $(SLICE_DIR)/grid/stats_slice.odb
+	$(call layout_case,tests/cases/sdc_case.tcl,CASE_SDC=tests/cases/sdc_unmatched.sdc,a constraint that matches nothing)
+	$(call layout_case,tests/cases/sdc_case.tcl,CASE_SDC=tests/cases/sdc_unconstrained.sdc,unconstrained endpoints)
+	$(call layout_case,tests/cases/macro_overlap.tcl,,overlapping macros)
+	$(call layout_case,tests/cases/supply_open.tcl,,a macro off the supply)
