@@ -2,10 +2,9 @@ source flow/stats_slice/setup.tcl
 load_stage pins $sdc_file
 
 # Global placement
-# M6 keeps two tracks in three for the slice, and the router sees that capacity here.
 set_routing_layers -signal M2-M6 -clock M2-M6
-set_global_routing_layer_adjustment M2-M5 0.2
-set_global_routing_layer_adjustment M6 0.4
+# The router counts M6 capacity from its track grid, which already lacks the top's tracks.
+set_global_routing_layer_adjustment M2-M6 0.2
 global_placement -timing_driven -density 0.65
 
 # Scan chains
