@@ -22,7 +22,7 @@ if {!([info exists ::scan_enable_free] && $::scan_enable_free)} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 6 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -30,6 +30,52 @@ lef = "build/stats_slice/views/stats_slice.lef"
 gds = "build/stats_slice/final/stats_slice.gds"
 lib = { slow = "build/stats_slice/views/stats_slice_slow.lib", typical = "build/stats_slice/views/stats_slice_typical.lib", fast = "build/stats_slice/views/stats_slice_fast.lib" }
 
+# Every port is driven and loaded like a short board trace with its buffer.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Shift mode keeps the functional port delays.
+[[timing.port]]
+name = ["upd*"]
+modes = ["shift"]
+input_ns = [0.0, 0.430]
+output_ns = [0.0, 0.430]
+
+[[timing.port]]
+name = ["exp_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.475]
+output_ns = [0.0, 0.475]
+
+[[timing.port]]
+name = ["csr_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+
+# Scan ports get a fifth of their clock's period in each mode.
+[[timing.port]]
+name = ["scan_en", "scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.190]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.190]
+
+[[timing.port]]
+name = ["scan_en", "scan_in"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -19,6 +19,12 @@ sdc = ["constraints/stats_slice_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 
+# Every port is driven and loaded like a spine wire of about 30 um with its buffer.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6
+
 # Spine interface budgets. Every slice input is launched by a register in the spine
 # (T5, the command and injection registers, the record credit) and every output is
 # captured by one. The top's share of an input is the spine register's clock to output
@@ -26,16 +32,38 @@ model = ["macros/fakeregfile_128x64.v"]
 # output also needs the spine register's setup and, for the export merge, one arbiter
 # decision, so it gets 45%. The slice keeps 542 ps and 492 ps for its side, where the
 # S0 registers and the output registers stand beside the pins. The 20 ps minimum is
-# less than any spine register's clock to output at the fast corner.
+# less than any spine register's clock to output at the fast corner. Shift mode keeps
+# the same delays.
 [[timing.port]]
 name = ["core_rst_n", "upd_*", "cmd_*", "inject_valid", "inject_bank", "inject_entry", "inject_double", "epoch_swap", "rec_credit"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.020, 0.380]
 
 [[timing.port]]
 name = ["credit_return", "rsp_*", "inject_done", "ecc_*", "rec_valid", "rec_data", "init_done", "scan_done"]
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.430]
+
+# Scan ports get a fifth of the period in each mode.
+[[timing.port]]
+name = ["scan_en", "scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.190]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.190]
+
+[[timing.port]]
+name = ["scan_en", "scan_in"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["shift"]
+output_ns = [0.0, 2.0]
 
 # Scan is stitched in layout. The RTL ties scan_out low and leaves scan_in unread.
 [[inserted]]
