@@ -1,0 +1,98 @@
+# Hand-off views of the slice for the top: LEF abstract or SS timing view
+
+set design stats_slice
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set source_stage $::env(ABSTRACT_SOURCE)
+set view $::env(ABSTRACT_VIEW)
+set out_dir build/stats_slice/abstract
+file mkdir $out_dir
+
+source flow/lib/stage.tcl
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeregfile_128x64.lef
+
+if {$view eq "lef"} {
+  read_db build/stats_slice/$source_stage/$design.odb
+
+  # Two abstracts of the same database. The stock one grows every shape by ten pitches
+  # and merges them, which suits M1 to M5 but would cover the reserved M6 tracks. The
+  # second keeps every shape as drawn, and only its M6 part is used.
+  write_abstract_lef $out_dir/grown.lef
+  write_abstract_lef -bloat_factor 0 $out_dir/drawn.lef
+
+  proc layer_blocks {lef_file} {
+    set channel [open $lef_file]
+    set text [read $channel]
+    close $channel
+    if {![regexp {\n  OBS\n(.*?)\n  END\n} $text -> body]} { error "$lef_file has no OBS section" }
+    set blocks {}
+    set layer ""
+    foreach line [split $body \n] {
+      if {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} continue
+      if {$layer eq ""} { error "$lef_file: OBS shape without a layer: $line" }
+      dict append blocks $layer "$line\n"
+    }
+    return [list $text $blocks]
+  }
+
+  lassign [layer_blocks $out_dir/grown.lef] text grown
+  lassign [layer_blocks $out_dir/drawn.lef] - drawn
+  set m6_shapes [expr {[dict exists $drawn M6] ? [dict get $drawn M6] : ""}]
+  set obs ""
+  dict for {layer lines} [dict remove $grown M6] {
+    append obs "    LAYER $layer ;\n$lines"
+  }
+  if {$m6_shapes ne ""} {
+    append obs "    LAYER M6 ;\n$m6_shapes"
+  }
+  regsub {\n  OBS\n.*?\n  END\n} $text "\n  OBS\n[string trimright $obs \n]\n  END\n" text
+
+  set channel [open $out_dir/$design.lef w]
+  puts -nonewline $channel $text
+  close $channel
+  file delete $out_dir/grown.lef $out_dir/drawn.lef
+  puts "abstract: [regexp -all {RECT} $m6_shapes] M6 shapes from $source_stage"
+} elseif {$view eq "slow"} {
+  # SS corner only: with several corners loaded every view gets the slow clock to output.
+  foreach flavour {RVT LVT SLVT} {
+    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz
+    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz
+    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz
+    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz
+  }
+  read_liberty $platform_dir/lib/NLDM/fakeregfile_128x64.lib
+  read_db build/stats_slice/$source_stage/$design.odb
+
+  # The driving cell of the SDC would be counted into every arc of the model, and the
+  # top already times the real driver, so that line is left out.
+  set sdc_in [open constraints/stats_slice_func.sdc]
+  set sdc_out [open $out_dir/${design}_views.sdc w]
+  set dropped 0
+  foreach line [split [read $sdc_in] \n] {
+    if {[regexp {^\s*set_driving_cell\M} $line]} {
+      incr dropped
+      continue
+    }
+    puts $sdc_out $line
+  }
+  close $sdc_in
+  close $sdc_out
+  if {$dropped == 0} { error "no set_driving_cell line found in the slice constraints" }
+  read_constraints $out_dir/${design}_views.sdc
+
+  # Before the clock tree the clock stays ideal.
+  if {$source_stage in {floorplan grid pins global_place place}} {
+    estimate_parasitics -placement
+  } else {
+    set_propagated_clock [all_clocks]
+    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  }
+  write_timing_model -library_name ${design}_slow $out_dir/${design}_slow.lib
+} else {
+  error "unknown view $view"
+}
