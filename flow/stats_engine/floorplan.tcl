@@ -1,0 +1,151 @@
+source flow/stats_engine/setup.tcl
+
+# Netlist
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeregfile_128x64.lef
+read_lef $platform_dir/lef/fakeram7_256x32.lef
+read_lef $slice_views/stats_slice.lef
+set netlist build/synth/stats_engine/synth.v
+if {[info exists ::env(TOP_NETLIST)]} { set netlist $::env(TOP_NETLIST) }
+read_verilog $netlist
+link_design $design
+read_constraints $sdc_file
+
+# Outline
+# The die height is set by the slices: two slices of 76.8 um, a 1.92 um channel between
+# them and 1.92 um at the north and south edges give 159.36 um, so the 2:1 die is
+# 318.72 um wide. Taking out two slices of 110.16 um, two port strips of 5.4 um, four
+# macro halos of 1.08 um and the core's 0.54 um inset leaves a spine of 82.2 um, or
+# 13,000 um2 over its 158.3 um of rows.
+# The spine needs less than that. The top's own logic of 9,000 to 13,000 cells comes to
+# about 2,100 um2 with scan flops, port buffers and repair, and with the six macros
+# (1,966 um2) to about 4,070 um2, which at 40% needs 10,200 um2 (65 um of width). The
+# spare 17 um stay in the spine to spread the sixteen pipeline buses and four record
+# paths that cross it.
+# Every figure below is read from the slice's abstract, so the outline follows a new
+# slice size. Slice corners stand on multiples of 192 nm in y, where the top's M4 and M6
+# tracks meet the slice's own.
+set slice_master [[ord::get_db] findMaster stats_slice]
+if {$slice_master eq "NULL"} { error "no stats_slice abstract is loaded" }
+set slice_width [expr {[$slice_master getWidth] / 1000.0}]
+set slice_height [expr {[$slice_master getHeight] / 1000.0}]
+set slice_channel 1.92
+set edge_margin 1.92
+set strip_width 5.4
+set halo 1.08
+set core_inset 0.54
+set die_height [expr {round((2 * $slice_height + $slice_channel + 2 * $edge_margin) * 1000) / 1000.0}]
+set die_width [expr {2 * $die_height}]
+set spine_width [expr {round(($die_width - 2 * $core_inset - 2 * $strip_width - 4 * $halo - 2 * $slice_width) * 1000) / 1000.0}]
+if {$spine_width < 65.0} { error "spine of $spine_width um is narrower than the 65 um the top's logic needs" }
+puts "floorplan: die $die_width x $die_height um, slice $slice_width x $slice_height um, spine $spine_width um"
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_inset $core_inset [expr {$die_width - $core_inset}] [expr {$die_height - $core_inset}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / 1000.0}]
+set core_right [expr {[$core xMax] / 1000.0}]
+set core_bottom [expr {[$core yMin] / 1000.0}]
+set core_top [expr {[$core yMax] / 1000.0}]
+
+# x snaps to sites from the core edge, y to a grid from the die origin.
+proc snap_x {x direction} {
+  set steps [expr {($x - $::core_left) / 0.054}]
+  set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+  return [expr {$::core_left + $steps * 0.054}]
+}
+proc snap_y {y step direction} {
+  set steps [expr {$y / $step}]
+  set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+  return [expr {$steps * $step}]
+}
+
+# Slices
+# The slice has its pins on its east edge. The west pair stands as drawn and the east
+# pair is flipped about the y axis, so that all four face the spine. No copy is flipped
+# about the x axis, which would shift its reserved M6 tracks off the top's grid.
+set west_slice_x [snap_x [expr {$core_left + $strip_width + $halo}] up]
+set east_slice_x [snap_x [expr {$core_right - $strip_width - $halo - $slice_width}] down]
+set south_slice_y [snap_y $edge_margin 0.192 up]
+set north_slice_y [snap_y [expr {$south_slice_y + $slice_height + $slice_channel}] 0.192 up]
+set slice_sites {
+  u_slice0 {west south R0}
+  u_slice1 {west north R0}
+  u_slice2 {east south MY}
+  u_slice3 {east north MY}
+}
+set placed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "stats_slice"} continue
+  set name [$inst getName]
+  if {![dict exists $slice_sites $name]} { error "unexpected slice instance $name" }
+  lassign [dict get $slice_sites $name] side row orientation
+  place_macro -macro_name $name -location [list [set ${side}_slice_x] [set ${row}_slice_y]] \
+    -orientation $orientation -exact
+  incr placed
+}
+if {$placed != 4} { error "found $placed slices, expected 4" }
+set spine_left [expr {$west_slice_x + $slice_width + $halo}]
+set spine_right [expr {$east_slice_x - $halo}]
+
+# Profile SRAMs
+# Pipeline p enters on the west edge in the p-th half slice from the south, and its
+# SRAM stands at that height. Pipelines 0 and 2 take the west column, with pins facing
+# west to the buses as they come off the slice, and pipelines 1 and 3 the east column,
+# with pins facing east to the crossbar. The 12 um to the west column hold the spine
+# input and lookup registers and the west slices' own interface.
+set half_slice [expr {$slice_height / 2.0}]
+set profile_columns [list [expr {$spine_left + 12.0}] [expr {$spine_left + 12.0 + 8.36 + 2.0}]]
+set placed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_256x32"} continue
+  set name [$inst getName]
+  if {![regexp {g_pipe\[(\d)\]} [string map {\\ ""} $name] -> pipe]} { error "profile SRAM $name has no pipeline index" }
+  set height [expr {[[$inst getMaster] getHeight] / 1000.0}]
+  set slice_y [expr {$pipe < 2 ? $south_slice_y : $north_slice_y}]
+  set center [expr {$slice_y + ($pipe % 2 + 0.5) * $half_slice}]
+  set lowest [snap_y $core_bottom 0.048 up]
+  set highest [snap_y [expr {$core_top - $height}] 0.048 down]
+  set y [expr {min(max([snap_y [expr {$center - $height / 2.0}] 0.048 up], $lowest), $highest)}]
+  set x [snap_x [lindex $profile_columns [expr {$pipe % 2}]] up]
+  set orientation [expr {$pipe % 2 ? "MY" : "R0"}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  incr placed
+}
+if {$placed != 4} { error "found $placed profile SRAMs, expected 4" }
+
+# Export FIFO
+# Both halves stand in one column in the east of the spine, beside the south-east slice
+# whose reserved tracks carry the stream to the east pins. Their pins face west to the
+# merge in the middle. The 12 um to the east slice hold the output stage's first
+# registers and the east slices' interface.
+set fifo_x [snap_x [expr {$spine_right - 12.0 - 8.36}] down]
+set placed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  set name [$inst getName]
+  if {![regexp {u_export_fifo\.g_half\[(\d)\]} [string map {\\ ""} $name] -> half]} { error "FIFO macro $name has no half index" }
+  set height [expr {[[$inst getMaster] getHeight] / 1000.0}]
+  set y [expr {$south_slice_y + $slice_height / 2.0 - $height - 1.0 + $half * ($height + 2.0)}]
+  place_macro -macro_name $name -location [list $fifo_x [snap_y $y 0.048 up]] -orientation R0 -exact
+  incr placed
+}
+if {$placed != 2} { error "found $placed export FIFO macros, expected 2" }
+check_macros
+
+# Rows and taps
+# The halo also clears the channel between north and south slices of rows.
+set tap_cell TAPCELL_ASAP7_75t_R
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $halo -halo_width_y $halo
+
+# Scan flops
+swap_scan_flops scan_en $dont_use_cells
+
+save_stage floorplan
+report_stage floorplan

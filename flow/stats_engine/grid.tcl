@@ -1,0 +1,113 @@
+source flow/stats_engine/setup.tcl
+load_stage floorplan $sdc_file
+
+# Supply nets
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cell grid and the M8/M9 mesh
+# The spine and the strips get the slice's own M5 pattern. The M8 and M9 straps run
+# over the whole die and stay clear of every layer that a slice uses.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 3.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0 -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Spine macros
+# Their supply pins are M4 bars across the whole macro, reached from the M5 straps.
+define_pdn_grid -name spine_macros -voltage_domains CORE -macro -cells {fakeram7_256x32 fakeregfile_128x64} \
+  -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid spine_macros -layers {M4 M5}
+
+# The slices' own M5 straps are their supply pins, and the core grid's M5 straps must
+# not run over them. Blockages on M5 keep pdngen off the slices while it runs.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set m5 [$tech findLayer M5]
+set slice_blockages {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "stats_slice"} continue
+  set box [$inst getBBox]
+  lappend slice_blockages [odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+pdngen
+foreach blockage $slice_blockages {
+  odb::dbObstruction_destroy $blockage
+}
+
+# Via stacks into the slices
+# A slice's supply pins are its M5 straps. Under each M8 strap that crosses a slice,
+# three of the reserved M6 tracks 576 nm apart take a stack of single vias (M5 to M6,
+# M6 to M7, M7 to M8) on every M5 strap of the same net. The M6 landing pad is exactly
+# one track wide, so the slice's own tracks beside it stay clear.
+set via_names {VIA56 VIA67 VIA78}
+set vias [lmap name $via_names { $tech findVia $name }]
+if {"NULL" in $vias} { error "missing one of the vias $via_names" }
+set m8 [$tech findLayer M8]
+set tracks_per_strap {-3 0 3}
+
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set m8_straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m8} {
+        lappend m8_straps [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  set stack_wire [odb::dbSWire_create $net ROUTED]
+  set stacks 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "stats_slice"} continue
+    set slice_box [$inst getBBox]
+    set transform [$inst getTransform]
+    set m5_straps {}
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getName] ne $net_name} continue
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[$shape getTechLayer] ne $m5} continue
+          set rect [$shape getBox]
+          $transform apply $rect
+          if {[$rect dy] < [$slice_box dy] / 2} continue
+          lappend m5_straps [expr {([$rect xMin] + [$rect xMax]) / 2}]
+        }
+      }
+    }
+    set m5_straps [lsort -unique -integer $m5_straps]
+    if {[llength $m5_straps] == 0} { error "[$inst getName] has no M5 straps on $net_name" }
+
+    foreach strap $m8_straps {
+      lassign $strap low high
+      if {$high <= [$slice_box yMin] || $low >= [$slice_box yMax]} continue
+      set center [expr {($low + $high) / 2}]
+      set nearest [expr {round(double($center - [$slice_box yMin] - $reserved_offset) / $reserved_period)}]
+      foreach step $tracks_per_strap {
+        set y [expr {[$slice_box yMin] + $reserved_offset + ($nearest + $step) * $reserved_period}]
+        if {$y - 40 < max($low, [$slice_box yMin]) || $y + 40 > min($high, [$slice_box yMax])} continue
+        foreach x $m5_straps {
+          foreach via $vias {
+            odb::dbSBox_create $stack_wire $via $x $y STRIPE
+          }
+          incr stacks
+        }
+      }
+    }
+  }
+  puts "grid: $stacks via stacks into the slices on $net_name"
+}
+
+# Every supply pin must reach the grid.
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage grid

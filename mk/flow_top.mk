@@ -1,0 +1,75 @@
+# Slice hand-off views, and the top's layout through placement
+
+TOP_DIR := $(BUILD)/stats_engine
+SLICE_VIEW_DIR := $(BUILD)/stats_slice/abstract
+TOP_NETLIST ?= $(SYNTH_DIR)/stats_engine/synth.v
+
+# The slice's latest database that the views are written from
+SLICE_ABSTRACT_SOURCE ?= place
+SLICE_ABSTRACT_DB := $(BUILD)/stats_slice/$(SLICE_ABSTRACT_SOURCE)/stats_slice.odb
+
+# Slice views
+$(SLICE_VIEW_DIR)/inputs.sha: $(SLICE_ABSTRACT_DB) FORCE
+	$(call content_stamp,$@,flow/stats_slice/abstract.tcl flow/lib/stage.tcl tools/pnr_top_stage.tcl \
+		constraints/stats_slice_func.sdc $(SLICE_ABSTRACT_DB),"$(TOP_LAYOUT_TOOL)" $(SLICE_ABSTRACT_SOURCE))
+
+$(SLICE_VIEW_DIR)/stats_slice.lef: export ABSTRACT_SOURCE := $(SLICE_ABSTRACT_SOURCE)
+$(SLICE_VIEW_DIR)/stats_slice.lef: export ABSTRACT_VIEW := lef
+$(SLICE_VIEW_DIR)/stats_slice.lef: $(SLICE_VIEW_DIR)/inputs.sha
+	$(call top_layout_run,flow/stats_slice/abstract.tcl,placement,$(SLICE_VIEW_DIR)/lef.log,4)
+
+# A view of its own session, since several corners loaded together give every view the
+# slow clock to output.
+$(SLICE_VIEW_DIR)/stats_slice_slow.lib: export ABSTRACT_SOURCE := $(SLICE_ABSTRACT_SOURCE)
+$(SLICE_VIEW_DIR)/stats_slice_slow.lib: export ABSTRACT_VIEW := slow
+$(SLICE_VIEW_DIR)/stats_slice_slow.lib: $(SLICE_VIEW_DIR)/inputs.sha
+	$(call top_layout_run,flow/stats_slice/abstract.tcl,clocked timed,$(SLICE_VIEW_DIR)/slow.log,4)
+
+.PHONY: slice-abstract
+slice-abstract: $(SLICE_VIEW_DIR)/stats_slice.lef $(SLICE_VIEW_DIR)/stats_slice_slow.lib
+
+# Top stages
+# Each stage runs again only when the content of its inputs changes: its script, the
+# shared settings, the constraints, the dont-use lists, the slice's timing view and the
+# database of the stage before it.
+TOP_COMMON_INPUTS := flow/stats_engine/setup.tcl flow/lib/stage.tcl flow/lib/scan.tcl tools/pnr_top_stage.tcl \
+	$(TOP_SDC) $(BUILD)/lib/restricted_dont_use.txt $(BUILD)/lib/flow_dont_use.txt $(SLICE_VIEW_DIR)/stats_slice_slow.lib
+
+# $(call top_stage,STAGE,CHECKS,INPUTS,THREADS)
+define top_stage
+$(TOP_DIR)/$(1)/inputs.sha: $(TOP_COMMON_INPUTS) $(3) FORCE
+	$$(call content_stamp,$$@,flow/stats_engine/$(1).tcl $(TOP_COMMON_INPUTS) $(3),"$(TOP_LAYOUT_TOOL)" $(TOP_NETLIST) $(4))
+
+$(TOP_DIR)/$(1)/stats_engine.odb: $(TOP_DIR)/$(1)/inputs.sha
+	$$(call top_layout_run,flow/stats_engine/$(1).tcl,$(2),$(TOP_DIR)/$(1)/$(1).log,$(4))
+endef
+
+$(TOP_DIR)/floorplan/stats_engine.odb: export TOP_NETLIST := $(TOP_NETLIST)
+$(eval $(call top_stage,floorplan,clocked timed,$(TOP_NETLIST) $(SLICE_VIEW_DIR)/stats_slice.lef,4))
+$(eval $(call top_stage,grid,power_grid clocked timed,$(TOP_DIR)/floorplan/stats_engine.odb,4))
+$(eval $(call top_stage,pins,power_grid clocked timed,$(TOP_DIR)/grid/stats_engine.odb,4))
+# Cells stand off the rows until legalization, so the grid is checked one stage later.
+$(eval $(call top_stage,global_place,clocked timed,$(TOP_DIR)/pins/stats_engine.odb,$(TOP_PLACE_THREADS)))
+$(eval $(call top_stage,place,placement power_grid clocked timed,$(TOP_DIR)/global_place/stats_engine.odb,$(TOP_PLACE_THREADS)))
+
+$(TOP_DIR)/place/stats_engine.png: $(TOP_DIR)/place/stats_engine.odb flow/stats_engine/picture.tcl
+	$(call top_picture,$(TOP_DIR)/place/stats_engine.def,$@)
+
+.PHONY: floorplan-top place-top
+floorplan-top: $(TOP_DIR)/floorplan/stats_engine.odb
+place-top: $(TOP_DIR)/place/stats_engine.odb $(TOP_DIR)/place/stats_engine.png
+
+# Floorplan targets of the placed top, and the check on a floorplan that misses them
+.PHONY: top-floorplan-check test-top-floorplan-check
+top-floorplan-check: $(TOP_DIR)/place/stats_engine.odb $(SLICE_VIEW_DIR)/stats_slice.lef
+	$(call top_floorplan_check,$(TOP_DIR)/place/stats_engine.def,$(TOP_DIR)/place/stats_engine.guide,$(TOP_DIR)/floorplan_check.log)
+
+test-top-floorplan-check: $(SLICE_VIEW_DIR)/stats_slice.lef
+	@mkdir -p $(CHECK_DIR)
+	$(call expect_fail,$(call top_floorplan_check_command,tests/cases/top_floorplan_bad.def,tests/cases/top_floorplan_bad.guide),a top floorplan that misses its targets)
+	$(call expect_fail,$(call top_floorplan_check_command,tests/cases/top_floorplan_bad.def,tests/cases/missing.guide),a top floorplan without its routing guides)
+
+# Constraints and taps of the placed top
+.PHONY: early-top
+early-top: $(TOP_DIR)/place/stats_engine.odb
+	signoff run signoff/stats_engine.toml --early $(TOP_DIR)/place/stats_engine.def --out $(TOP_DIR)/early
