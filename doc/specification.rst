@@ -3,7 +3,7 @@ Statistics engine specification
 ===============================
 
 The statistics engine counts packets and bytes for one group of four packet
-pipelines of the switch. The chip has four of them. Each engine holds 2,048
+pipelines of the switch, and the chip has four such engines. Each holds 2,048
 counter pairs, a saturating 24-bit packet count and a saturating 32-bit byte
 count, in SRAM protected by a SEC-DED code.
 
@@ -283,7 +283,7 @@ snapshot tagged with the index, and the bytes-word access returns the snapshot.
 This makes a read-and-clear of the pair atomic without a 56-bit data port.
 
 Neither reset alone cuts the handshake between the domains. The register side
-holds its request level up until the answer has been delivered to the requester
+holds its request level until the answer has been delivered to the requester
 or dropped, and lowers it together with a delivered flag, so that the core
 knows whether a read-and-clear's result reached software. The core side holds
 its acknowledge, read data and error through a core reset. Each side's
@@ -338,6 +338,45 @@ are low together for at least eight ``reg_clk`` cycles, which clears the
 handshake flops that start unknown. The model starts from a clean state and
 leaves out the power-up contents, metastability, plain reads and other
 registers, and the bytes snapshot, which follows the packets word.
+
+Bank pipeline
+-------------
+
+The pipeline model runs S2 to S7 one clock edge at a time, with the history,
+updates, read-and-clear and epoch swaps, on two entries in two copies with
+two-bit packet and one-bit byte counts that saturate. Every read of an
+undefined macro word is an error in the model, as it gives X in our memory
+models. It settled these rules:
+
+* The S2 compare set is S3 to S7, and a match needs a valid operation, an equal
+  entry and an equal epoch copy. The model found a wrong counter's value
+  forwarded when the history was compared, an X read used when S7 was left
+  out, and the old epoch's sum carried across a swap when the copy was left
+  out.
+* The newest match wins. A match in S3 selects S6 at S5, one in S4 selects S7,
+  and matches in S5, S6 and S7 select history entries 0, 1 and 2. The read data
+  is taken only when nothing matches, and the macro read is enabled only for a
+  valid operation with no match.
+* The history holds, for each written word, its valid bit, entry, copy and the
+  value before encoding.
+* The ECC status is registered together with the fact that the read data will
+  be selected, and that gates the flags and events. Acting on the status
+  whatever the select counted one bad word twice and let the restart drop a
+  forwarded count.
+* Every operation writes its word at S7. An update writes its sum, a
+  read-and-clear writes zero, and a read writes back the corrected value, which
+  also scrubs a correctable word. An uncorrectable read-and-clear returns zero
+  and writes zero.
+* An operation's copy is fixed at its grant. The scanner starts only when no
+  operation of the old copy is left in S2 to S7. Starting it earlier let an old
+  write land after the scanner had zeroed the word, and the count came back two
+  epochs later.
+
+The model leaves out the queues and the arbiter (grants come in any order,
+back to back included), presets and plain reads, the snapshot, the real Hsiao
+code (a word is only clean, correctable or uncorrectable), the injection
+mechanism, more than one bad word at a time, errors in the frozen copy, and the
+scanner's own correction and packing.
 
 Memories
 ========
