@@ -397,8 +397,9 @@ For example, a read of ``0x0104`` (counter 130, packets) followed by a read of
 ``0x0105`` instead returns the bytes of counter 130 from the first access.
 
 A preset writes both fields at once. It is meant for tests and for software
-that restores counts, and it can start a counter near saturation. For example, writing ``0xFFFFF0`` to ``0x0104`` and then
-``0xFFFF_F000`` to ``0x0105`` sets counter 130 to those values.
+that restores counts, and it can start a counter near saturation. For example,
+writing ``0xFFFFF0`` to ``0x0104`` and then ``0xFFFF_F000`` to ``0x0105`` sets
+counter 130 to those values.
 
 Every counter operation acts on the active epoch copy.
 
