@@ -21,7 +21,8 @@ block.
 The block is built on ASAP7 with the foundry's restricted cell list and runs at
 1.05 GHz at the SS corner (0.63 V, 100 C). What is seen at the pins is given in
 the *Statistics engine interface*, and the chip team's view in the *Statistics
-engine integration notes*.
+engine integration notes*. The faults found when the plan was reviewed, and
+their fixes, are listed in the *Design review*.
 
 Levels and names
 ================
@@ -82,9 +83,9 @@ any part leaves it, which matters for the credit counters (see `Credits`_).
 After a core reset a clear sweep writes zero into every word of both epoch
 copies, through the write ports of all 32 counter macros at once (128 cycles),
 and into every profile entry (256 cycles). Until it ends the ports accept
-nothing. Clearing both copies matters because the frozen copy becomes visible
-at the first swap, and power-up contents there would show up as counts and as
-false ECC events.
+nothing. We clear both copies because the frozen copy becomes visible at the
+first swap, and power-up contents there would show up as counts and as false
+ECC events.
 
 The two domains can be reset separately. The rules that keep the register
 handshake whole through such a reset are described under `Register port`_, and
@@ -148,7 +149,7 @@ credit at T4, and the slice returns it as a one-cycle registered pulse on
 waits in T4 and stalls its own pipeline only. ``updP_ready`` goes low only when
 the port's skid buffer fills behind such a stall.
 
-The counters are loaded with ``QUEUE_DEPTH`` when the clear sweep ends, because
+We load the counters with ``QUEUE_DEPTH`` when the clear sweep ends, because
 then no credit can be in flight. If they were loaded when the reset ends, a
 pulse from a queue entry granted during a short, unevenly arriving reset could
 reach a counter that had already been loaded, and that queue would hold one
@@ -523,9 +524,9 @@ all its signal pins on the edge that faces the spine.
 Sizes and margins
 =================
 
-These are the plan's first estimates. They are derived here from the macro
-sizes and the planned cell counts and will be replaced by measured figures
-from the first synthesis and the layout runs.
+These are first estimates. We derive them here from the macro sizes and the
+planned cell counts, and we will replace them with measured figures from the
+first synthesis and the layout runs.
 
 Slice area
 ----------
