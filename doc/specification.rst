@@ -21,7 +21,7 @@ block.
 The block is built on ASAP7 with the foundry's restricted cell list and runs at
 1.05 GHz at the SS corner (0.63 V, 100 C). What is seen at the pins is given in
 the *Statistics engine interface*, and the chip team's view in the *Statistics
-engine integration notes*. The faults found when the plan was reviewed, and
+engine integration notes*. The faults found when the design was first reviewed, and
 their fixes, are listed in the *Design review*.
 
 Levels and names
@@ -310,8 +310,9 @@ The handshake model covers one requester, read-and-clear as the operation,
 the recovery registers, and resets of either domain or both in every phase.
 It settled these rules:
 
-* The plan allowed each side's handshake flops to be reset while the other
-  domain was also in reset. On the core side that ran a request twice. When a
+* The first version of these rules allowed each side's handshake flops to be
+  reset while the other domain was also in reset. On the core side that ran a
+  request twice. When a
   register domain reset and then a core reset hit an answered access, the core
   dropped its acknowledge and, seeing the request still raised, ran it again
   after the sweep. The rule is therefore kept on the register side only, where
@@ -568,7 +569,7 @@ S5 loop
 
 The period is 952 ps. Less 30 ps of setup uncertainty, 922 ps remain. With the
 5% late derate on cells and nets, the loop's own delay may be up to about
-878 ps. The plan estimates the loop (clock to output, one-hot select of six
+878 ps. The first estimate puts the loop (clock to output, one-hot select of six
 sources, 32-bit saturating add, setup) at about 650 ps, which with derate is
 about 683 ps and leaves about 240 ps. This margin is what the restricted list,
 the SLVT cap and placement can spend.
@@ -641,7 +642,7 @@ Reserved M6 tracks
 
 M6 runs horizontally at a 64 nm pitch, so a 76 um slice has 1,187 M6 tracks, of
 which every third, 396, is reserved for the top. The via stacks to the slice's
-M5 straps land on a few of them, and the plan estimates about 370 stay free.
+M5 straps land on a few of them, and about 370 are expected to stay free.
 The floorplan check counts them.
 
 The worst slice is an east slice when the pin order puts both east buses over
