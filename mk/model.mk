@@ -3,7 +3,7 @@
 MODEL_DIR     := $(BUILD)/model
 MODEL_THREADS ?= 4
 MODEL_SECONDS := 300
-MODELS        := csr_handshake
+MODELS        := csr_handshake bank_pipeline
 MODEL_CASES   := $(sort $(wildcard tests/cases/model_*.patch))
 
 .PHONY: model model-cases
@@ -26,9 +26,10 @@ $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.bin
 	    echo "$*: FAILED, trace in $(MODEL_DIR)/$*.log"; exit 1; fi
 	@touch $@
 
-# Every case must fail with its own message.
+# Every case must fail with its own message. One thread keeps the search order,
+# and so the first error found, the same from run to run.
 model-cases:
 	@mkdir -p $(MODEL_DIR)/cases
 	@for patch in $(MODEL_CASES); do \
-	  model/check_case.sh $$patch $(MODEL_DIR)/cases $(MODEL_THREADS) $(MODEL_SECONDS) || exit 1; \
+	  model/check_case.sh $$patch $(MODEL_DIR)/cases 1 $(MODEL_SECONDS) || exit 1; \
 	done
