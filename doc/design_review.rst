@@ -1,0 +1,146 @@
+=============
+Design review
+=============
+
+Before design work, the architecture now described in the *Statistics engine
+specification* was reviewed against the requirements alone, by working
+concrete cases through it: ordinary operation, limits and mode changes, and the
+budgets. Each fault below was shown with a failing case, and the specification
+was changed before any RTL was written. The last column names the testbench run
+(by its plusargs), the model or the run record that shows the fix holds. Runs
+marked *intended* do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``reg_rst_n`` pulses after the core has run a read-and-clear but before
+       ``csr_ack``. With ``csr_req`` held, the register side starts the access
+       again and the second read-and-clear returns about zero, so the count is
+       lost. A new access raised just after the reset can also take the old
+       access's answer.
+     - high
+     - The handshake is never cut by a register reset alone. A request still
+       raised after the reset gets the held answer without a second operation.
+       A dropped read-and-clear answer stays in the recovery registers, and
+       read-and-clears are refused until software clears them. ``csr_req`` is
+       sampled through the reset (section Register port).
+     - Handshake model and its bad inputs ``request_unwatched``,
+       ``clear_over_recovery`` and ``recovery_ignores_delivery``;
+       ``test=reg_reset``
+   * - R2
+     - ``core_rst_n`` pulses while the core's acknowledge is up. The register
+       side captures the acknowledge with read data already cleared, with no
+       error, or the request runs again after the sweep.
+     - medium
+     - The core side holds its acknowledge, read data and error through a core
+       reset and is reset only while idle. An access caught before its answer
+       gets ``csr_error`` after the sweep (section Register port).
+     - Handshake model and its bad input ``core_reset_both``;
+       ``test=core_reset``
+   * - R3
+     - The clear sweep wrote only the active copy. After the first swap the
+       other copy's power-up contents become counts and raise false
+       uncorrectable events, and after a core reset in mid-traffic old counts
+       return.
+     - high
+     - The sweep writes zero through the write port of every counter macro at
+       once, both copies, in 128 cycles (section Clocks and resets).
+     - ``test=export`` (swap straight after reset exports zeros); the
+       testbench on netlists from random start states in sign-off
+   * - R4
+     - One counter is updated every cycle. From the sixth update on, each S2
+       read meets the word written at the same edge and returns X. The sum is
+       right because it is forwarded, but the ECC status of that word raises
+       false events, and one real error was counted up to five times.
+     - high
+     - On a forward hit the macro read is not enabled, and the ECC status acts
+       only when the read data is the selected value (section Forwarding).
+     - Pipeline model and its bad inputs ``status_unselected`` and
+       ``no_s7_compare``; ``test=ecc`` on RTL and netlists
+   * - R5
+     - A short, uneven core reset let credit pulses from queue entries granted
+       during the reset reach credit counters that had already left reset, so
+       a queue of 8 held 9 credits and overran under the hammer.
+     - medium
+     - Resets are stretched to 16 cycles with a pin minimum of four, and the
+       credit counters are loaded when the clear sweep ends (section Credits).
+     - ``test=core_reset`` (four-cycle core reset in mid-hammer, then a hammer
+       that checks every update)
+   * - R6
+     - The S2 compares included the write history, which holds operations six
+       to eight ahead that the read already sees. By S5 they have left, so a hit
+       selected another counter's value for updates spaced six to eight apart.
+     - medium
+     - The compares are made against S3 to S7 only, which become S6, S7 and
+       history entries 0 to 2 at S5 (section Forwarding).
+     - Pipeline model and its bad input ``history_compare``; ``test=spacing``
+   * - R7
+     - Read-and-clear of the packets and bytes pair was undefined. Clearing the
+       whole word at the first access loses the bytes, and clearing each half
+       at its own access returns a pair that is not atomic.
+     - medium
+     - The packets-word access runs one operation and keeps the bytes in a
+       snapshot tagged with the index. The bytes-word access returns the
+       snapshot, or ``csr_error`` on a tag mismatch (section Register port).
+     - ``test=read_clear``
+   * - R8
+     - With one register per top stage, a stall at T4 left the next profile
+       word only on the SRAM output, which the macro does not hold and which a
+       register-port profile access in the stalled cycle replaces.
+     - medium
+     - T3 captures the SRAM output after every read into a two-entry buffer,
+       and a stall holds only new reads (section Top pipeline).
+     - ``test=profile``
+   * - R9
+     - The hammer figure counted from the start of the hammer, so the queue
+       fill (56 to 88 updates) made a bank that loses one cycle in 50 still read
+       about 1.00.
+     - low
+     - The measured window of 2,000 cycles starts once every queue of the
+       hammered bank is full.
+     - ``test=hammer`` (``FIGURE hammer_updates_per_cycle`` against its locked
+       limit)
+   * - R10
+     - The slice's M6 supply straps covered about 60 of the 396 reserved M6
+       tracks over a slice, since any strap wider than the minimum spans a
+       reserved track.
+     - high
+     - The slice's grid ends on M5, whose straps are its supply pins. The top's
+       via stacks land at fixed sites on a few reserved tracks (section Routing
+       and power).
+     - Floorplan check in CI, which counts the free reserved tracks (about 370
+       against 217 needed); slice and top layout run records (*intended*)
+   * - R11
+     - Two tiers of macros left about 300 channel nets per tier to cross the
+       inner macros on about 296 slice M6 tracks, and the band between the tiers
+       held the scanner. The slice would not route.
+     - high
+     - Each bank is an island of two columns of two macros facing a channel
+       that holds its pipeline and scan logic, so only about 150 nets leave it
+       (section Floorplan, Slice).
+     - Global route of the placed slice without overflow, with its congestion
+       map in the run record (*intended*)
+   * - R12
+     - Registers beside the macro pins have 44 to 54 ps of clock-to-output at
+       the fast corner, against 50 ps of macro input hold plus uncertainty and
+       derate, so about 330 nets per slice miss hold by 7 to 16 ps.
+     - low
+     - The channel leaves room for delay cells, and the macro clock pins may
+       take an earlier tap of the clock tree (section Sizes and margins).
+     - Hold at the fast corner in the slice's sign-off run (*intended*)
+
+The review also worked through these cases without finding a fault: the
+forwarding window and its read-during-write edge, the credit round trip for
+``QUEUE_DEPTH`` from 4 to 16 under uniform and hammer traffic, export coverage
+and the 128-bit record, the S5 loop at the slow corner (about 650 ps against
+922 ps), the macro read into S3, the port budgets, the slice pin count on the
+spine edge, slice area at 52% and the spine at about 46%, forwarding across a
+swap, a swap during an export, long export back-pressure, and entry into and
+exit from scan shift.
