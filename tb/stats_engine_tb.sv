@@ -1,0 +1,1793 @@
+// Self-checking top-level testbench of the statistics engine
+module stats_engine_tb;
+
+  import stats_ref_pkg::*;
+
+  // Cycles after the last accepted update by which every update has reached its counter
+  localparam int QUIET_CYCLES = 200;
+
+  // Cycles that a reset pin needs to reach the port registers through synchronizer and fan-out
+  localparam int CORE_RESET_GRACE = 8;
+  localparam int REG_RESET_GRACE = 3;
+
+  // The clear sweep writes 256 profile entries, so ports stay closed at least that long
+  localparam int SWEEP_MIN_CYCLES = 256;
+  localparam int SWEEP_MAX_CYCLES = 1000;
+
+  localparam int CSR_TIMEOUT_CYCLES = 400;
+  localparam realtime REG_PERIOD_NS = 8.0;
+
+  // Clocks and resets
+  real core_period_ns;
+  real reg_phase_ns;
+  int unsigned seed;
+  logic core_clk;
+  logic reg_clk;
+  logic core_rst_n;
+  logic reg_rst_n;
+
+  // Update ports
+  logic [3:0] upd_valid;
+  logic [3:0] upd_ready;
+  logic [7:0] upd_id [PIPES];
+  logic [2:0] upd_class [PIPES];
+  logic [13:0] upd_length [PIPES];
+
+  // Export stream
+  logic exp_tvalid;
+  logic exp_tready;
+  logic [127:0] exp_tdata;
+  logic exp_tlast;
+
+  // Register port
+  logic csr_req;
+  logic csr_ack;
+  logic csr_write;
+  logic [15:0] csr_addr;
+  logic [31:0] csr_wdata;
+  logic [31:0] csr_rdata;
+  logic csr_error;
+  logic csr_irq;
+
+  // Scan
+  logic scan_en;
+  logic [20:0] scan_in;
+  logic [20:0] scan_out;
+
+  stats_engine dut (
+    .core_clk    (core_clk),
+    .reg_clk     (reg_clk),
+    .core_rst_n  (core_rst_n),
+    .reg_rst_n   (reg_rst_n),
+    .upd0_valid  (upd_valid[0]),
+    .upd0_ready  (upd_ready[0]),
+    .upd0_id     (upd_id[0]),
+    .upd0_class  (upd_class[0]),
+    .upd0_length (upd_length[0]),
+    .upd1_valid  (upd_valid[1]),
+    .upd1_ready  (upd_ready[1]),
+    .upd1_id     (upd_id[1]),
+    .upd1_class  (upd_class[1]),
+    .upd1_length (upd_length[1]),
+    .upd2_valid  (upd_valid[2]),
+    .upd2_ready  (upd_ready[2]),
+    .upd2_id     (upd_id[2]),
+    .upd2_class  (upd_class[2]),
+    .upd2_length (upd_length[2]),
+    .upd3_valid  (upd_valid[3]),
+    .upd3_ready  (upd_ready[3]),
+    .upd3_id     (upd_id[3]),
+    .upd3_class  (upd_class[3]),
+    .upd3_length (upd_length[3]),
+    .exp_tvalid  (exp_tvalid),
+    .exp_tready  (exp_tready),
+    .exp_tdata   (exp_tdata),
+    .exp_tlast   (exp_tlast),
+    .csr_req     (csr_req),
+    .csr_ack     (csr_ack),
+    .csr_write   (csr_write),
+    .csr_addr    (csr_addr),
+    .csr_wdata   (csr_wdata),
+    .csr_rdata   (csr_rdata),
+    .csr_error   (csr_error),
+    .csr_irq     (csr_irq),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // Run state
+  string test_name;
+  random_source random;
+  engine_model model;
+  longint unsigned cycle;
+  realtime watchdog_ns;
+
+  // Clock generation
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 0.952;
+    end
+    core_clk = 1'b0;
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // The register clock starts at a phase set by the seed, so runs with other seeds see
+  // other alignments of the two clocks at every crossing.
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    reg_phase_ns = 0.1 + real'((seed * 2654435761) % 7800) / 1000.0;
+    reg_clk = 1'b0;
+    #(reg_phase_ns);
+    forever begin
+      #(REG_PERIOD_NS / 2.0);
+      reg_clk = ~reg_clk;
+    end
+  end
+
+  // Watchdog
+  initial begin
+    watchdog_ns = 2.0e6;
+    forever begin
+      #20000;
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog: run %s still going at %0t", test_name, $realtime));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // Update sources
+
+  update_t pending [PIPES][$];
+  update_t pattern [PIPES][$];
+  int pattern_position [PIPES];
+  int source_left [PIPES];
+  bit source_random [PIPES];
+  bit source_any_class [PIPES];
+  int source_duty [PIPES];
+  update_t current [PIPES];
+  bit holding [PIPES];
+  longint unsigned accepted_total [PIPES];
+  longint unsigned ready_low_cycles [PIPES];
+  longint unsigned measured_cycles;
+  bit measuring;
+  bit [3:0] ready_low_seen;
+  bit core_in_reset;
+  realtime last_accept_ns;
+
+  function automatic bit next_update(int pipe, output update_t update);
+    int size;
+    update = '0;
+    if (pending[pipe].size() > 0) begin
+      update = pending[pipe].pop_front();
+      return 1'b1;
+    end
+    size = pattern[pipe].size();
+    if (source_left[pipe] == 0 || size == 0) begin
+      return 1'b0;
+    end
+    if (random.below(100) >= source_duty[pipe]) begin
+      return 1'b0;
+    end
+    if (source_left[pipe] > 0) begin
+      source_left[pipe]--;
+    end
+    if (source_random[pipe]) begin
+      update = pattern[pipe][random.below(size)];
+    end else begin
+      update = pattern[pipe][pattern_position[pipe]];
+      pattern_position[pipe] = (pattern_position[pipe] + 1) % size;
+    end
+    update.length = 14'(random.below(16384));
+    if (source_any_class[pipe]) begin
+      update.event_class = 3'(random.below(8));
+    end
+    return 1'b1;
+  endfunction
+
+  always @(posedge core_clk) begin
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (upd_valid[pipe] && upd_ready[pipe] === 1'b1) begin
+        if (!core_in_reset) begin
+          void'(model.accept(pipe, current[pipe], $realtime));
+        end
+        accepted_total[pipe]++;
+        last_accept_ns = $realtime;
+        holding[pipe] = 1'b0;
+      end
+      if (measuring && upd_ready[pipe] !== 1'b1) begin
+        ready_low_cycles[pipe]++;
+      end
+      if (upd_ready[pipe] === 1'b0 && upd_valid[pipe]) begin
+        ready_low_seen[pipe] = 1'b1;
+      end
+      if (!holding[pipe]) begin
+        holding[pipe] = next_update(pipe, current[pipe]);
+      end
+      upd_valid[pipe] <= holding[pipe];
+      upd_id[pipe] <= current[pipe].id;
+      upd_class[pipe] <= current[pipe].event_class;
+      upd_length[pipe] <= current[pipe].length;
+    end
+    if (measuring) begin
+      measured_cycles++;
+    end
+  end
+
+  function automatic void stop_sources();
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      pending[pipe].delete();
+      source_left[pipe] = 0;
+    end
+  endfunction
+
+  // Endless or counted stream from a list of updates, in order or picked at random
+  function automatic void start_source(int pipe, update_t list[$], int count, bit pick_random, int duty);
+    pattern[pipe] = list;
+    pattern_position[pipe] = 0;
+    source_random[pipe] = pick_random;
+    source_any_class[pipe] = 1'b0;
+    source_duty[pipe] = duty;
+    source_left[pipe] = count;
+  endfunction
+
+  // Endless stream over the ids of a list, with random classes and lengths
+  function automatic void start_uniform(int pipe, update_t list[$], int duty);
+    start_source(pipe, list, -1, 1'b1, duty);
+    source_any_class[pipe] = 1'b1;
+  endfunction
+
+  function automatic update_t make_update(int id, int event_class);
+    update_t update;
+    update.id = 8'(id);
+    update.event_class = 3'(event_class);
+    update.length = 14'h0;
+    return update;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  function automatic bit sources_idle();
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (pending[pipe].size() > 0 || source_left[pipe] != 0 || holding[pipe] || upd_valid[pipe]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Endless sources stop, counted ones run out, then every update reaches its counter
+  task automatic quiesce();
+    int waited;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (source_left[pipe] < 0) begin
+        source_left[pipe] = 0;
+      end
+    end
+    waited = 0;
+    while (!sources_idle() && waited < 200000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!sources_idle()) begin
+      fail($sformatf("update ports still busy after %0d cycles (valid %b ready %b)", waited, upd_valid, upd_ready));
+    end
+    wait_cycles(QUIET_CYCLES);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // Export stream
+
+  int ready_mode;
+  int ready_percent;
+  int stall_left;
+  bit hold_pending;
+  logic [127:0] hold_data;
+  logic hold_last;
+  int export_records;
+  int export_next_entry [SLICES];
+  int exports_done;
+  int export_epoch;
+  epoch_snapshot expected_exports[$];
+  epoch_snapshot export_expected;
+  bit allow_export_flags;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_STALLS = 2;
+
+  function automatic bit next_export_ready();
+    if (ready_mode == READY_ALWAYS) begin
+      return 1'b1;
+    end
+    if (ready_mode == READY_RANDOM) begin
+      return random.below(100) < ready_percent;
+    end
+    if (stall_left > 0) begin
+      stall_left--;
+      return 1'b0;
+    end
+    if (random.below(1000) < 3) begin
+      stall_left = random.range(100, 1500);
+    end
+    return random.below(100) < ready_percent;
+  endfunction
+
+  function automatic void reset_export_tracking();
+    export_records = 0;
+    exports_done = 0;
+    hold_pending = 1'b0;
+    expected_exports.delete();
+    export_expected = null;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      export_next_entry[slice] = 0;
+    end
+  endfunction
+
+  function automatic void check_half(logic [127:0] record, int bank);
+    int slice;
+    int index;
+    longint unsigned packets;
+    longint unsigned bytes;
+    bit corrected;
+    bit uncorrectable;
+    slice = record_slice(record);
+    index = counter_index(slice, bank, record_entry(record));
+    packets = record_packets(record, bank);
+    bytes = record_bytes(record, bank);
+    corrected = record_corrected(record, bank);
+    uncorrectable = record_uncorrectable(record, bank);
+    if (uncorrectable && (packets != 0 || bytes != 0)) begin
+      fail($sformatf("export epoch %0d counter %0d: uncorrectable half carries %0d packets, %0d bytes",
+                     export_epoch, index, packets, bytes));
+    end
+    if (export_expected != null) begin
+      if (packets != export_expected.packets[index] || bytes != export_expected.bytes[index] ||
+          corrected != export_expected.corrected[index] || uncorrectable != export_expected.uncorrectable[index]) begin
+        fail($sformatf("export %s counter %0d: got %0d packets %0d bytes flags %b%b, expected %0d %0d flags %b%b",
+                       export_expected.label, index, packets, bytes, uncorrectable, corrected,
+                       export_expected.packets[index], export_expected.bytes[index],
+                       export_expected.uncorrectable[index], export_expected.corrected[index]));
+      end
+    end else if ((corrected || uncorrectable) && !allow_export_flags) begin
+      fail($sformatf("export epoch %0d counter %0d: unexpected ECC flags %b%b", export_epoch, index, uncorrectable, corrected));
+    end
+    model.exported_packets[index] += packets;
+    model.exported_bytes[index] += bytes;
+  endfunction
+
+  function automatic void check_record(logic [127:0] record, logic last);
+    int slice;
+    int entry;
+    if ($isunknown(record) || $isunknown(last)) begin
+      fail($sformatf("export record %0d has unknown bits: %h last %b", export_records, record, last));
+      return;
+    end
+    if (export_records == 0) begin
+      export_epoch = exports_done % 4;
+      export_expected = (expected_exports.size() > 0) ? expected_exports.pop_front() : null;
+    end
+    slice = record_slice(record);
+    entry = record_entry(record);
+    if (record_epoch(record) != export_epoch) begin
+      fail($sformatf("export record %0d carries epoch %0d, expected %0d", export_records, record_epoch(record), export_epoch));
+    end
+    if (entry != export_next_entry[slice]) begin
+      fail($sformatf("export epoch %0d slice %0d: entry %0d where %0d was next", export_epoch, slice, entry,
+                     export_next_entry[slice]));
+    end
+    export_next_entry[slice] = entry + 1;
+    check_half(record, 0);
+    check_half(record, 1);
+    export_records++;
+    if (last != (export_records == RECORDS_PER_EPOCH)) begin
+      fail($sformatf("export epoch %0d: exp_tlast %b on record %0d", export_epoch, last, export_records));
+    end
+    if (last || export_records == RECORDS_PER_EPOCH) begin
+      for (int other = 0; other < SLICES; other++) begin
+        if (export_next_entry[other] != ENTRIES) begin
+          fail($sformatf("export epoch %0d ended with slice %0d at entry %0d", export_epoch, other, export_next_entry[other]));
+        end
+        export_next_entry[other] = 0;
+      end
+      export_records = 0;
+      exports_done++;
+      export_expected = null;
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!core_in_reset && hold_pending) begin
+      if (exp_tvalid !== 1'b1 || exp_tdata !== hold_data || exp_tlast !== hold_last) begin
+        fail("exp_tvalid fell or exp_tdata changed before exp_tready");
+      end
+    end
+    if (!core_in_reset && exp_tvalid === 1'b1 && exp_tready) begin
+      check_record(exp_tdata, exp_tlast);
+    end
+    hold_pending = !core_in_reset && exp_tvalid === 1'b1 && !exp_tready;
+    hold_data = exp_tdata;
+    hold_last = exp_tlast;
+    exp_tready <= next_export_ready();
+  end
+
+  task automatic wait_exports(int target, int limit_cycles);
+    int waited;
+    waited = 0;
+    while (exports_done < target && waited < limit_cycles) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (exports_done < target) begin
+      fail($sformatf("%0d exports done after %0d cycles, expected %0d (record %0d of the current one)", exports_done,
+                     waited, target, export_records));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // Reset and port checks
+
+  int core_reset_edges;
+  int sweep_edges;
+  bit sweep_running;
+  int reg_reset_edges;
+  bit ack_closed;
+  realtime core_reset_fell_ns;
+  bit check_irq_low;
+  bit csr_ack_previous;
+  logic [31:0] ack_rdata;
+  logic ack_error;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0) begin
+      core_reset_edges++;
+      if (core_reset_edges > CORE_RESET_GRACE) begin
+        if (upd_ready !== 4'b0) begin
+          fail($sformatf("update ready %b while core reset is low", upd_ready));
+        end
+        if (exp_tvalid !== 1'b0) begin
+          fail("exp_tvalid high while core reset is low");
+        end
+      end
+    end else begin
+      core_reset_edges = 0;
+    end
+    if (sweep_running) begin
+      sweep_edges++;
+      if (upd_ready !== 4'b0 && sweep_edges <= SWEEP_MIN_CYCLES) begin
+        fail($sformatf("update ready %b only %0d cycles after core reset", upd_ready, sweep_edges));
+      end
+      if (exp_tvalid !== 1'b0) begin
+        fail("exp_tvalid high during the clear sweep");
+      end
+      if (upd_ready === 4'hF) begin
+        sweep_running = 1'b0;
+      end else if (sweep_edges > SWEEP_MAX_CYCLES) begin
+        fail($sformatf("update ready %b still low %0d cycles after core reset", upd_ready, sweep_edges));
+        sweep_running = 1'b0;
+      end
+    end
+    if (core_rst_n === 1'b1 && !sweep_running && !core_in_reset) begin
+      if ($isunknown(upd_ready) || $isunknown(exp_tvalid)) begin
+        fail($sformatf("unknown control output: upd ready %b exp_tvalid %b", upd_ready, exp_tvalid));
+      end
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    if (reg_rst_n === 1'b0) begin
+      reg_reset_edges++;
+      if (reg_reset_edges > REG_RESET_GRACE && csr_ack !== 1'b0) begin
+        fail("csr_ack high while reg reset is low");
+      end
+    end else begin
+      reg_reset_edges = 0;
+      if ($isunknown(csr_ack) || $isunknown(csr_irq)) begin
+        fail($sformatf("unknown register port output: csr_ack %b csr_irq %b", csr_ack, csr_irq));
+      end else begin
+        if (csr_ack && !csr_ack_previous) begin
+          if (!csr_req) begin
+            fail("csr_ack rose with no request");
+          end
+          if (ack_closed) begin
+            fail("csr_ack rose while the core was in reset or in its clear sweep");
+          end
+          ack_rdata = csr_rdata;
+          ack_error = csr_error;
+        end
+        if (csr_ack && csr_ack_previous && (csr_rdata !== ack_rdata || csr_error !== ack_error)) begin
+          fail("csr_rdata or csr_error changed while csr_ack was high");
+        end
+        if (check_irq_low && csr_irq) begin
+          fail("csr_irq high with no interrupt cause");
+        end
+      end
+    end
+    csr_ack_previous = (reg_rst_n === 1'b1) && (csr_ack === 1'b1);
+  end
+
+  // Keeps csr_ack closed from a few reg cycles after the core reset pin falls until the
+  // update ports open again
+  always @(posedge reg_clk) begin
+    if (core_in_reset && $realtime - core_reset_fell_ns > 4.0 * REG_PERIOD_NS) begin
+      ack_closed = 1'b1;
+    end else if (!core_in_reset && !sweep_running) begin
+      ack_closed = 1'b0;
+    end
+  end
+
+  function automatic void enter_core_reset();
+    core_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    core_reset_fell_ns = $realtime;
+    model.reset_core();
+    reset_export_tracking();
+  endfunction
+
+  function automatic void leave_core_reset();
+    core_rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    sweep_running = 1'b1;
+    sweep_edges = 0;
+  endfunction
+
+  task automatic wait_core_open();
+    int waited;
+    waited = 0;
+    while (sweep_running && waited < 4 * SWEEP_MAX_CYCLES) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    @(posedge core_clk);
+  endtask
+
+  task automatic pulse_core_reset(realtime width_ns);
+    enter_core_reset();
+    #(width_ns);
+    leave_core_reset();
+  endtask
+
+  task automatic pulse_reg_reset(realtime width_ns);
+    reg_rst_n = 1'b0;
+    #(width_ns);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    reset_export_tracking();
+    #(10.0 * REG_PERIOD_NS + 3.1);
+    reg_rst_n = 1'b1;
+    #(2.3);
+    leave_core_reset();
+    wait_core_open();
+    repeat (20) @(posedge reg_clk);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // Register port
+
+  realtime csr_request_ns;
+  realtime csr_ack_ns;
+
+  // The register port is driven on the falling edge of reg_clk. A task resumed at the rising
+  // edge runs before the clocked processes in some simulators, which would let the design see
+  // the new value at that same edge.
+  task automatic csr_set(bit write, logic [15:0] address, logic [31:0] data);
+    csr_req = 1'b1;
+    csr_write = write;
+    csr_addr = address;
+    csr_wdata = write ? data : 32'h0;
+    csr_request_ns = $realtime;
+  endtask
+
+  task automatic csr_raise(bit write, logic [15:0] address, logic [31:0] data);
+    @(negedge reg_clk);
+    csr_set(write, address, data);
+  endtask
+
+  task automatic csr_drop();
+    @(negedge reg_clk);
+    csr_req = 1'b0;
+  endtask
+
+  task automatic csr_wait_ack(logic level, output bit timed_out);
+    int waited;
+    waited = 0;
+    timed_out = 1'b0;
+    while (!(reg_rst_n === 1'b1 && csr_ack === level)) begin
+      @(posedge reg_clk);
+      waited++;
+      if (waited > CSR_TIMEOUT_CYCLES) begin
+        fail($sformatf("csr_ack did not go %b within %0d reg cycles (address %h)", level, CSR_TIMEOUT_CYCLES, csr_addr));
+        timed_out = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  task automatic csr_finish(output logic [31:0] read_data, output bit error);
+    bit timed_out;
+    csr_wait_ack(1'b1, timed_out);
+    csr_ack_ns = $realtime;
+    read_data = csr_rdata;
+    error = csr_error;
+    if ($isunknown(read_data) || $isunknown(csr_error)) begin
+      fail($sformatf("register access at %h returned unknown data %h error %b", csr_addr, read_data, csr_error));
+    end
+    if ((csr_write || error) && read_data != 32'h0) begin
+      fail($sformatf("register %s at %h returned data %h with error %b", csr_write ? "write" : "read", csr_addr,
+                     read_data, error));
+    end
+    csr_drop();
+    csr_wait_ack(1'b0, timed_out);
+  endtask
+
+  task automatic csr_access(bit write, logic [15:0] address, logic [31:0] data, output logic [31:0] read_data,
+                            output bit error);
+    csr_raise(write, address, data);
+    csr_finish(read_data, error);
+  endtask
+
+  task automatic csr_write_expect(logic [15:0] address, logic [31:0] data, bit expect_error);
+    logic [31:0] read_data;
+    bit error;
+    csr_access(1'b1, address, data, read_data, error);
+    if (error != expect_error) begin
+      fail($sformatf("write of %h at %h: csr_error %b, expected %b", data, address, error, expect_error));
+    end
+  endtask
+
+  task automatic csr_write_ok(logic [15:0] address, logic [31:0] data);
+    csr_write_expect(address, data, 1'b0);
+  endtask
+
+  task automatic csr_read_ok(logic [15:0] address, output logic [31:0] read_data);
+    bit error;
+    csr_access(1'b0, address, 32'h0, read_data, error);
+    if (error) begin
+      fail($sformatf("read of %h gave csr_error", address));
+    end
+  endtask
+
+  task automatic csr_expect(logic [15:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] read_data;
+    csr_read_ok(address, read_data);
+    if ((read_data & mask) != (expected & mask)) begin
+      fail($sformatf("%s: register %h reads %h, expected %h (mask %h)", what, address, read_data, expected, mask));
+    end
+  endtask
+
+  task automatic csr_expect_error(bit write, logic [15:0] address, logic [31:0] data);
+    logic [31:0] read_data;
+    bit error;
+    csr_access(write, address, data, read_data, error);
+    if (!error) begin
+      fail($sformatf("%s at %h did not give csr_error", write ? "write" : "read", address));
+    end
+  endtask
+
+  task automatic program_profile(int pipe, int id, int base, logic [7:0] enable);
+    logic [31:0] word;
+    word = {8'h0, enable, 5'h0, 11'(base)};
+    csr_write_ok(profile_address(pipe, id), word);
+    model.write_profile(pipe, id, word);
+  endtask
+
+  // Counter pair through the packets word and the bytes snapshot
+  task automatic counter_pair(int index, bit clear, output longint unsigned packets, output longint unsigned bytes,
+                              output realtime requested_ns, output realtime acknowledged_ns);
+    logic [31:0] read_data;
+    bit error;
+    csr_access(1'b0, packets_address(index, clear), 32'h0, read_data, error);
+    requested_ns = csr_request_ns;
+    acknowledged_ns = csr_ack_ns;
+    if (error || read_data[31:24] != 8'h0) begin
+      fail($sformatf("packets word of counter %0d: data %h error %b", index, read_data, error));
+    end
+    packets = read_data[23:0];
+    csr_access(1'b0, bytes_address(index, clear), 32'h0, read_data, error);
+    if (error) begin
+      fail($sformatf("bytes word of counter %0d gave csr_error after its packets word", index));
+    end
+    bytes = read_data;
+  endtask
+
+  task automatic counter_expect(int index, longint unsigned packets, longint unsigned bytes, string what);
+    longint unsigned got_packets;
+    longint unsigned got_bytes;
+    realtime requested_ns;
+    realtime acknowledged_ns;
+    counter_pair(index, 1'b0, got_packets, got_bytes, requested_ns, acknowledged_ns);
+    if (got_packets != packets || got_bytes != bytes) begin
+      fail($sformatf("%s: counter %0d reads %0d packets %0d bytes, expected %0d %0d", what, index, got_packets,
+                     got_bytes, packets, bytes));
+    end
+  endtask
+
+  task automatic counter_expect_model(int index, string what);
+    counter_expect(index, model.expected_packets(index), model.expected_bytes(index), what);
+  endtask
+
+  task automatic counter_preset(int index, longint unsigned packets, longint unsigned bytes);
+    csr_write_ok(packets_address(index, 1'b0), 32'(packets));
+    csr_write_ok(bytes_address(index, 1'b0), 32'(bytes));
+    model.set_counter(index, packets, bytes);
+  endtask
+
+  // Read or read-and-clear of a traced counter while its stream runs
+  task automatic traced_operation(int index, bit clear);
+    counter_trace trace;
+    longint unsigned packets;
+    longint unsigned bytes;
+    realtime requested_ns;
+    realtime acknowledged_ns;
+    int lowest;
+    int highest;
+    int count;
+    trace = model.traces[index];
+    counter_pair(index, clear, packets, bytes, requested_ns, acknowledged_ns);
+    lowest = trace.count_before(requested_ns - QUIET_CYCLES * core_period_ns);
+    highest = trace.count_before(acknowledged_ns);
+    count = trace.match(packets, bytes, lowest, highest);
+    if (count < 0) begin
+      fail($sformatf("%s of counter %0d returned %0d packets %0d bytes, no prefix of its %0d updates (settled %0d, cut %0d, window %0d..%0d) gives that",
+                     clear ? "read-and-clear" : "read", index, packets, bytes, trace.length(), trace.settled, trace.cut,
+                     lowest, highest));
+    end else if (clear) begin
+      trace.clear_at(count);
+    end else begin
+      trace.settled = count;
+    end
+  endtask
+
+  // Final value of a traced counter once its stream has stopped
+  task automatic traced_final(int index, string what);
+    counter_expect(index, model.expected_packets(index), model.expected_bytes(index), what);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // Traffic set-ups
+
+  // Every port gets ids mapped to random bases with all classes on, so the updates spread
+  // evenly over slices and banks
+  task automatic setup_uniform(int ids_per_port, output update_t lists[PIPES][$]);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      lists[pipe].delete();
+      for (int id = 0; id < ids_per_port; id++) begin
+        program_profile(pipe, id, int'(random.below(COUNTERS)), 8'hFF);
+        lists[pipe].push_back(make_update(id, 0));
+      end
+    end
+  endtask
+
+  // Updates of every port all land in one bank, each id on its own entry
+  task automatic setup_bank(int slice, int bank, int ids_per_port, int first_entry, int first_id,
+                           output update_t lists[PIPES][$]);
+    int entry;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      lists[pipe].delete();
+      for (int id = 0; id < ids_per_port; id++) begin
+        entry = (first_entry + pipe * ids_per_port + id) % ENTRIES;
+        program_profile(pipe, first_id + id, counter_index(slice, bank, entry), 8'h01);
+        lists[pipe].push_back(make_update(first_id + id, 0));
+      end
+    end
+  endtask
+
+  task automatic swap_and_check(string name);
+    int target;
+    target = exports_done + 1;
+    expected_exports.push_back(model.swap(name));
+    csr_write_ok(EPOCH_CTRL, 32'h1);
+    wait_exports(target, 40000);
+  endtask
+
+  function automatic void print_figure(string name, real value);
+    $display("FIGURE %s %0.4f", name, value);
+  endfunction
+
+  // ---------------------------------------------------------------------------------------
+  // Runs
+
+  task automatic run_workload();
+    update_t lists[PIPES][$];
+    longint unsigned start_accepted;
+    longint unsigned window_accepted;
+    real worst_low;
+    int window;
+    setup_uniform(16, lists);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      start_uniform(pipe, lists[pipe], 100);
+    end
+    wait_cycles(500);
+    window = 12000;
+    start_accepted = 0;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      start_accepted += accepted_total[pipe];
+      ready_low_cycles[pipe] = 0;
+    end
+    measured_cycles = 0;
+    measuring = 1'b1;
+    print_figure("workload_start_ns", $realtime);
+    wait_cycles(window);
+    measuring = 1'b0;
+    print_figure("workload_end_ns", $realtime);
+    window_accepted = 0;
+    worst_low = 0.0;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      window_accepted += accepted_total[pipe];
+      if (real'(ready_low_cycles[pipe]) > worst_low) begin
+        worst_low = real'(ready_low_cycles[pipe]);
+      end
+    end
+    window_accepted -= start_accepted;
+    print_figure("updates_per_cycle", real'(window_accepted) / real'(measured_cycles));
+    print_figure("ready_low_pct", 100.0 * worst_low / real'(measured_cycles));
+    quiesce();
+    swap_and_check("after workload");
+  endtask
+
+  task automatic hammer_window(output real rate);
+    longint unsigned start_accepted;
+    longint unsigned end_accepted;
+    int waited;
+    ready_low_seen = 4'b0;
+    waited = 0;
+    while (ready_low_seen != 4'hF && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (ready_low_seen != 4'hF) begin
+      fail($sformatf("hammer: ports %b never saw ready low, so the bank queues never filled", ~ready_low_seen));
+    end
+    start_accepted = 0;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      start_accepted += accepted_total[pipe];
+    end
+    wait_cycles(2000);
+    end_accepted = 0;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      end_accepted += accepted_total[pipe];
+    end
+    rate = real'(end_accepted - start_accepted) / 2000.0;
+  endtask
+
+  task automatic run_hammer();
+    update_t lists[PIPES][$];
+    real rate;
+    setup_bank(1, 1, 6, 40, 0, lists);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      start_source(pipe, lists[pipe], -1, 1'b0, 100);
+    end
+    hammer_window(rate);
+    print_figure("hammer_updates_per_cycle", rate);
+    quiesce();
+    swap_and_check("after hammer");
+  endtask
+
+  task automatic run_spacing();
+    update_t lists[PIPES][$];
+    update_t order[$];
+    int first;
+    // one port per bank, same-counter pairs at every distance
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      lists[pipe].delete();
+      for (int id = 0; id < 12; id++) begin
+        program_profile(pipe, id, counter_index(pipe, pipe % 2, 16 * id + pipe), 8'h01);
+        lists[pipe].push_back(make_update(id, 0));
+      end
+    end
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      order.delete();
+      for (int round = 0; round < 6; round++) begin
+        for (int distance = 1; distance <= 9; distance++) begin
+          first = (round + distance + pipe) % 12;
+          order.push_back(lists[pipe][first]);
+          for (int filler = 1; filler < distance; filler++) begin
+            order.push_back(lists[pipe][(first + filler) % 12]);
+          end
+          order.push_back(lists[pipe][first]);
+        end
+      end
+      start_source(pipe, order, order.size() * 4, 1'b0, 100);
+    end
+    quiesce();
+    swap_and_check("pairs at distance 1 to 9, one port per bank");
+    // all ports in one bank on three counters, random distances
+    setup_bank(2, 0, 3, 200, 0, lists);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      for (int id = 0; id < 3; id++) begin
+        program_profile(pipe, id, counter_index(2, 0, 200 + id), 8'h01);
+      end
+      start_source(pipe, lists[pipe], 1500, 1'b1, 60 + 10 * pipe);
+    end
+    quiesce();
+    swap_and_check("four ports on three counters of one bank");
+    // a counter whose updates come every other cycle with random gaps
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      start_source(pipe, lists[pipe], 600, 1'b1, 20);
+    end
+    quiesce();
+    swap_and_check("sparse updates on three counters");
+  endtask
+
+  task automatic inject_burst(int pipe, int id, int index, bit double, int burst, string what);
+    update_t single[$];
+    csr_write_ok(ECC_INJECT, {1'b1, 18'h0, double, 1'b0, 11'(index)});
+    csr_expect(ECC_INJECT, {1'b1, 18'h0, double, 1'b0, 11'(index)}, 32'h8000_17FF, {what, ": armed injection"});
+    // first write stores the bad word, the burst then reads it back once
+    single.push_back(make_update(id, 0));
+    start_source(pipe, single, 1, 1'b0, 100);
+    quiesce();
+    csr_expect(ECC_INJECT, 32'h0, 32'h8000_0000, {what, ": injection still armed after a write"});
+    if (double) begin
+      model.set_counter(index, 0, 0);
+    end
+    start_source(pipe, single, burst, 1'b0, 100);
+    quiesce();
+    counter_expect_model(index, what);
+  endtask
+
+  task automatic run_ecc();
+    update_t lists[PIPES][$];
+    update_t one[$];
+    int hammered;
+    int victim;
+    epoch_snapshot snapshot;
+    csr_write_ok(IRQ_ENABLE, 32'h7);
+    // one counter updated in every cycle by all four pipelines
+    hammered = counter_index(3, 1, 77);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      program_profile(pipe, 9, hammered, 8'h01);
+      one.delete();
+      one.push_back(make_update(9, 0));
+      start_source(pipe, one, -1, 1'b0, 100);
+    end
+    wait_cycles(50);
+    check_irq_low = 1'b1;
+    wait_cycles(1000);
+    quiesce();
+    check_irq_low = 1'b0;
+    counter_expect_model(hammered, "one counter hammered");
+    csr_expect(ECC_CORRECTED, 32'h0, 32'hFFFF_FFFF, "no corrected errors under the hammer");
+    csr_expect(ECC_UNCORRECTABLE, 32'h0, 32'hFFFF_FFFF, "no uncorrectable errors under the hammer");
+    csr_expect(ECC_LAST, 32'h0, 32'hFFFF_FFFF, "no ECC event logged under the hammer");
+    csr_expect(IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "no interrupt under the hammer");
+    // single error under a same-counter burst
+    victim = counter_index(3, 1, 78);
+    program_profile(0, 10, victim, 8'h01);
+    inject_burst(0, 10, victim, 1'b0, 40, "single error under a burst");
+    csr_expect(ECC_CORRECTED, 32'h1, 32'hFFFF_FFFF, "single error counted once");
+    csr_expect(ECC_UNCORRECTABLE, 32'h0, 32'hFFFF_FFFF, "single error is not uncorrectable");
+    csr_expect(ECC_LAST, {1'b1, 1'b0, 19'h0, 11'(victim)}, 32'hFFFF_FFFF, "single error logged");
+    csr_expect(IRQ_STATUS, 32'h2, 32'hFFFF_FFFF, "corrected error interrupt");
+    repeat (8) @(posedge reg_clk);
+    if (csr_irq !== 1'b1) begin
+      fail("csr_irq low with a corrected error pending and enabled");
+    end
+    csr_write_ok(IRQ_STATUS, 32'h2);
+    csr_write_ok(ECC_CORRECTED, 32'h0);
+    csr_write_ok(ECC_LAST, 32'h0);
+    repeat (8) @(posedge reg_clk);
+    if (csr_irq !== 1'b0) begin
+      fail("csr_irq still high after the status was cleared");
+    end
+    // double error restarts the counter from the burst
+    victim = counter_index(0, 0, 5);
+    program_profile(1, 11, victim, 8'h01);
+    inject_burst(1, 11, victim, 1'b1, 40, "double error under a burst");
+    csr_expect(ECC_UNCORRECTABLE, 32'h1, 32'hFFFF_FFFF, "double error counted once");
+    csr_expect(ECC_CORRECTED, 32'h0, 32'hFFFF_FFFF, "double error is not corrected");
+    csr_expect(ECC_LAST, {1'b1, 1'b1, 19'h0, 11'(victim)}, 32'hFFFF_FFFF, "double error logged");
+    csr_expect(IRQ_STATUS, 32'h1, 32'hFFFF_FFFF, "uncorrectable error interrupt");
+    csr_write_ok(IRQ_STATUS, 32'h7);
+    csr_write_ok(ECC_UNCORRECTABLE, 32'h0);
+    // errors found by a register read
+    victim = counter_index(1, 1, 200);
+    program_profile(2, 12, victim, 8'h01);
+    one.delete();
+    one.push_back(make_update(12, 0));
+    start_source(2, one, 3, 1'b0, 100);
+    quiesce();
+    csr_write_ok(ECC_INJECT, {1'b1, 20'h0, 11'(victim)});
+    start_source(2, one, 1, 1'b0, 100);
+    quiesce();
+    counter_expect_model(victim, "read of a counter with a single error");
+    csr_expect(ECC_CORRECTED, 32'h1, 32'hFFFF_FFFF, "single error found by a read");
+    csr_write_ok(ECC_INJECT, {1'b1, 18'h0, 1'b1, 1'b0, 11'(victim)});
+    start_source(2, one, 1, 1'b0, 100);
+    quiesce();
+    counter_expect(victim, 0, 0, "read of a counter with a double error");
+    csr_expect(ECC_UNCORRECTABLE, 32'h1, 32'hFFFF_FFFF, "double error found by a read");
+    model.set_counter(victim, 0, 0);
+    counter_expect(victim, 0, 0, "counter restarted by a read that found a double error");
+    csr_write_ok(IRQ_STATUS, 32'h7);
+    // errors found by the scanner only flag the record
+    csr_write_ok(ECC_CORRECTED, 32'h0);
+    csr_write_ok(ECC_UNCORRECTABLE, 32'h0);
+    victim = counter_index(2, 1, 9);
+    program_profile(3, 13, victim, 8'h01);
+    program_profile(3, 14, victim + 8, 8'h01);
+    one.delete();
+    one.push_back(make_update(13, 0));
+    one.push_back(make_update(14, 0));
+    start_source(3, one, 12, 1'b0, 100);
+    quiesce();
+    csr_write_ok(ECC_INJECT, {1'b1, 20'h0, 11'(victim)});
+    one.delete();
+    one.push_back(make_update(13, 0));
+    start_source(3, one, 1, 1'b0, 100);
+    quiesce();
+    csr_write_ok(ECC_INJECT, {1'b1, 18'h0, 1'b1, 1'b0, 11'(victim + 8)});
+    one.delete();
+    one.push_back(make_update(14, 0));
+    start_source(3, one, 1, 1'b0, 100);
+    quiesce();
+    snapshot = model.swap("scanner finds injected errors");
+    snapshot.corrected[victim] = 1'b1;
+    snapshot.uncorrectable[victim + 8] = 1'b1;
+    snapshot.packets[victim + 8] = 0;
+    snapshot.bytes[victim + 8] = 0;
+    expected_exports.push_back(snapshot);
+    csr_write_ok(EPOCH_CTRL, 32'h1);
+    wait_exports(1, 40000);
+    csr_expect(ECC_CORRECTED, 32'h0, 32'hFFFF_FFFF, "scanner findings are not counted");
+    csr_expect(ECC_UNCORRECTABLE, 32'h0, 32'hFFFF_FFFF, "scanner findings are not counted");
+    csr_expect(IRQ_STATUS, 32'h4, 32'hFFFF_FFFF, "only export done after a scan with errors");
+    swap_and_check("copy written back clean by the scanner");
+  endtask
+
+  task automatic run_read_clear();
+    update_t lists[PIPES][$];
+    update_t stream[$];
+    int watched;
+    int idle;
+    logic [31:0] read_data;
+    bit error;
+    watched = counter_index(2, 0, 17);
+    idle = counter_index(2, 0, 99);
+    program_profile(0, 5, watched, 8'h01);
+    void'(model.trace(watched));
+    setup_bank(2, 0, 4, 120, 0, lists);
+    stream.push_back(make_update(5, 0));
+    start_source(0, stream, -1, 1'b0, 100);
+    for (int pipe = 1; pipe < PIPES; pipe++) begin
+      start_source(pipe, lists[pipe], -1, 1'b1, 50);
+    end
+    wait_cycles(100);
+    for (int round = 0; round < 24; round++) begin
+      traced_operation(watched, round % 3 != 0);
+      if (round % 6 == 5) begin
+        // bytes word of another counter than the snapshot's
+        csr_access(1'b0, packets_address(idle, 1'b0), 32'h0, read_data, error);
+        csr_expect_error(1'b0, bytes_address(watched, 1'b0), 32'h0);
+        csr_expect_error(1'b0, bytes_address(watched, 1'b1), 32'h0);
+      end
+    end
+    quiesce();
+    traced_final(watched, "stream counter after reads and read-and-clears");
+    swap_and_check("after read-and-clear pairs");
+  endtask
+
+  task automatic run_saturate();
+    update_t stream[$];
+    int packets_edge;
+    int bytes_edge;
+    int both_edge;
+    logic [31:0] read_data;
+    bit error;
+    longint unsigned packets;
+    longint unsigned bytes;
+    realtime requested_ns;
+    realtime acknowledged_ns;
+    packets_edge = counter_index(0, 1, 3);
+    bytes_edge = counter_index(1, 0, 4);
+    both_edge = counter_index(3, 0, 250);
+    program_profile(0, 1, packets_edge, 8'h01);
+    program_profile(1, 1, bytes_edge, 8'h01);
+    program_profile(2, 1, both_edge, 8'h01);
+    // preset tag rules
+    csr_write_ok(packets_address(packets_edge, 1'b0), 32'h0000_0123);
+    csr_expect_error(1'b1, bytes_address(bytes_edge, 1'b0), 32'h0000_0456);
+    csr_expect_error(1'b1, packets_address(packets_edge, 1'b1), 32'h1);
+    csr_expect_error(1'b1, bytes_address(packets_edge, 1'b1), 32'h1);
+    counter_expect(bytes_edge, 0, 0, "preset with a mismatched tag has no effect");
+    // presets near the limits
+    counter_preset(packets_edge, PACKETS_MAX - 60, 1000);
+    counter_preset(bytes_edge, 5, BYTES_MAX - 300000);
+    counter_preset(both_edge, PACKETS_MAX - 3, BYTES_MAX - 20);
+    counter_expect_model(packets_edge, "packets preset");
+    counter_expect_model(bytes_edge, "bytes preset");
+    counter_expect_model(both_edge, "both preset");
+    void'(model.trace(packets_edge));
+    void'(model.trace(bytes_edge));
+    stream.push_back(make_update(1, 0));
+    for (int pipe = 0; pipe < 3; pipe++) begin
+      start_source(pipe, stream, 150, 1'b0, 70);
+    end
+    // reads and read-and-clears while both counters run into saturation
+    for (int round = 0; round < 4; round++) begin
+      traced_operation(packets_edge, 1'b0);
+      traced_operation(bytes_edge, 1'b0);
+    end
+    quiesce();
+    traced_final(packets_edge, "packets saturated");
+    traced_final(bytes_edge, "bytes saturated");
+    counter_expect(both_edge, PACKETS_MAX, BYTES_MAX, "both halves saturated");
+    model.set_counter(both_edge, PACKETS_MAX, BYTES_MAX);
+    // a saturated counter clears and counts again
+    counter_pair(both_edge, 1'b1, packets, bytes, requested_ns, acknowledged_ns);
+    if (packets != PACKETS_MAX || bytes != BYTES_MAX) begin
+      fail($sformatf("read-and-clear of a saturated counter gave %0d packets %0d bytes", packets, bytes));
+    end
+    model.set_counter(both_edge, 0, 0);
+    csr_expect(RECOVERY_PACKETS, 32'(PACKETS_MAX), 32'hFFFF_FFFF, "recovery packets of a saturated counter");
+    csr_expect(RECOVERY_BYTES, 32'(BYTES_MAX), 32'hFFFF_FFFF, "recovery bytes of a saturated counter");
+    csr_access(1'b0, bytes_address(both_edge, 1'b1), 32'h0, read_data, error);
+    if (error || read_data != 32'(BYTES_MAX)) begin
+      fail("bytes word of the clear region cleared again or lost its snapshot");
+    end
+    counter_expect(both_edge, 0, 0, "saturated counter after read-and-clear");
+    // read-and-clear against a saturated stream loses no update
+    counter_preset(packets_edge, PACKETS_MAX - 20, 77);
+    counter_preset(bytes_edge, 9, BYTES_MAX - 50000);
+    for (int pipe = 0; pipe < 3; pipe++) begin
+      start_source(pipe, stream, 200, 1'b0, 100);
+    end
+    for (int round = 0; round < 3; round++) begin
+      traced_operation(packets_edge, 1'b1);
+      traced_operation(bytes_edge, 1'b1);
+    end
+    quiesce();
+    traced_final(packets_edge, "after read-and-clear of a saturated packets count");
+    traced_final(bytes_edge, "after read-and-clear of a saturated bytes count");
+    traced_final(both_edge, "restarted counter");
+    swap_and_check("after saturation");
+  endtask
+
+  task automatic run_export();
+    update_t lists[PIPES][$];
+    int target;
+    logic [31:0] read_data;
+    // swap straight after reset, with a second request during the export
+    expected_exports.push_back(model.swap("first copy straight after reset"));
+    csr_write_ok(EPOCH_CTRL, 32'h1);
+    csr_read_ok(EPOCH_CTRL, read_data);
+    if (read_data[1] !== 1'b1 || read_data[3:2] !== 2'd1) begin
+      fail($sformatf("EPOCH_CTRL %h during the first export: expected busy and epoch 1", read_data));
+    end
+    expected_exports.push_back(model.swap("second copy straight after reset"));
+    csr_write_ok(EPOCH_CTRL, 32'h1);
+    csr_write_ok(EPOCH_CTRL, 32'h1);
+    csr_read_ok(EPOCH_CTRL, read_data);
+    if (read_data[0] !== 1'b1 && exports_done == 0) begin
+      fail($sformatf("EPOCH_CTRL %h: a swap requested during an export is not pending", read_data));
+    end
+    wait_exports(2, 20000);
+    wait_cycles(3000);
+    if (exports_done != 2) begin
+      fail($sformatf("%0d exports after two merged requests during one export", exports_done));
+    end
+    csr_expect(EPOCH_CTRL, 32'h8, 32'hF, "two swaps done, nothing pending");
+    csr_expect(IRQ_STATUS, 32'h4, 32'h4, "export done");
+    // swaps under traffic and long back-pressure
+    setup_uniform(16, lists);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      start_uniform(pipe, lists[pipe], 80);
+    end
+    ready_mode = READY_STALLS;
+    ready_percent = 70;
+    stall_left = 2500;
+    for (int swap = 0; swap < 4; swap++) begin
+      wait_cycles(800);
+      target = exports_done + 1;
+      csr_write_ok(EPOCH_CTRL, 32'h1);
+      wait_cycles(300);
+      csr_write_ok(EPOCH_CTRL, 32'h1);
+      wait_exports(target + 1, 60000);
+    end
+    quiesce();
+    wait_cycles(3000);
+    ready_mode = READY_ALWAYS;
+    model.settle_from_exports();
+    swap_and_check("every count exported once over the traffic epochs");
+    csr_expect(EPOCH_CTRL, 32'(((exports_done) % 4) << 2), 32'hF, "epoch number after the traffic swaps");
+  endtask
+
+  task automatic run_profile();
+    update_t lists[PIPES][$];
+    update_t moved[$];
+    logic [31:0] word;
+    counter_trace trace;
+    int old_index;
+    int new_index;
+    int after_write;
+    int before_write;
+    int count;
+    longint unsigned packets;
+    longint unsigned bytes;
+    realtime requested_ns;
+    realtime acknowledged_ns;
+    setup_bank(0, 1, 5, 10, 0, lists);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      start_source(pipe, lists[pipe], -1, 1'b0, 100);
+    end
+    wait_cycles(100);
+    // reads of entries in use, writes of entries next to them
+    for (int round = 0; round < 6; round++) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        csr_expect(profile_address(pipe, round % 5), model.profile[pipe][round % 5], 32'hFFFF_FFFF,
+                   "profile entry in use during the hammer");
+        word = random.next();
+        csr_write_ok(profile_address(pipe, 100 + round), word);
+        model.write_profile(pipe, 100 + round, word);
+        csr_write_ok(profile_address(pipe, round % 5), model.profile[pipe][round % 5]);
+        csr_expect(profile_address(pipe, 100 + round), word & PROFILE_MASK, 32'hFFFF_FFFF, "profile entry written");
+      end
+    end
+    // an entry in use moves to another counter
+    old_index = counter_index(0, 1, 200);
+    new_index = counter_index(0, 1, 201);
+    program_profile(0, 20, old_index, 8'h01);
+    moved.push_back(make_update(20, 0));
+    start_source(0, moved, -1, 1'b0, 100);
+    trace = model.trace(old_index);
+    wait_cycles(300);
+    csr_write_ok(profile_address(0, 20), {8'h0, 8'h01, 5'h0, 11'(new_index)});
+    after_write = trace.count_before(csr_ack_ns);
+    before_write = trace.count_before(csr_request_ns - QUIET_CYCLES * core_period_ns);
+    wait_cycles(300);
+    quiesce();
+    counter_pair(old_index, 1'b0, packets, bytes, requested_ns, acknowledged_ns);
+    count = trace.match(packets, bytes, before_write, after_write);
+    if (count < 0) begin
+      fail($sformatf("old counter of a moved entry holds %0d packets %0d bytes, no prefix of the %0d updates up to the write",
+                     packets, bytes, after_write));
+      count = 0;
+    end
+    counter_expect(new_index, trace.length() - count, trace.prefix_bytes[trace.length()] - trace.prefix_bytes[count],
+                   "new counter of a moved entry");
+    model.traces.delete(old_index);
+    model.write_profile(0, 20, {8'h0, 8'h01, 5'h0, 11'(new_index)});
+    model.set_counter(old_index, packets, bytes);
+    model.set_counter(new_index, trace.length() - count, trace.prefix_bytes[trace.length()] - trace.prefix_bytes[count]);
+    swap_and_check("hammer with profile accesses");
+  endtask
+
+  // Register reset at a chosen delay after a request is raised
+  //
+  // kind 0: read-and-clear with csr_req held through the reset
+  // kind 1: read-and-clear dropped at the reset, recovery read first afterwards
+  // kind 2: read of SCRATCH dropped at the reset, read-and-clear first afterwards
+  // kind 3: write of SCRATCH with csr_req held through the reset
+  task automatic reg_reset_case(int kind, realtime delay_ns, realtime width_ns, int watched, int iteration);
+    bit held;
+    bit seen;
+    bit timed_out;
+    logic [31:0] first_data;
+    logic first_error;
+    logic [31:0] read_data;
+    bit error;
+    logic [31:0] scratch_value;
+    logic [15:0] address;
+    bit write;
+    realtime raised_ns;
+    counter_trace trace;
+    longint unsigned packets;
+    longint unsigned bytes;
+    int count;
+    trace = model.traces[watched];
+    held = (kind == 0 || kind == 3);
+    scratch_value = {8'h5A, 24'(iteration * 4099 + 17)};
+    if (kind == 2) begin
+      csr_write_ok(SCRATCH, scratch_value);
+    end
+    csr_write_ok(RECOVERY_INDEX, 32'h0);
+    write = (kind == 3);
+    address = (kind <= 1) ? packets_address(watched, 1'b1) : SCRATCH;
+    csr_raise(write, address, scratch_value);
+    raised_ns = $realtime;
+    seen = 1'b0;
+    first_data = 32'h0;
+    first_error = 1'b0;
+    fork
+      begin
+        #(delay_ns);
+        reg_rst_n = 1'b0;
+        if (!held) begin
+          csr_req = 1'b0;
+        end
+        #(width_ns);
+        reg_rst_n = 1'b1;
+        if (!held) begin
+          csr_set(1'b0, (kind == 1) ? RECOVERY_INDEX : packets_address(watched, 1'b1), 32'h0);
+        end
+      end
+      begin
+        while (reg_rst_n === 1'b1) begin
+          @(posedge reg_clk);
+          if (reg_rst_n === 1'b1 && csr_ack === 1'b1 && !seen) begin
+            seen = 1'b1;
+            first_data = csr_rdata;
+            first_error = csr_error;
+            if (!held) begin
+              csr_drop();
+              while (reg_rst_n === 1'b1 && csr_ack === 1'b1) begin
+                @(posedge reg_clk);
+              end
+            end
+          end
+        end
+      end
+    join
+    if (held) begin
+      csr_wait_ack(1'b1, timed_out);
+      read_data = csr_rdata;
+      error = csr_error;
+      if (seen && (read_data !== first_data || error !== first_error)) begin
+        fail($sformatf("reg reset kind %0d at %0.1f ns: held request answered %h/%b before the reset and %h/%b after",
+                       kind, delay_ns, first_data, first_error, read_data, error));
+      end
+      if (error) begin
+        fail($sformatf("reg reset kind %0d at %0.1f ns: held request answered with csr_error", kind, delay_ns));
+      end
+      csr_drop();
+      csr_wait_ack(1'b0, timed_out);
+      if (kind == 0) begin
+        csr_read_ok(bytes_address(watched, 1'b1), bytes);
+        count = trace.match(read_data[23:0], bytes, 0, trace.count_before($realtime));
+        if (count < 0) begin
+          fail($sformatf("reg reset kind 0 at %0.1f ns: held read-and-clear gave %0d packets %0d bytes, not a prefix",
+                         delay_ns, read_data[23:0], bytes));
+        end else begin
+          trace.clear_at(count);
+        end
+      end else begin
+        csr_expect(SCRATCH, scratch_value, 32'hFFFF_FFFF, "write held through a reg reset");
+      end
+      return;
+    end
+    // dropped request: the next access was raised together with the end of the reset
+    csr_finish(read_data, error);
+    if (kind == 1) begin
+      if (read_data[31]) begin
+        if (read_data[10:0] != 11'(watched)) begin
+          fail($sformatf("reg reset kind 1 at %0.1f ns: recovery index %h", delay_ns, read_data));
+        end
+        csr_read_ok(RECOVERY_PACKETS, read_data);
+        packets = read_data[23:0];
+        if (seen && !first_error && first_data != read_data) begin
+          fail($sformatf("reg reset kind 1 at %0.1f ns: answered %h before the reset, recovery holds %h", delay_ns,
+                         first_data, read_data));
+        end
+        csr_read_ok(RECOVERY_BYTES, read_data);
+        bytes = read_data;
+        count = trace.match(packets, bytes, 0, trace.count_before($realtime));
+        if (count < 0) begin
+          fail($sformatf("reg reset kind 1 at %0.1f ns: recovered %0d packets %0d bytes, not a prefix", delay_ns,
+                         packets, bytes));
+        end else begin
+          trace.clear_at(count);
+        end
+      end else if (seen && !first_error) begin
+        fail($sformatf("reg reset kind 1 at %0.1f ns: answered read-and-clear left no recovery record", delay_ns));
+      end
+    end else begin
+      if (error || read_data[31:24] != 8'h0) begin
+        fail($sformatf("reg reset kind 2 at %0.1f ns: first read-and-clear after the reset got %h error %b (old access read %h)",
+                       delay_ns, read_data, error, scratch_value));
+      end
+      csr_read_ok(bytes_address(watched, 1'b1), bytes);
+      count = trace.match(read_data[23:0], bytes, 0, trace.count_before($realtime));
+      if (count < 0) begin
+        fail($sformatf("reg reset kind 2 at %0.1f ns: read-and-clear after the reset gave %0d packets %0d bytes, not a prefix",
+                       delay_ns, read_data[23:0], bytes));
+      end else begin
+        trace.clear_at(count);
+      end
+      if (seen && (first_error || first_data != scratch_value)) begin
+        fail($sformatf("reg reset kind 2 at %0.1f ns: SCRATCH read gave %h error %b before the reset", delay_ns,
+                       first_data, first_error));
+      end
+    end
+  endtask
+
+  task automatic run_reg_reset();
+    update_t lists[PIPES][$];
+    update_t stream[$];
+    int watched;
+    realtime delay_ns;
+    watched = counter_index(1, 1, 33);
+    setup_uniform(8, lists);
+    program_profile(0, 30, watched, 8'h01);
+    void'(model.trace(watched));
+    stream.push_back(make_update(30, 0));
+    start_source(0, stream, -1, 1'b0, 50);
+    for (int pipe = 1; pipe < PIPES; pipe++) begin
+      start_uniform(pipe, lists[pipe], 100);
+    end
+    for (int step = 0; step < 14; step++) begin
+      delay_ns = 1.3 + 9.0 * step;
+      for (int kind = 0; kind < 4; kind++) begin
+        reg_reset_case(kind, delay_ns, 4.0 * REG_PERIOD_NS + real'(step % 3) * 3.7, watched, step * 4 + kind);
+      end
+    end
+    quiesce();
+    traced_final(watched, "stream counter after register resets");
+    swap_and_check("after register resets");
+  endtask
+
+  // Core reset at a chosen delay after a request is raised
+  //
+  // kind 0: write of SCRATCH
+  // kind 1: read of SCRATCH
+  // kind 2: read-and-clear of a counter with a stream
+  // kind 3: write of SCRATCH raised while the core is in reset
+  task automatic core_reset_case(int kind, realtime delay_ns, int iteration, int watched);
+    logic [31:0] value;
+    logic [31:0] read_data;
+    bit error;
+    bit timed_out;
+    logic [15:0] address;
+    longint unsigned before_packets;
+    update_t stream[$];
+    value = {8'hC3, 24'(iteration * 7919 + 5)};
+    // a fresh id each time, programmed before the port uses it
+    program_profile(0, 100 + iteration, watched, 8'h01);
+    void'(model.trace(watched));
+    stream.push_back(make_update(100 + iteration, 0));
+    start_source(0, stream, -1, 1'b0, 100);
+    if (kind == 1) begin
+      csr_write_ok(SCRATCH, value);
+    end
+    wait_cycles(60);
+    before_packets = model.traces[watched].length();
+    address = (kind == 2) ? packets_address(watched, 1'b1) : SCRATCH;
+    if (kind == 3) begin
+      fork
+        pulse_core_reset(6.0 * core_period_ns + delay_ns);
+        begin
+          #(2.0 * core_period_ns);
+          csr_access(1'b1, SCRATCH, value, read_data, error);
+        end
+      join
+      if (error) begin
+        fail($sformatf("core reset kind 3: write raised during the reset got csr_error"));
+      end
+      wait_core_open();
+      csr_expect(SCRATCH, value, 32'hFFFF_FFFF, "write raised during a core reset runs after the sweep");
+      return;
+    end
+    fork
+      begin
+        #(delay_ns);
+        pulse_core_reset(4.0 * core_period_ns + real'(iteration % 5) * 1.1);
+      end
+      csr_access(kind == 0, address, value, read_data, error);
+    join
+    wait_core_open();
+    if (error) begin
+      csr_expect(SCRATCH, 32'h0, 32'hFFFF_FFFF, "register state after an access answered with an error");
+      return;
+    end
+    case (kind)
+      0: begin
+        csr_read_ok(SCRATCH, read_data);
+        if (read_data != value && read_data != 32'h0) begin
+          fail($sformatf("core reset kind 0 at %0.1f ns: SCRATCH %h after a write of %h", delay_ns, read_data, value));
+        end
+      end
+      1: begin
+        if (read_data != value && read_data != 32'h0) begin
+          fail($sformatf("core reset kind 1 at %0.1f ns: SCRATCH read %h, written %h", delay_ns, read_data, value));
+        end
+      end
+      default: begin
+        if (read_data[31:24] != 8'h0 || read_data[23:0] > before_packets + QUIET_CYCLES + 200) begin
+          fail($sformatf("core reset kind 2 at %0.1f ns: read-and-clear gave %h", delay_ns, read_data));
+        end
+      end
+    endcase
+  endtask
+
+  task automatic run_core_reset();
+    update_t lists[PIPES][$];
+    int watched;
+    real rate;
+    watched = counter_index(3, 0, 12);
+    // every port keeps offering updates across the resets
+    for (int pipe = 1; pipe < PIPES; pipe++) begin
+      lists[pipe].delete();
+      lists[pipe].push_back(make_update(pipe, 0));
+      lists[pipe].push_back(make_update(pipe + 40, 3));
+      start_source(pipe, lists[pipe], -1, 1'b1, 60);
+    end
+    for (int step = 0; step < 12; step++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        core_reset_case(kind, 0.7 + 11.0 * step + real'(kind) * 2.9, step * 4 + kind, watched);
+      end
+    end
+    // drops since the last reset, all updates having no profile
+    stop_sources();
+    quiesce();
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      csr_expect(DROP_COUNT0 + 16'(pipe), 32'(model.drop_count[pipe]), 32'hFFFF_FFFF, "drops after a core reset");
+    end
+    // counts from before a core reset never come back
+    setup_uniform(8, lists);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      start_uniform(pipe, lists[pipe], 100);
+    end
+    ready_mode = READY_RANDOM;
+    ready_percent = 30;
+    wait_cycles(1500);
+    csr_write_ok(EPOCH_CTRL, 32'h1);
+    wait_cycles(1500);
+    pulse_core_reset(5.0 * core_period_ns);
+    ready_mode = READY_ALWAYS;
+    wait_core_open();
+    expected_exports.push_back(model.swap("first copy after a reset in mid-export"));
+    csr_write_ok(EPOCH_CTRL, 32'h1);
+    wait_exports(1, 20000);
+    expected_exports.push_back(model.swap("second copy after a reset in mid-export"));
+    csr_write_ok(EPOCH_CTRL, 32'h1);
+    wait_exports(2, 20000);
+    // minimum-width reset in mid-hammer, then a hammer that loses nothing
+    setup_bank(1, 0, 6, 0, 0, lists);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      start_source(pipe, lists[pipe], -1, 1'b0, 100);
+    end
+    wait_cycles(500);
+    @(posedge core_clk);
+    #(0.3 * core_period_ns);
+    pulse_core_reset(4.0 * core_period_ns);
+    wait_core_open();
+    setup_bank(1, 0, 6, 0, 16, lists);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      start_source(pipe, lists[pipe], -1, 1'b0, 100);
+    end
+    hammer_window(rate);
+    if (rate < 0.99) begin
+      fail($sformatf("hammer after a minimum-width core reset drains %0.4f updates per cycle", rate));
+    end
+    quiesce();
+    swap_and_check("hammer after a minimum-width core reset");
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] read_data;
+    bit error;
+    update_t list[$];
+    int counter;
+    int epoch;
+    // no snapshot since reset
+    csr_expect_error(1'b0, bytes_address(5, 1'b0), 32'h0);
+    csr_expect_error(1'b0, bytes_address(5, 1'b1), 32'h0);
+    // reset values
+    for (int offset = 0; offset < 16; offset++) begin
+      csr_expect(EPOCH_CTRL + 16'(offset), 32'h0, 32'hFFFF_FFFF, "reset value");
+    end
+    // read and write access
+    csr_write_ok(SCRATCH, 32'hA5C3_5A3C);
+    csr_expect(SCRATCH, 32'hA5C3_5A3C, 32'hFFFF_FFFF, "SCRATCH");
+    csr_write_ok(SCRATCH, 32'hFFFF_FFFF);
+    csr_expect(SCRATCH, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "SCRATCH");
+    csr_write_ok(IRQ_ENABLE, 32'hFFFF_FFFF);
+    csr_expect(IRQ_ENABLE, 32'h7, 32'hFFFF_FFFF, "IRQ_ENABLE holds three bits");
+    csr_write_ok(IRQ_ENABLE, 32'h0);
+    csr_write_ok(ECC_INJECT, 32'h0000_15A5);
+    csr_expect(ECC_INJECT, 32'h0000_15A5, 32'h8000_17FF, "ECC_INJECT fields");
+    csr_write_ok(ECC_INJECT, 32'h0);
+    csr_write_ok(profile_address(2, 8'h7F), 32'hFFFF_FFFF);
+    model.write_profile(2, 8'h7F, 32'hFFFF_FFFF);
+    csr_expect(profile_address(2, 8'h7F), PROFILE_MASK, 32'hFFFF_FFFF, "profile word keeps base and enable only");
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (pipe != 2) begin
+        csr_expect(profile_address(pipe, 8'h7F), 32'h0, 32'hFFFF_FFFF, "profile tables are separate");
+      end
+    end
+    program_profile(2, 8'h7F, 0, 8'h00);
+    // unmapped addresses and the clear region answer with an error and change nothing
+    for (int item = 0; item < 8; item++) begin
+      logic [15:0] address;
+      case (item)
+        0: address = 16'h2400;
+        1: address = 16'h2FFF;
+        2: address = 16'h3010;
+        3: address = 16'h30FF;
+        4: address = 16'h3100;
+        5: address = 16'h4000;
+        6: address = 16'h8000;
+        default: address = 16'hFFFF;
+      endcase
+      csr_expect_error(1'b0, address, 32'h0);
+      csr_expect_error(1'b1, address, 32'h1234_5678);
+    end
+    csr_expect_error(1'b1, packets_address(7, 1'b1), 32'h1);
+    csr_expect_error(1'b1, bytes_address(7, 1'b1), 32'h1);
+    csr_expect(SCRATCH, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "SCRATCH after errored writes");
+    counter_expect(7, 0, 0, "counter after writes to the clear region");
+    // drop counts
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      program_profile(pipe, 1, 64 * pipe, 8'h08);
+      list.delete();
+      for (int event_class = 0; event_class < 8; event_class++) begin
+        list.push_back(make_update(1, event_class));
+      end
+      start_source(pipe, list, 40 + 8 * pipe, 1'b0, 50);
+    end
+    quiesce();
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      csr_expect(DROP_COUNT0 + 16'(pipe), 32'(model.drop_count[pipe]), 32'hFFFF_FFFF, "drop count");
+      counter_expect_model(64 * pipe + 3, "counter of the enabled class");
+    end
+    csr_write_ok(DROP_COUNT0 + 16'h1, 32'h0);
+    model.drop_count[1] = 0;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      csr_expect(DROP_COUNT0 + 16'(pipe), 32'(model.drop_count[pipe]), 32'hFFFF_FFFF, "drop count after clearing one");
+    end
+    // read-and-clear recovery
+    counter = 64 * 2 + 3;
+    counter_expect_model(counter, "counter before read-and-clear");
+    csr_read_ok(packets_address(counter, 1'b1), read_data);
+    csr_expect(RECOVERY_INDEX, {1'b1, 20'h0, 11'(counter)}, 32'hFFFF_FFFF, "recovery index");
+    csr_expect(RECOVERY_PACKETS, 32'(model.packets[counter]), 32'hFFFF_FFFF, "recovery packets");
+    csr_expect(RECOVERY_BYTES, 32'(model.bytes[counter]), 32'hFFFF_FFFF, "recovery bytes");
+    model.set_counter(counter, 0, 0);
+    csr_write_ok(RECOVERY_INDEX, 32'h0);
+    csr_expect(RECOVERY_INDEX, 32'h0, 32'hFFFF_F800, "recovery valid cleared");
+    // interrupts
+    csr_write_ok(IRQ_ENABLE, 32'h4);
+    swap_and_check("register run, first swap");
+    csr_expect(IRQ_STATUS, 32'h4, 32'hFFFF_FFFF, "export done status");
+    repeat (8) @(posedge reg_clk);
+    if (csr_irq !== 1'b1) begin
+      fail("csr_irq low with export done pending and enabled");
+    end
+    csr_write_ok(IRQ_STATUS, 32'h3);
+    csr_expect(IRQ_STATUS, 32'h4, 32'hFFFF_FFFF, "write of ones to other bits keeps export done");
+    csr_write_ok(IRQ_ENABLE, 32'h3);
+    repeat (8) @(posedge reg_clk);
+    if (csr_irq !== 1'b0) begin
+      fail("csr_irq high with export done disabled");
+    end
+    csr_write_ok(IRQ_ENABLE, 32'h4);
+    csr_write_ok(IRQ_STATUS, 32'h4);
+    csr_expect(IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "export done cleared");
+    repeat (8) @(posedge reg_clk);
+    if (csr_irq !== 1'b0) begin
+      fail("csr_irq high after its status was cleared");
+    end
+    // ECC event registers clear on write
+    csr_write_ok(ECC_INJECT, {1'b1, 20'h0, 11'(64 + 3)});
+    list.delete();
+    list.push_back(make_update(1, 3));
+    start_source(1, list, 1, 1'b0, 100);
+    quiesce();
+    start_source(1, list, 1, 1'b0, 100);
+    quiesce();
+    csr_expect(ECC_CORRECTED, 32'h1, 32'hFFFF_FFFF, "corrected count");
+    csr_expect(ECC_LAST, {1'b1, 1'b0, 19'h0, 11'(64 + 3)}, 32'hFFFF_FFFF, "last event");
+    csr_write_ok(ECC_CORRECTED, 32'h0);
+    csr_write_ok(ECC_LAST, 32'h0);
+    csr_expect(ECC_CORRECTED, 32'h0, 32'hFFFF_FFFF, "corrected count cleared");
+    csr_expect(ECC_LAST, 32'h0, 32'h8000_0000, "last event cleared");
+    csr_write_ok(IRQ_STATUS, 32'h7);
+    // epoch timer, including a restart by a second write
+    csr_read_ok(EPOCH_CTRL, read_data);
+    epoch = read_data[3:2];
+    csr_write_ok(EPOCH_TIMER, 32'd3000);
+    csr_expect(EPOCH_TIMER, 32'd3000, 32'hFFFF_FFFF, "timer period");
+    wait_cycles(2000);
+    csr_write_ok(EPOCH_TIMER, 32'd3000);
+    wait_cycles(1800);
+    csr_expect(EPOCH_CTRL, 32'(epoch << 2), 32'hC, "no swap before the restarted period ends");
+    wait_cycles(1400 + 2 * 3000);
+    csr_expect(EPOCH_CTRL, 32'(((epoch + 3) % 4) << 2), 32'hC, "three timer swaps");
+    csr_write_ok(EPOCH_TIMER, 32'h0);
+    csr_read_ok(EPOCH_CTRL, read_data);
+    epoch = read_data[3:2];
+    wait_cycles(7000);
+    csr_expect(EPOCH_CTRL, 32'(epoch << 2), 32'hC, "timer off");
+    if (exports_done != 4) begin
+      fail($sformatf("%0d exports in the register run, expected one by request and three by the timer", exports_done));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // Start
+
+  initial begin
+    upd_valid = 4'b0;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      upd_id[pipe] = 8'h0;
+      upd_class[pipe] = 3'h0;
+      upd_length[pipe] = 14'h0;
+      holding[pipe] = 1'b0;
+      accepted_total[pipe] = 0;
+      ready_low_cycles[pipe] = 0;
+      source_left[pipe] = 0;
+      source_duty[pipe] = 100;
+      source_random[pipe] = 1'b0;
+      source_any_class[pipe] = 1'b0;
+      pattern_position[pipe] = 0;
+      current[pipe] = '0;
+    end
+    exp_tready = 1'b0;
+    csr_req = 1'b0;
+    csr_write = 1'b0;
+    csr_addr = 16'h0;
+    csr_wdata = 32'h0;
+    scan_en = 1'b0;
+    scan_in = 21'h0;
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    cycle = 0;
+    measuring = 1'b0;
+    measured_cycles = 0;
+    ready_low_seen = 4'b0;
+    core_in_reset = 1'b1;
+    sweep_running = 1'b0;
+    sweep_edges = 0;
+    core_reset_edges = 0;
+    reg_reset_edges = 0;
+    ack_closed = 1'b0;
+    check_irq_low = 1'b0;
+    csr_ack_previous = 1'b0;
+    ready_mode = READY_ALWAYS;
+    ready_percent = 100;
+    stall_left = 0;
+    allow_export_flags = 1'b0;
+    last_accept_ns = 0.0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    random = new(seed);
+    model = new();
+    reset_export_tracking();
+    power_on();
+    case (test_name)
+      "workload": run_workload();
+      "hammer": run_hammer();
+      "spacing": run_spacing();
+      "ecc": run_ecc();
+      "read_clear": run_read_clear();
+      "saturate": run_saturate();
+      "export": run_export();
+      "profile": run_profile();
+      "reg_reset": run_reg_reset();
+      "core_reset": run_core_reset();
+      "registers": run_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    repeat (4) @(posedge reg_clk);
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", error_count);
+    end
+    $finish;
+  end
+
+endmodule
