@@ -231,7 +231,8 @@ module bank_pipeline
   assign write_copy = stage_copy[6];
   assign write_entry = stage_entry[6];
 
-  // S7 word and the written-word history, shifted every cycle
+  // S7 word and the written-word history, shifted every cycle. The select was fixed by the
+  // S2 compares, so the history keeps values only.
   always_ff @(posedge clk) begin
     write_word <= s6_word;
     history[0] <= write_word[DATA_WIDTH-1:0];

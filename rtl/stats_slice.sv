@@ -272,12 +272,19 @@ module stats_slice
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (response_valid[1]) begin
-      {rsp_bytes, rsp_packets} <= response_data[DATA_WIDTH +: DATA_WIDTH];
-    end else if (response_valid[0]) begin
-      {rsp_bytes, rsp_packets} <= response_data[DATA_WIDTH-1:0];
-    end
+  logic response_clock;
+
+  clock_gate u_response_gate (
+    .clk         (core_clk),
+    .enable      (response_valid != '0),
+    .test_enable (scan_en),
+    .gated_clk   (response_clock)
+  );
+
+  always_ff @(posedge response_clock) begin
+    {rsp_bytes, rsp_packets} <= response_valid[1]
+                                ? response_data[DATA_WIDTH +: DATA_WIDTH]
+                                : response_data[DATA_WIDTH-1:0];
   end
 
   // Export record
