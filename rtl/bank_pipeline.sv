@@ -1,10 +1,8 @@
-// Read-add-write pipeline of one bank, S2 to S7. An operation reads its counter at S2,
-// corrects it at S4, adds its increment at S5 and writes the encoded sum at the end of S7.
-// A read at S2 cannot see the writes of the five operations ahead of it, so S2 compares
-// its copy and entry with S3 to S7 and, on a hit, skips the macro read. At S5 the newest
-// matching value is then taken from S6, S7 or the three-entry history of written words.
-// The match is turned into a one-hot select at S4 to keep the S5 loop to one AND-OR
-// level in front of the adders.
+// Read-add-write pipeline of one bank. An operation reads its counter at S2, adds its
+// increment at S5 and writes the encoded sum at the end of S7. Because a read at S2 cannot
+// see the writes of the five operations ahead, S2 compares copy and entry with S3 to S7 and
+// skips the macro read on a hit. S4 then turns the newest match into a one-hot select of
+// S6, S7 or the history, which keeps the S5 loop to one AND-OR level before the adders.
 module bank_pipeline
   import stats_pkg::*;
 (
