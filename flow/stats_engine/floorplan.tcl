@@ -20,11 +20,10 @@ read_constraints $sdc_file
 # 318.72 um wide. Taking out two slices of 110.16 um, two port strips of 5.4 um, four
 # macro halos of 1.08 um and the core's 0.54 um inset leaves a spine of 82.2 um, or
 # 13,000 um2 over its 158.3 um of rows.
-# The spine needs less than that. The top's own logic of 9,000 to 13,000 cells comes to
-# about 2,100 um2 with scan flops, port buffers and repair, and with the six macros
-# (1,966 um2) to about 4,070 um2, which at 40% needs 10,200 um2 (65 um of width). The
-# spare 17 um stay in the spine to spread the sixteen pipeline buses and four record
-# paths that cross it.
+# The spine needs less than that. The first placement of the top has 2,270 um2 of cells
+# and 170 um2 of taps, and with the six macros (1,966 um2) that is 4,400 um2, which at
+# 40% needs 11,000 um2 (70 um of width). The spare 12 um stay in the spine to spread the
+# sixteen pipeline buses and four record paths that cross it.
 # Every figure below is read from the slice's abstract, so the outline follows a new
 # slice size. Slice corners stand on multiples of 192 nm in y, where the top's M4 and M6
 # tracks meet the slice's own.
@@ -40,7 +39,7 @@ set core_inset 0.54
 set die_height [expr {round((2 * $slice_height + $slice_channel + 2 * $edge_margin) * 1000) / 1000.0}]
 set die_width [expr {2 * $die_height}]
 set spine_width [expr {round(($die_width - 2 * $core_inset - 2 * $strip_width - 4 * $halo - 2 * $slice_width) * 1000) / 1000.0}]
-if {$spine_width < 65.0} { error "spine of $spine_width um is narrower than the 65 um the top's logic needs" }
+if {$spine_width < 70.0} { error "spine of $spine_width um is narrower than the 70 um the top's logic needs" }
 puts "floorplan: die $die_width x $die_height um, slice $slice_width x $slice_height um, spine $spine_width um"
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_inset $core_inset [expr {$die_width - $core_inset}] [expr {$die_height - $core_inset}]]

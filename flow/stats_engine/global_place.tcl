@@ -54,7 +54,8 @@ foreach inst [$block getInsts] {
 # The chain runs north through the west half of its flops and back south through the
 # east half, so that both ends sit near the scan pins on the south edge.
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set chain_report [open $stage_root/scan_chains.txt w]
+file mkdir $stage_root/global_place
+set chain_report [open $stage_root/global_place/scan_chains.txt w]
 proc stitch_chain {chain members domain} {
   global block domains buffer_master chain_report
   set members [lsort -integer -index 1 $members]
