@@ -10,9 +10,9 @@ read_lef $platform_dir/lef/fakeram7_256x32.lef
 read_lef build/stats_slice/abstract/stats_slice.lef
 read_def $::env(PICTURE_DEF)
 
-# The supply mesh would hide the cells.
+# Wiring and the supply mesh would hide the cells.
 set hidden {}
-foreach layer {M5 V5 M6 V6 M7 V7 M8 V8 M9} {
+foreach layer {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9} {
   lappend hidden -display_option [list Layers/$layer false]
 }
 save_image -resolution 0.2 {*}$hidden $::env(PICTURE_FILE)
