@@ -1,8 +1,9 @@
 // Core end of the register port. It decodes one access from the crossing, runs it on the
 // counters, the profile tables or its own control and status registers, and answers it with
 // exactly one response. Counter and profile accesses wait for the data path, every other
-// access answers in the cycle after it arrives. Event inputs from the slices and the top are
-// counted and logged here, and the interrupt level is formed from them.
+// access answers in the cycle after it arrives. RECOVERY_INDEX stays valid while a
+// read-and-clear result has not been delivered, and the crossing tells us at the close of
+// each access whether its answer reached the requester.
 module core_regs
   import stats_pkg::*;
 (
@@ -18,6 +19,8 @@ module core_regs
   output logic                                response_valid,
   output logic [31:0]                         response_rdata,
   output logic                                response_error,
+  input  logic                                close_valid,
+  input  logic                                close_delivered,
 
   // Counter operations
   output logic                                cnt_cmd_valid,
@@ -151,6 +154,7 @@ module core_regs
   logic [PACKETS_WIDTH-1:0] preset_packets;
   logic snapshot_match;
   logic preset_match;
+  logic recovery_valid;
 
   assign snapshot_match = snapshot_valid && snapshot_index == counter_index;
   assign preset_match = preset_valid && preset_index == counter_index;
@@ -161,7 +165,9 @@ module core_regs
   logic start_snapshot;
   logic start_preset;
 
-  assign start_command = in_counter && !bytes_word && !request_write || in_counter && !in_clear && bytes_word && request_write && preset_match;
+  // A read-and-clear is refused while an undelivered result sits in RECOVERY_*, so that a
+  // second dropped answer can never overwrite the first.
+  assign start_command = in_counter && !bytes_word && !request_write && !(in_clear && recovery_valid) || in_counter && !in_clear && bytes_word && request_write && preset_match;
   assign start_profile = in_profile;
   assign start_snapshot = in_counter && bytes_word && !request_write && snapshot_match;
   assign start_preset = in_counter && !in_clear && !bytes_word && request_write;
@@ -295,7 +301,8 @@ module core_regs
   end
 
   // Read-and-clear recovery
-  logic recovery_valid;
+  logic recovery_release;
+  logic recovery_clear;
   logic [INDEX_WIDTH-1:0] recovery_index;
   logic [PACKETS_WIDTH-1:0] recovery_packets;
   logic [BYTES_WIDTH-1:0] recovery_bytes;
@@ -303,10 +310,23 @@ module core_regs
   logic recovery_clk;
 
   assign recovery_load = counter_done && cnt_cmd_op == OP_READ_CLEAR;
+  assign recovery_clear = close_valid && close_delivered && recovery_release;
+
+  // Valid is cleared only when the access that consumed it was delivered: an executed
+  // read-and-clear, or a write of RECOVERY_INDEX.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      recovery_release <= 1'b0;
+    end else if (request_valid || close_valid) begin
+      recovery_release <= 1'b0;
+    end else if (recovery_load || register_write[RECOVERY_INDEX]) begin
+      recovery_release <= 1'b1;
+    end
+  end
 
   clock_gate u_recovery_gate (
     .clk         (core_clk),
-    .enable      (recovery_load || register_write[RECOVERY_INDEX] || !core_rst_n),
+    .enable      (recovery_load || recovery_clear || !core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (recovery_clk)
   );
