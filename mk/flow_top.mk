@@ -18,15 +18,22 @@ $(SLICE_VIEW_DIR)/stats_slice.lef: export ABSTRACT_VIEW := lef
 $(SLICE_VIEW_DIR)/stats_slice.lef: $(SLICE_VIEW_DIR)/inputs.sha
 	$(call top_layout_run,flow/stats_slice/abstract.tcl,placement,$(SLICE_VIEW_DIR)/lef.log,4)
 
-# A view of its own session, since several corners loaded together give every view the
-# slow clock to output.
-$(SLICE_VIEW_DIR)/stats_slice_slow.lib: export ABSTRACT_SOURCE := $(SLICE_ABSTRACT_SOURCE)
-$(SLICE_VIEW_DIR)/stats_slice_slow.lib: export ABSTRACT_VIEW := slow
-$(SLICE_VIEW_DIR)/stats_slice_slow.lib: $(SLICE_VIEW_DIR)/inputs.sha
-	$(call top_layout_run,flow/stats_slice/abstract.tcl,clocked timed,$(SLICE_VIEW_DIR)/slow.log,4)
+# One session a corner, since several corners loaded together give every view the slow
+# clock to output.
+SLICE_VIEW_CORNERS := slow typical fast
+SLICE_TIMING_VIEWS := $(foreach view,$(SLICE_VIEW_CORNERS),$(SLICE_VIEW_DIR)/stats_slice_$(view).lib)
+
+# $(call slice_timing_view,VIEW)
+define slice_timing_view
+$(SLICE_VIEW_DIR)/stats_slice_$(1).lib: export ABSTRACT_SOURCE := $(SLICE_ABSTRACT_SOURCE)
+$(SLICE_VIEW_DIR)/stats_slice_$(1).lib: export ABSTRACT_VIEW := $(1)
+$(SLICE_VIEW_DIR)/stats_slice_$(1).lib: $(SLICE_VIEW_DIR)/inputs.sha
+	$$(call top_layout_run,flow/stats_slice/abstract.tcl,clocked timed,$(SLICE_VIEW_DIR)/$(1).log,4)
+endef
+$(foreach view,$(SLICE_VIEW_CORNERS),$(eval $(call slice_timing_view,$(view))))
 
 .PHONY: slice-abstract
-slice-abstract: $(SLICE_VIEW_DIR)/stats_slice.lef $(SLICE_VIEW_DIR)/stats_slice_slow.lib
+slice-abstract: $(SLICE_VIEW_DIR)/stats_slice.lef $(SLICE_TIMING_VIEWS)
 
 # Top stages
 # Each stage runs again only when the content of its inputs changes: its script, the
@@ -71,5 +78,5 @@ test-top-floorplan-check: $(SLICE_VIEW_DIR)/stats_slice.lef
 
 # Constraints and taps of the placed top
 .PHONY: early-top
-early-top: $(TOP_DIR)/place/stats_engine.odb
+early-top: $(TOP_DIR)/place/stats_engine.odb $(SLICE_VIEW_DIR)/stats_slice.lef $(SLICE_TIMING_VIEWS)
 	signoff run signoff/stats_engine.toml --early $(TOP_DIR)/place/stats_engine.def --out $(TOP_DIR)/early

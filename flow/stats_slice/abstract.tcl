@@ -1,4 +1,4 @@
-# Hand-off views of the slice for the top: LEF abstract or SS timing view
+# Hand-off views of the slice for the top: LEF abstract, or the timing view of one corner
 
 set design stats_slice
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -56,22 +56,24 @@ if {$view eq "lef"} {
   close $channel
   file delete $out_dir/grown.lef $out_dir/drawn.lef
   puts "abstract: [regexp -all {RECT} $m6_shapes] M6 shapes from $source_stage"
-} elseif {$view eq "slow"} {
-  # SS corner only: with several corners loaded every view gets the slow clock to output.
+} elseif {$view in {slow typical fast}} {
+  # One corner a session: with several loaded every view gets the slow clock to output.
+  set corner [dict get {slow SS typical TT fast FF} $view]
   foreach flavour {RVT LVT SLVT} {
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz
+    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz
+    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
+    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz
+    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz
   }
+  # The counter macro has a typical view only, which the derate in the constraints covers.
   read_liberty $platform_dir/lib/NLDM/fakeregfile_128x64.lib
   read_db build/stats_slice/$source_stage/$design.odb
 
   # The driving cell of the SDC would be counted into every arc of the model, and the
   # top already times the real driver, so that line is left out.
   set sdc_in [open constraints/stats_slice_func.sdc]
-  set sdc_out [open $out_dir/${design}_views.sdc w]
+  set sdc_out [open $out_dir/${design}_${view}.sdc w]
   set dropped 0
   foreach line [split [read $sdc_in] \n] {
     if {[regexp {^\s*set_driving_cell\M} $line]} {
@@ -83,7 +85,7 @@ if {$view eq "lef"} {
   close $sdc_in
   close $sdc_out
   if {$dropped == 0} { error "no set_driving_cell line found in the slice constraints" }
-  read_constraints $out_dir/${design}_views.sdc
+  read_constraints $out_dir/${design}_${view}.sdc
 
   # Before the clock tree the clock stays ideal.
   if {$source_stage in {floorplan grid pins global_place place}} {
@@ -92,7 +94,7 @@ if {$view eq "lef"} {
     set_propagated_clock [all_clocks]
     extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
   }
-  write_timing_model -library_name ${design}_slow $out_dir/${design}_slow.lib
+  write_timing_model -library_name ${design}_$view $out_dir/${design}_$view.lib
 } else {
   error "unknown view $view"
 }
