@@ -1,7 +1,7 @@
 package stats_pkg;
 
   // Input queue entries per pipeline and bank (4 to 16)
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 16;
 
   // Engine shape
   localparam int NUM_PIPES = 4;
