@@ -69,17 +69,17 @@ foreach net_name {VDD VSS} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "stats_slice"} continue
     set slice_box [$inst getBBox]
-    set transform [$inst getTransform]
+    set master [$inst getMaster]
+    if {[$inst getOrient] ni {R0 MY}} { error "[$inst getName] stands [$inst getOrient], not R0 or MY" }
     set m5_straps {}
-    foreach mterm [[$inst getMaster] getMTerms] {
+    foreach mterm [$master getMTerms] {
       if {[$mterm getName] ne $net_name} continue
       foreach mpin [$mterm getMPins] {
         foreach shape [$mpin getGeometry] {
-          if {[$shape getTechLayer] ne $m5} continue
-          set rect [$shape getBox]
-          $transform apply $rect
-          if {[$rect dy] < [$slice_box dy] / 2} continue
-          lappend m5_straps [expr {([$rect xMin] + [$rect xMax]) / 2}]
+          if {[$shape getTechLayer] ne $m5 || [$shape yMax] - [$shape yMin] < [$master getHeight] / 2} continue
+          set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+          if {[$inst getOrient] eq "MY"} { set x [expr {[$master getWidth] - $x}] }
+          lappend m5_straps [expr {[$slice_box xMin] + $x}]
         }
       }
     }
