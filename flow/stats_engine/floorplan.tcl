@@ -15,32 +15,44 @@ link_design $design
 read_constraints $sdc_file
 
 # Outline
-# The die height is set by the slices: two slices of 76.8 um, a 1.92 um channel between
-# them and 1.92 um at the north and south edges give 159.36 um, so the 2:1 die is
-# 318.72 um wide. Taking out two slices of 110.16 um, two port strips of 5.4 um, four
-# macro halos of 1.08 um and the core's 0.54 um inset leaves a spine of 82.2 um, or
-# 13,000 um2 over its 158.3 um of rows.
-# The spine needs less than that. The first placement of the top has 2,270 um2 of cells
-# and 170 um2 of taps, and with the six macros (1,966 um2) that is 4,400 um2, which at
-# 40% needs 11,000 um2 (70 um of width). The spare 12 um stay in the spine to spread the
-# sixteen pipeline buses and four record paths that cross it.
-# Every figure below is read from the slice's abstract, so the outline follows a new
-# slice size. Slice corners stand on multiples of 192 nm in y, where the top's M4 and M6
-# tracks meet the slice's own.
+# The spine must hold the top's logic. The first placement of the top has 2,270 um2 of
+# cells and 170 um2 of taps, and with the six macros (1,966 um2) that is 4,400 um2,
+# which at 40% needs 11,000 um2, or 70 um of width over about 160 um of rows.
+# The width is then two slices of 128.52 um, the spine, two port strips of 5.4 um, four
+# macro halos of 1.08 um and the core's 0.54 um inset on each side: 343.24 um. Half of
+# that, 171.62 um, is more than two slices of 76.8 um need in height, so the width sets
+# the 2:1 die at 343.296 x 171.648 um (the height a whole number of 192 nm steps). Of
+# the 18 um of height left over, the channel between north and south slices takes up
+# to 10 um, under the 12 um limit, and the north and south edges share the rest.
+# Every figure is read from the slice's abstract, so the outline follows a new slice
+# size. Where the slices set the height instead, the spine comes out wider than 70 um.
+# Slice corners stand on multiples of 192 nm in y, where the top's M4 and M6 tracks
+# meet the slice's own.
 set slice_master [[ord::get_db] findMaster stats_slice]
 if {$slice_master eq "NULL"} { error "no stats_slice abstract is loaded" }
 set slice_width [expr {[$slice_master getWidth] / 1000.0}]
 set slice_height [expr {[$slice_master getHeight] / 1000.0}]
-set slice_channel 1.92
-set edge_margin 1.92
+set spine_need 70.0
 set strip_width 5.4
 set halo 1.08
 set core_inset 0.54
-set die_height [expr {round((2 * $slice_height + $slice_channel + 2 * $edge_margin) * 1000) / 1000.0}]
+set least_channel 1.92
+set least_edge 1.92
+set most_channel 10.0
+
+proc steps_up {value step} { return [expr {ceil($value / $step - 1e-6) * $step}] }
+proc steps_down {value step} { return [expr {floor($value / $step + 1e-6) * $step}] }
+set width_need [expr {2 * $slice_width + $spine_need + 2 * $strip_width + 4 * $halo + 2 * $core_inset}]
+set height_need [expr {2 * $slice_height + $least_channel + 2 * $least_edge}]
+set die_height [steps_up [expr {max($height_need, $width_need / 2)}] 0.192]
 set die_width [expr {2 * $die_height}]
-set spine_width [expr {round(($die_width - 2 * $core_inset - 2 * $strip_width - 4 * $halo - 2 * $slice_width) * 1000) / 1000.0}]
-if {$spine_width < 70.0} { error "spine of $spine_width um is narrower than the 70 um the top's logic needs" }
-puts "floorplan: die $die_width x $die_height um, slice $slice_width x $slice_height um, spine $spine_width um"
+set spare [expr {$die_height - $height_need}]
+set slice_channel [steps_down [expr {$least_channel + min($spare, $most_channel - $least_channel)}] 0.192]
+set south_slice_y [steps_up [expr {($die_height - 2 * $slice_height - $slice_channel) / 2}] 0.192]
+set north_slice_y [steps_up [expr {$south_slice_y + $slice_height + $slice_channel}] 0.192]
+set spine_width [expr {$die_width - 2 * $core_inset - 2 * $strip_width - 4 * $halo - 2 * $slice_width}]
+puts [format "floorplan: die %.3f x %.3f um, slice %.3f x %.3f um, channel %.3f um, spine %.3f um" \
+  $die_width $die_height $slice_width $slice_height $slice_channel $spine_width]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_inset $core_inset [expr {$die_width - $core_inset}] [expr {$die_height - $core_inset}]]
 source $platform_dir/openRoad/make_tracks.tcl
@@ -52,16 +64,11 @@ set core_right [expr {[$core xMax] / 1000.0}]
 set core_bottom [expr {[$core yMin] / 1000.0}]
 set core_top [expr {[$core yMax] / 1000.0}]
 
-# x snaps to sites from the core edge, y to a grid from the die origin.
+# x snaps to sites from the core edge.
 proc snap_x {x direction} {
   set steps [expr {($x - $::core_left) / 0.054}]
   set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
   return [expr {$::core_left + $steps * 0.054}]
-}
-proc snap_y {y step direction} {
-  set steps [expr {$y / $step}]
-  set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
-  return [expr {$steps * $step}]
 }
 
 # Slices
@@ -70,8 +77,6 @@ proc snap_y {y step direction} {
 # about the x axis, which would shift its reserved M6 tracks off the top's grid.
 set west_slice_x [snap_x [expr {$core_left + $strip_width + $halo}] up]
 set east_slice_x [snap_x [expr {$core_right - $strip_width - $halo - $slice_width}] down]
-set south_slice_y [snap_y $edge_margin 0.192 up]
-set north_slice_y [snap_y [expr {$south_slice_y + $slice_height + $slice_channel}] 0.192 up]
 set slice_sites {
   u_slice0 {west south R0}
   u_slice1 {west north R0}
@@ -108,9 +113,9 @@ foreach inst [$block getInsts] {
   set height [expr {[[$inst getMaster] getHeight] / 1000.0}]
   set slice_y [expr {$pipe < 2 ? $south_slice_y : $north_slice_y}]
   set center [expr {$slice_y + ($pipe % 2 + 0.5) * $half_slice}]
-  set lowest [snap_y $core_bottom 0.048 up]
-  set highest [snap_y [expr {$core_top - $height}] 0.048 down]
-  set y [expr {min(max([snap_y [expr {$center - $height / 2.0}] 0.048 up], $lowest), $highest)}]
+  set lowest [steps_up $core_bottom 0.048]
+  set highest [steps_down [expr {$core_top - $height}] 0.048]
+  set y [expr {min(max([steps_up [expr {$center - $height / 2.0}] 0.048], $lowest), $highest)}]
   set x [snap_x [lindex $profile_columns [expr {$pipe % 2}]] up]
   set orientation [expr {$pipe % 2 ? "MY" : "R0"}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
@@ -131,7 +136,7 @@ foreach inst [$block getInsts] {
   if {![regexp {u_export_fifo\.g_half\[(\d)\]} [string map {\\ ""} $name] -> half]} { error "FIFO macro $name has no half index" }
   set height [expr {[[$inst getMaster] getHeight] / 1000.0}]
   set y [expr {$south_slice_y + $slice_height / 2.0 - $height - 1.0 + $half * ($height + 2.0)}]
-  place_macro -macro_name $name -location [list $fifo_x [snap_y $y 0.048 up]] -orientation R0 -exact
+  place_macro -macro_name $name -location [list $fifo_x [steps_up $y 0.048]] -orientation R0 -exact
   incr placed
 }
 if {$placed != 2} { error "found $placed export FIFO macros, expected 2" }
