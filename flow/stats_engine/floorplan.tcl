@@ -15,9 +15,9 @@ link_design $design
 read_constraints $sdc_file
 
 # Outline
-# The spine must hold the top's logic. The first placement of the top has 2,270 um2 of
-# cells and 170 um2 of taps, and with the six macros (1,966 um2) that is 4,400 um2,
-# which at 40% needs 11,000 um2, or 70 um of width over about 160 um of rows.
+# The spine must hold the top's logic. The placed top has 2,460 um2 of cells and 170 um2
+# of taps, and with the six macros (1,966 um2) that is 4,600 um2, which at 40% needs
+# 11,500 um2, or 68 um of width over the spine's 170 um of rows. We keep 70 um.
 # The width is then two slices of 128.52 um, the spine, two port strips of 5.4 um, four
 # macro halos of 1.08 um and the core's 0.54 um inset on each side: 343.24 um. Half of
 # that, 171.62 um, is more than two slices of 76.8 um need in height, so the width sets

@@ -63,11 +63,11 @@ proc stitch_chain {chain members domain} {
   set north [lsort -integer -increasing -index 2 [lrange $members 0 [expr {$half - 1}]]]
   set south [lsort -integer -decreasing -index 2 [lrange $members $half end]]
   set order [lmap flop [concat $north $south] { lindex $flop 0 }]
-  set last [lindex $order end]
-  if {[first_sync_stage $last $domain $domains]} {
-    set order [linsert [lrange $order 0 end-1] end-1 $last]
-    if {[first_sync_stage [lindex $order end] $domain $domains]} { error "scan chain $chain ends on a synchronizer" }
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    if {![first_sync_stage [lindex $order $index] $domain $domains]} break
   }
+  if {$index < 0} { error "scan chain $chain holds only synchronizer first stages" }
+  set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 
   set from_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   foreach inst $order {
