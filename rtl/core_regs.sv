@@ -1,9 +1,7 @@
-// Core end of the register port. It decodes one access from the crossing, runs it on the
-// counters, the profile tables or its own control and status registers, and answers it with
-// exactly one response. Counter and profile accesses wait for the data path, every other
-// access answers in the cycle after it arrives. RECOVERY_INDEX stays valid while a
-// read-and-clear result has not been delivered, and the crossing tells us at the close of
-// each access whether its answer reached the requester.
+// Core end of the register port. It runs one access from the crossing on the counters, the
+// profile tables or the control and status registers, and answers it exactly once. Counter
+// and profile accesses wait for the data path, the rest answer a cycle after they arrive. A
+// read-and-clear result stays valid in RECOVERY_* until the crossing reports its delivery.
 module core_regs
   import stats_pkg::*;
 (
@@ -160,6 +158,8 @@ module core_regs
   assign preset_match = preset_valid && preset_index == counter_index;
 
   // Access classes
+  logic start_read;
+  logic start_write;
   logic start_command;
   logic start_profile;
   logic start_snapshot;
@@ -167,7 +167,9 @@ module core_regs
 
   // A read-and-clear is refused while an undelivered result sits in RECOVERY_*, so that a
   // second dropped answer can never overwrite the first.
-  assign start_command = in_counter && !bytes_word && !request_write && !(in_clear && recovery_valid) || in_counter && !in_clear && bytes_word && request_write && preset_match;
+  assign start_read = in_counter && !bytes_word && !request_write && !(in_clear && recovery_valid);
+  assign start_write = in_counter && !in_clear && bytes_word && request_write && preset_match;
+  assign start_command = start_read || start_write;
   assign start_profile = in_profile;
   assign start_snapshot = in_counter && bytes_word && !request_write && snapshot_match;
   assign start_preset = in_counter && !in_clear && !bytes_word && request_write;
@@ -412,17 +414,22 @@ module core_regs
   end
 
   // Drop counts
+  // The drop pulses come from the far side of the spine, so they are registered before the
+  // 32-bit increment.
+  logic [NUM_PIPES-1:0] drop_seen;
   logic [31:0] drop_count [NUM_PIPES];
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
+      drop_seen <= '0;
       for (int p = 0; p < NUM_PIPES; p++) begin
         drop_count[p] <= '0;
       end
     end else begin
+      drop_seen <= drop_event;
       for (int p = 0; p < NUM_PIPES; p++) begin
-        if (register_write[DROP_COUNT0 + 4'(p)] || drop_event[p]) begin
-          drop_count[p] <= saturating_add(register_write[DROP_COUNT0 + 4'(p)] ? 32'd0 : drop_count[p], {3'd0, drop_event[p]});
+        if (register_write[DROP_COUNT0 + 4'(p)] || drop_seen[p]) begin
+          drop_count[p] <= saturating_add(register_write[DROP_COUNT0 + 4'(p)] ? 32'd0 : drop_count[p], {3'd0, drop_seen[p]});
         end
       end
     end
