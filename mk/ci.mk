@@ -1,0 +1,5 @@
+# Checks that run on every landing
+
+.PHONY: test
+test:
+	bash checks/ci.sh
