@@ -80,3 +80,39 @@ test-top-floorplan-check: $(SLICE_VIEW_DIR)/stats_slice.lef
 .PHONY: early-top
 early-top: $(TOP_DIR)/place/stats_engine.odb $(SLICE_VIEW_DIR)/stats_slice.lef $(SLICE_TIMING_VIEWS)
 	signoff run signoff/stats_engine.toml --early $(TOP_DIR)/place/stats_engine.def --out $(TOP_DIR)/early
+
+# Clock tree and later stages, timed at the slow and fast corners
+# Routing also waits for the routed slice's abstract, whose M6 shapes keep the top's
+# wires on the reserved tracks. The route stage fails before detailed routing while the
+# abstract has none, or while global-route timing is more than 2% short.
+TOP_TIMED_INPUTS := $(SLICE_VIEW_DIR)/stats_slice_fast.lib
+TOP_ROUTED_CHECKS := placement power_grid clocked timed routed route_violations antennas
+$(eval $(call top_stage,clock,placement power_grid clocked timed,$(TOP_DIR)/place/stats_engine.odb $(TOP_TIMED_INPUTS),$(TOP_LAYOUT_THREADS)))
+$(eval $(call top_stage,route,$(TOP_ROUTED_CHECKS),$(TOP_DIR)/clock/stats_engine.odb $(TOP_TIMED_INPUTS) $(SLICE_VIEW_DIR)/stats_slice.lef,$(TOP_LAYOUT_THREADS)))
+$(eval $(call top_stage,eco,$(TOP_ROUTED_CHECKS),$(TOP_DIR)/route/stats_engine.odb $(TOP_TIMED_INPUTS),$(TOP_LAYOUT_THREADS)))
+
+# The finish stage writes the hand-off database, netlists and parasitics under final/.
+$(TOP_DIR)/final/inputs.sha: $(TOP_COMMON_INPUTS) $(TOP_DIR)/eco/stats_engine.odb $(TOP_TIMED_INPUTS) FORCE
+	$(call content_stamp,$@,flow/stats_engine/finish.tcl $(TOP_COMMON_INPUTS) $(TOP_DIR)/eco/stats_engine.odb $(TOP_TIMED_INPUTS),"$(TOP_LAYOUT_TOOL)" $(TOP_NETLIST) $(TOP_LAYOUT_THREADS))
+
+$(TOP_DIR)/final/stats_engine.odb: $(TOP_DIR)/final/inputs.sha
+	$(call top_layout_run,flow/stats_engine/finish.tcl,$(TOP_ROUTED_CHECKS),$(TOP_DIR)/final/finish.log,$(TOP_LAYOUT_THREADS))
+
+# GDS: the top with the kit's cells, then the four slices merged in by KLayout
+SLICE_GDS := $(BUILD)/stats_slice/final/stats_slice.gds
+$(TOP_DIR)/final/stats_engine.gds: $(TOP_DIR)/final/stats_engine_cells.gds $(SLICE_GDS) flow/stats_engine/merge_gds.py
+	$(PYTHON_EXE) flow/stats_engine/merge_gds.py $< $(SLICE_GDS) $@
+
+$(TOP_DIR)/final/stats_engine.png: $(TOP_DIR)/final/stats_engine.odb flow/stats_engine/picture.tcl
+	$(call top_picture,$(TOP_DIR)/final/stats_engine.def,$@)
+
+.PHONY: clock-top route-top finish-top gds-top
+clock-top: $(TOP_DIR)/clock/stats_engine.odb
+route-top: $(TOP_DIR)/route/stats_engine.odb
+finish-top: $(TOP_DIR)/final/stats_engine.odb $(TOP_DIR)/final/stats_engine.png
+gds-top: $(TOP_DIR)/final/stats_engine.gds
+
+# Reserved M6 tracks and layer use of the routed top
+.PHONY: top-route-check
+top-route-check: $(TOP_DIR)/final/stats_engine.odb
+	$(call top_floorplan_check,$(TOP_DIR)/final/stats_engine.def,$(TOP_DIR)/global_route/stats_engine.guide,$(TOP_DIR)/final/floorplan_check.log)

@@ -9,17 +9,70 @@ set slice_views build/stats_slice/abstract
 source flow/lib/stage.tcl
 source flow/lib/scan.tcl
 
-# Slow corner libraries, the spine's macros and the slice's own timing view
-foreach flavour {RVT LVT SLVT} {
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz
+# Libraries by corner: the cells, the spine's macros and the slice's own timing view
+# Placement times the slow corner alone. The clock tree and later stages set
+# timing_corners to {slow fast} before this file, so that hold is repaired at FF too.
+# The macros have a typical view only, which the derate in the constraints covers. A
+# library is read once a session, so with several corners each corner reads a run-time
+# copy of it under a name of its own.
+proc macro_view {lib_file corner} {
+  if {[llength $::timing_corners] == 1} { return $lib_file }
+  set name [file rootname [file tail $lib_file]]
+  set copy $::stage_root/views/${name}_$corner.lib
+  file mkdir [file dirname $copy]
+  set channel [open $lib_file]
+  set text [read $channel]
+  close $channel
+  if {![regsub "library\\s*\\(\\s*$name\\s*\\)" $text "library (${name}_$corner)" text]} {
+    error "$lib_file does not name its library $name"
+  }
+  set channel [open $copy w]
+  puts -nonewline $channel $text
+  close $channel
+  return $copy
 }
-read_liberty $platform_dir/lib/NLDM/fakeregfile_128x64.lib
-read_liberty $platform_dir/lib/NLDM/fakeram7_256x32.lib
-read_liberty $slice_views/stats_slice_slow.lib
+
+if {![info exists timing_corners]} { set timing_corners slow }
+if {[llength $timing_corners] > 1} { define_corners {*}$timing_corners }
+foreach corner $timing_corners {
+  set kit_corner [dict get {slow SS typical TT fast FF} $corner]
+  set corner_option [expr {[llength $timing_corners] > 1 ? [list -corner $corner] : {}}]
+  foreach flavour {RVT LVT SLVT} {
+    read_liberty {*}$corner_option $platform_dir/lib/NLDM/asap7sc7p5t_AO_${flavour}_${kit_corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}_${kit_corner}_nldm_220122.lib.gz
+    read_liberty {*}$corner_option $platform_dir/lib/NLDM/asap7sc7p5t_OA_${flavour}_${kit_corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${kit_corner}_nldm_220123.lib
+    read_liberty {*}$corner_option $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${flavour}_${kit_corner}_nldm_211120.lib.gz
+  }
+  read_liberty {*}$corner_option [macro_view $platform_dir/lib/NLDM/fakeregfile_128x64.lib $corner]
+  read_liberty {*}$corner_option [macro_view $platform_dir/lib/NLDM/fakeram7_256x32.lib $corner]
+  read_liberty {*}$corner_option $slice_views/stats_slice_$corner.lib
+}
+
+# Loads a stage for timing at every corner. Parasitics are estimated once before the
+# constraints are read. That links the corners' views to the design and brings out
+# their warnings ahead of the constraint check, which would count them as faults.
+proc load_corner_stage {stage} {
+  read_db $::stage_root/$stage/$::design.odb
+  set_top_routing_layers
+  source $::platform_dir/setRC.tcl
+  estimate_parasitics -placement
+  read_constraints $::sdc_file
+  set_wire_rc -clock -layer M5
+}
+
+# Setup and hold at each corner, one line each, beside the stage's own reports
+proc report_corners {stage} {
+  set channel [open $::stage_root/$stage/corners.rpt w]
+  foreach corner $::timing_corners {
+    set line [format "%-5s setup %7.1f tns %9.1f hold %7.1f tns %9.1f" $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    puts $channel $line
+    puts "$stage: $line"
+  }
+  close $channel
+}
 
 # Restricted list and the flow's own exclusions
 set dont_use_cells {}
