@@ -1,6 +1,7 @@
 # Layout of the top and the slice's hand-off views with laypnr, pictures and checks with openroad
 
 TOP_PLACE_THREADS ?= 4
+TOP_LAYOUT_THREADS ?= 8
 TOP_LAYOUT_TOOL := $(shell laypnr -version 2>&1 | tail -1)
 
 # $(call top_layout_run,SCRIPT,CHECKS,LOG,THREADS)
@@ -30,3 +31,11 @@ define top_floorplan_check
 	@$(call top_floorplan_check_command,$(1),$(2)) > $(3) 2>&1; status=$$?; \
 		grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^license\|^read ' $(3); exit $$status
 endef
+
+# Top GDS from the finished database with the kit's cell layouts. The spine macros have
+# no layout, and the slices are merged in afterwards.
+$(BUILD)/stats_engine/final/stats_engine_cells.gds: $(BUILD)/stats_engine/final/stats_engine.odb tools/pnr_top_gds.tcl
+	@GDS_DATABASE=$< GDS_FILE=$@ laypnr -threads $(TOP_LAYOUT_THREADS) -no_splash -exit \
+		-log $(BUILD)/stats_engine/final/gds.log tools/pnr_top_gds.tcl > /dev/null 2>&1 \
+		|| { rm -f $@; grep -v '^\[INFO' $(BUILD)/stats_engine/final/gds.log | tail -20; exit 1; }
+	@test -s $@ || { echo "no GDS written: $@"; exit 1; }

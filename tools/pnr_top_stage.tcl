@@ -7,5 +7,10 @@
 # by one, as sign-off does.
 set_joint_inputs 0
 
-check_run $::env(LAYOUT_CHECKS)
+# The kit's FF view of XOR2x2 and XNOR2x2 (RVT) holds a non-unate arc beside the two
+# unate ones that the SS view has. The cell is linked to the SS view, so that extra arc
+# is passed by at FF (STA-1122), and the unate arcs still time it. With two corners a
+# command that names none, such as all_registers, takes the first (STA-1556), which
+# is the slow one.
+check_run -allow {STA-1122 STA-1556} $::env(LAYOUT_CHECKS)
 source $::env(LAYOUT_SCRIPT)
