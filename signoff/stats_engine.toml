@@ -26,9 +26,9 @@ model = ["macros/fakeram7_256x32.v"]
 # Hardened slice, placed four times
 [[macro]]
 name = "stats_slice"
-lef = "build/stats_slice/views/stats_slice.lef"
+lef = "build/stats_slice/abstract/stats_slice.lef"
 gds = "build/stats_slice/final/stats_slice.gds"
-lib = { slow = "build/stats_slice/views/stats_slice_slow.lib", typical = "build/stats_slice/views/stats_slice_typical.lib", fast = "build/stats_slice/views/stats_slice_fast.lib" }
+lib = { slow = "build/stats_slice/abstract/stats_slice_slow.lib", typical = "build/stats_slice/abstract/stats_slice_typical.lib", fast = "build/stats_slice/abstract/stats_slice_fast.lib" }
 
 # Every port is driven and loaded like a short board trace with its buffer.
 [[timing.port]]
@@ -89,8 +89,24 @@ from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each sampled by a synchronizer in its own domain before the stretch"
 
+# Register port handshake
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "while shifting every flop takes its scan input, so the reset pins reach the synchronizers only through deselected scan inputs"
+scheme = "synchroniser"
+from = ["u_csr.u_reg_side.cross_req", "u_csr.u_core_side.cross_ack"]
+reason = "four-phase request and acknowledge of the register port, three stages into core_clk and two into reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.u_reg_side.cross_write", "u_csr.u_reg_side.cross_addr", "u_csr.u_reg_side.cross_wdata", "u_csr.u_reg_side.cross_delivered"]
+reason = "held by the register side while cross_req is up and taken by the core on the synchronized request, cross_delivered on its fall"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.u_core_side.cross_rdata", "u_csr.u_core_side.cross_error"]
+reason = "held by the core side while cross_ack is up and taken by the register side on the synchronized acknowledge"
+
+# Core state seen in the register domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.rst_n[8]", "u_csr.u_core_regs.irq"]
+reason = "the stretched core reset, which tells the register side to withdraw an access, and the interrupt level, each a level through two reg_clk stages"
