@@ -8,7 +8,7 @@ module stats_engine_tb;
 
   // Cycles that a reset pin needs to reach the port registers through synchronizer and fan-out
   localparam int CORE_RESET_GRACE = 8;
-  localparam int REG_RESET_GRACE = 3;
+  localparam int REG_RESET_GRACE = 5;
 
   // The clear sweep writes 256 profile entries, so ports stay closed at least that long
   localparam int SWEEP_MIN_CYCLES = 256;
@@ -164,7 +164,6 @@ module stats_engine_tb;
   longint unsigned measured_cycles;
   bit measuring;
   bit [3:0] ready_low_seen;
-  bit core_in_reset;
   realtime last_accept_ns;
 
   function automatic bit next_update(int pipe, output update_t update);
@@ -200,7 +199,8 @@ module stats_engine_tb;
   always @(posedge core_clk) begin
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       if (upd_valid[pipe] && upd_ready[pipe] === 1'b1) begin
-        if (!core_in_reset) begin
+        // updates taken before the reset reaches the port are lost with it
+        if (!core_resetting || core_closed) begin
           void'(model.accept(pipe, current[pipe], $realtime));
         end
         accepted_total[pipe]++;
@@ -411,15 +411,15 @@ module stats_engine_tb;
   endfunction
 
   always @(posedge core_clk) begin
-    if (!core_in_reset && hold_pending) begin
+    if (!core_resetting && hold_pending) begin
       if (exp_tvalid !== 1'b1 || exp_tdata !== hold_data || exp_tlast !== hold_last) begin
         fail("exp_tvalid fell or exp_tdata changed before exp_tready");
       end
     end
-    if (!core_in_reset && exp_tvalid === 1'b1 && exp_tready) begin
+    if (!core_resetting && exp_tvalid === 1'b1 && exp_tready) begin
       check_record(exp_tdata, exp_tlast);
     end
-    hold_pending = !core_in_reset && exp_tvalid === 1'b1 && !exp_tready;
+    hold_pending = !core_resetting && exp_tvalid === 1'b1 && !exp_tready;
     hold_data = exp_tdata;
     hold_last = exp_tlast;
     exp_tready <= next_export_ready();
@@ -441,53 +441,57 @@ module stats_engine_tb;
   // ---------------------------------------------------------------------------------------
   // Reset and port checks
 
-  int core_reset_edges;
-  int sweep_edges;
-  bit sweep_running;
+  bit core_resetting;
+  bit core_closed;
+  bit power_up;
+  int reset_edges;
+  int closed_edges;
   int reg_reset_edges;
-  bit ack_closed;
   realtime core_reset_fell_ns;
   bit check_irq_low;
   bit csr_ack_previous;
+  bit csr_req_previous;
   logic [31:0] ack_rdata;
   logic ack_error;
 
+  // Ports close within a few cycles of the core reset pin falling, even for a pulse shorter
+  // than the path to the port registers, and stay closed through the clear sweep
   always @(posedge core_clk) begin
-    if (core_rst_n === 1'b0) begin
-      core_reset_edges++;
-      if (core_reset_edges > CORE_RESET_GRACE) begin
-        if (upd_ready !== 4'b0) begin
-          fail($sformatf("update ready %b while core reset is low", upd_ready));
+    if (core_resetting) begin
+      reset_edges++;
+      if (!core_closed) begin
+        if (upd_ready === 4'b0) begin
+          core_closed = 1'b1;
+          closed_edges = 0;
+        end else if (reset_edges > CORE_RESET_GRACE && !power_up) begin
+          fail($sformatf("update ready %b still high %0d cycles after the core reset pin fell", upd_ready, reset_edges));
+          core_closed = 1'b1;
+          closed_edges = 0;
         end
+      end else begin
+        closed_edges++;
         if (exp_tvalid !== 1'b0) begin
-          fail("exp_tvalid high while core reset is low");
+          fail("exp_tvalid high during a core reset or its clear sweep");
+        end
+        if (upd_ready !== 4'b0 && (core_rst_n === 1'b0 || closed_edges <= SWEEP_MIN_CYCLES)) begin
+          fail($sformatf("update ready %b %0d cycles into a core reset (pin %b)", upd_ready, closed_edges, core_rst_n));
+        end
+        if (upd_ready === 4'hF) begin
+          core_resetting = 1'b0;
+          core_closed = 1'b0;
+        end else if (closed_edges > SWEEP_MAX_CYCLES) begin
+          fail($sformatf("update ready %b still low %0d cycles into a core reset", upd_ready, closed_edges));
+          core_resetting = 1'b0;
+          core_closed = 1'b0;
         end
       end
-    end else begin
-      core_reset_edges = 0;
-    end
-    if (sweep_running) begin
-      sweep_edges++;
-      if (upd_ready !== 4'b0 && sweep_edges <= SWEEP_MIN_CYCLES) begin
-        fail($sformatf("update ready %b only %0d cycles after core reset", upd_ready, sweep_edges));
-      end
-      if (exp_tvalid !== 1'b0) begin
-        fail("exp_tvalid high during the clear sweep");
-      end
-      if (upd_ready === 4'hF) begin
-        sweep_running = 1'b0;
-      end else if (sweep_edges > SWEEP_MAX_CYCLES) begin
-        fail($sformatf("update ready %b still low %0d cycles after core reset", upd_ready, sweep_edges));
-        sweep_running = 1'b0;
-      end
-    end
-    if (core_rst_n === 1'b1 && !sweep_running && !core_in_reset) begin
-      if ($isunknown(upd_ready) || $isunknown(exp_tvalid)) begin
-        fail($sformatf("unknown control output: upd ready %b exp_tvalid %b", upd_ready, exp_tvalid));
-      end
+    end else if ($isunknown(upd_ready) || $isunknown(exp_tvalid)) begin
+      fail($sformatf("unknown control output: upd ready %b exp_tvalid %b", upd_ready, exp_tvalid));
     end
   end
 
+  // The reg reset pin reaches csr_ack through a synchronizer, the stretch counter and the
+  // fan-out register, so csr_ack may stay high for that many edges after the pin falls
   always @(posedge reg_clk) begin
     if (reg_rst_n === 1'b0) begin
       reg_reset_edges++;
@@ -500,11 +504,11 @@ module stats_engine_tb;
         fail($sformatf("unknown register port output: csr_ack %b csr_irq %b", csr_ack, csr_irq));
       end else begin
         if (csr_ack && !csr_ack_previous) begin
-          if (!csr_req) begin
+          if (!csr_req_previous && !csr_req) begin
             fail("csr_ack rose with no request");
           end
-          if (ack_closed) begin
-            fail("csr_ack rose while the core was in reset or in its clear sweep");
+          if (core_resetting && csr_request_ns > core_reset_fell_ns) begin
+            fail("csr_ack rose for a request raised during a core reset, before the clear sweep ended");
           end
           ack_rdata = csr_rdata;
           ack_error = csr_error;
@@ -518,21 +522,14 @@ module stats_engine_tb;
       end
     end
     csr_ack_previous = (reg_rst_n === 1'b1) && (csr_ack === 1'b1);
-  end
-
-  // Keeps csr_ack closed from a few reg cycles after the core reset pin falls until the
-  // update ports open again
-  always @(posedge reg_clk) begin
-    if (core_in_reset && $realtime - core_reset_fell_ns > 4.0 * REG_PERIOD_NS) begin
-      ack_closed = 1'b1;
-    end else if (!core_in_reset && !sweep_running) begin
-      ack_closed = 1'b0;
-    end
+    csr_req_previous = csr_req;
   end
 
   function automatic void enter_core_reset();
     core_rst_n = 1'b0;
-    core_in_reset = 1'b1;
+    core_resetting = 1'b1;
+    core_closed = 1'b0;
+    reset_edges = 0;
     core_reset_fell_ns = $realtime;
     model.reset_core();
     reset_export_tracking();
@@ -540,15 +537,12 @@ module stats_engine_tb;
 
   function automatic void leave_core_reset();
     core_rst_n = 1'b1;
-    core_in_reset = 1'b0;
-    sweep_running = 1'b1;
-    sweep_edges = 0;
   endfunction
 
   task automatic wait_core_open();
     int waited;
     waited = 0;
-    while (sweep_running && waited < 4 * SWEEP_MAX_CYCLES) begin
+    while (core_resetting && waited < 4 * SWEEP_MAX_CYCLES) begin
       @(posedge core_clk);
       waited++;
     end
@@ -567,15 +561,16 @@ module stats_engine_tb;
     reg_rst_n = 1'b1;
   endtask
 
+  // Both resets low together for ten reg cycles
   task automatic power_on();
-    core_rst_n = 1'b0;
+    power_up = 1'b1;
+    enter_core_reset();
     reg_rst_n = 1'b0;
-    core_in_reset = 1'b1;
-    reset_export_tracking();
     #(10.0 * REG_PERIOD_NS + 3.1);
     reg_rst_n = 1'b1;
     #(2.3);
     leave_core_reset();
+    power_up = 1'b0;
     wait_core_open();
     repeat (20) @(posedge reg_clk);
   endtask
@@ -926,6 +921,9 @@ module stats_engine_tb;
     end
     quiesce();
     swap_and_check("sparse updates on three counters");
+    csr_expect(ECC_CORRECTED, 32'h0, 32'hFFFF_FFFF, "no ECC event from forwarding");
+    csr_expect(ECC_UNCORRECTABLE, 32'h0, 32'hFFFF_FFFF, "no ECC event from forwarding");
+    csr_expect(IRQ_STATUS, 32'h0, 32'h3, "no ECC interrupt from forwarding");
   endtask
 
   task automatic inject_burst(int pipe, int id, int index, bit double, int burst, string what);
@@ -1086,6 +1084,34 @@ module stats_engine_tb;
     swap_and_check("after read-and-clear pairs");
   endtask
 
+  // Updates ordered before a preset are replaced by it and those after add to it. The cut
+  // is found from the value once the stream has stopped.
+  task automatic preset_against_stream(int index, longint unsigned packets, longint unsigned bytes);
+    counter_trace trace;
+    longint unsigned final_packets;
+    longint unsigned final_bytes;
+    realtime requested_ns;
+    realtime acknowledged_ns;
+    int lowest;
+    int highest;
+    int count;
+    trace = model.traces[index];
+    csr_write_ok(packets_address(index, 1'b0), 32'(packets));
+    csr_write_ok(bytes_address(index, 1'b0), 32'(bytes));
+    lowest = trace.count_before(csr_request_ns - QUIET_CYCLES * core_period_ns);
+    highest = trace.count_before(csr_ack_ns);
+    quiesce();
+    counter_pair(index, 1'b0, final_packets, final_bytes, requested_ns, acknowledged_ns);
+    count = trace.match_preset(final_packets, final_bytes, packets, bytes, lowest, highest);
+    if (count < 0) begin
+      fail($sformatf("counter %0d preset to %0d packets %0d bytes during its stream ends at %0d %0d, which no cut between updates %0d and %0d gives",
+                     index, packets, bytes, final_packets, final_bytes, lowest, highest));
+      trace.rebase(final_packets, final_bytes);
+    end else begin
+      trace.preset_at(count, packets, bytes);
+    end
+  endtask
+
   task automatic run_saturate();
     update_t stream[$];
     int packets_edge;
@@ -1159,11 +1185,17 @@ module stats_engine_tb;
     traced_final(packets_edge, "after read-and-clear of a saturated packets count");
     traced_final(bytes_edge, "after read-and-clear of a saturated bytes count");
     traced_final(both_edge, "restarted counter");
+    // preset while the stream runs, close to the packets limit
+    start_source(0, stream, 150, 1'b0, 100);
+    wait_cycles(30);
+    preset_against_stream(packets_edge, PACKETS_MAX - 100, 5000);
     swap_and_check("after saturation");
   endtask
 
   task automatic run_export();
     update_t lists[PIPES][$];
+    update_t burst[$];
+    int hot;
     int target;
     logic [31:0] read_data;
     // swap straight after reset, with a second request during the export
@@ -1187,9 +1219,13 @@ module stats_engine_tb;
     end
     csr_expect(EPOCH_CTRL, 32'h8, 32'hF, "two swaps done, nothing pending");
     csr_expect(IRQ_STATUS, 32'h4, 32'h4, "export done");
-    // swaps under traffic and long back-pressure
+    // swaps under traffic and long back-pressure, one counter updated in every cycle
     setup_uniform(16, lists);
-    for (int pipe = 0; pipe < PIPES; pipe++) begin
+    hot = counter_index(2, 1, 60);
+    program_profile(0, 50, hot, 8'h01);
+    burst.push_back(make_update(50, 0));
+    start_source(0, burst, -1, 1'b0, 100);
+    for (int pipe = 1; pipe < PIPES; pipe++) begin
       start_uniform(pipe, lists[pipe], 80);
     end
     ready_mode = READY_STALLS;
@@ -1209,6 +1245,16 @@ module stats_engine_tb;
     model.settle_from_exports();
     swap_and_check("every count exported once over the traffic epochs");
     csr_expect(EPOCH_CTRL, 32'(((exports_done) % 4) << 2), 32'hF, "epoch number after the traffic swaps");
+    // a burst cut by a swap lands in exactly one of the two epochs
+    target = exports_done + 1;
+    start_source(0, burst, 300, 1'b0, 100);
+    wait_cycles(10);
+    csr_write_ok(EPOCH_CTRL, 32'h1);
+    wait_exports(target, 20000);
+    quiesce();
+    model.settle_from_exports();
+    swap_and_check("rest of a burst cut by a swap");
+    swap_and_check("nothing left of the burst");
   endtask
 
   task automatic run_profile();
@@ -1271,42 +1317,18 @@ module stats_engine_tb;
     swap_and_check("hammer with profile accesses");
   endtask
 
-  // Register reset at a chosen delay after a request is raised
-  //
-  // kind 0: read-and-clear with csr_req held through the reset
-  // kind 1: read-and-clear dropped at the reset, recovery read first afterwards
-  // kind 2: read of SCRATCH dropped at the reset, read-and-clear first afterwards
-  // kind 3: write of SCRATCH with csr_req held through the reset
-  task automatic reg_reset_case(int kind, realtime delay_ns, realtime width_ns, int watched, int iteration);
-    bit held;
-    bit seen;
-    bit timed_out;
-    logic [31:0] first_data;
-    logic first_error;
-    logic [31:0] read_data;
-    bit error;
-    logic [31:0] scratch_value;
-    logic [15:0] address;
-    bit write;
-    realtime raised_ns;
-    counter_trace trace;
-    longint unsigned packets;
-    longint unsigned bytes;
-    int count;
-    trace = model.traces[watched];
-    held = (kind == 0 || kind == 3);
-    scratch_value = {8'h5A, 24'(iteration * 4099 + 17)};
-    if (kind == 2) begin
-      csr_write_ok(SCRATCH, scratch_value);
-    end
-    csr_write_ok(RECOVERY_INDEX, 32'h0);
-    write = (kind == 3);
-    address = (kind <= 1) ? packets_address(watched, 1'b1) : SCRATCH;
-    csr_raise(write, address, scratch_value);
-    raised_ns = $realtime;
+  // Access with a register reset starting delay_ns after the request. A held request keeps
+  // csr_req high through the reset, otherwise the requester drops it when the reset starts.
+  // A follow-up request is raised follow_ns after the reset starts, if follow_ns is not negative.
+  task automatic access_with_reg_reset(bit write, logic [15:0] address, logic [31:0] data, realtime delay_ns,
+                                       realtime width_ns, bit held, logic [15:0] follow_address, realtime follow_ns,
+                                       output bit seen, output logic [31:0] seen_data, output bit seen_error);
+    bit released;
+    csr_raise(write, address, data);
     seen = 1'b0;
-    first_data = 32'h0;
-    first_error = 1'b0;
+    seen_data = 32'h0;
+    seen_error = 1'b0;
+    released = 1'b0;
     fork
       begin
         #(delay_ns);
@@ -1314,20 +1336,29 @@ module stats_engine_tb;
         if (!held) begin
           csr_req = 1'b0;
         end
-        #(width_ns);
-        reg_rst_n = 1'b1;
-        if (!held) begin
-          csr_set(1'b0, (kind == 1) ? RECOVERY_INDEX : packets_address(watched, 1'b1), 32'h0);
+        if (follow_ns >= 0.0 && follow_ns < width_ns) begin
+          #(follow_ns);
+          csr_set(1'b0, follow_address, 32'h0);
+          #(width_ns - follow_ns);
+          reg_rst_n = 1'b1;
+        end else begin
+          #(width_ns);
+          reg_rst_n = 1'b1;
+          if (follow_ns >= 0.0) begin
+            csr_set(1'b0, follow_address, 32'h0);
+          end
         end
+        released = 1'b1;
       end
+      // csr_ack high at an edge delivers the answer, also in the first edges of the reset
       begin
-        while (reg_rst_n === 1'b1) begin
+        while (!released) begin
           @(posedge reg_clk);
-          if (reg_rst_n === 1'b1 && csr_ack === 1'b1 && !seen) begin
+          if (!released && csr_ack === 1'b1 && !seen) begin
             seen = 1'b1;
-            first_data = csr_rdata;
-            first_error = csr_error;
-            if (!held) begin
+            seen_data = csr_rdata;
+            seen_error = csr_error;
+            if (!held && reg_rst_n === 1'b1) begin
               csr_drop();
               while (reg_rst_n === 1'b1 && csr_ack === 1'b1) begin
                 @(posedge reg_clk);
@@ -1337,84 +1368,156 @@ module stats_engine_tb;
         end
       end
     join
-    if (held) begin
-      csr_wait_ack(1'b1, timed_out);
-      read_data = csr_rdata;
-      error = csr_error;
-      if (seen && (read_data !== first_data || error !== first_error)) begin
-        fail($sformatf("reg reset kind %0d at %0.1f ns: held request answered %h/%b before the reset and %h/%b after",
-                       kind, delay_ns, first_data, first_error, read_data, error));
-      end
-      if (error) begin
-        fail($sformatf("reg reset kind %0d at %0.1f ns: held request answered with csr_error", kind, delay_ns));
-      end
-      csr_drop();
-      csr_wait_ack(1'b0, timed_out);
-      if (kind == 0) begin
-        csr_read_ok(bytes_address(watched, 1'b1), bytes);
-        count = trace.match(read_data[23:0], bytes, 0, trace.count_before($realtime));
-        if (count < 0) begin
-          fail($sformatf("reg reset kind 0 at %0.1f ns: held read-and-clear gave %0d packets %0d bytes, not a prefix",
-                         delay_ns, read_data[23:0], bytes));
-        end else begin
-          trace.clear_at(count);
-        end
-      end else begin
-        csr_expect(SCRATCH, scratch_value, 32'hFFFF_FFFF, "write held through a reg reset");
-      end
-      return;
+  endtask
+
+  // Answer of a request held through a register reset: the same as before the reset, if any
+  task automatic finish_held(bit seen, logic [31:0] seen_data, bit seen_error, string what, output logic [31:0] read_data,
+                             output bit error);
+    bit timed_out;
+    csr_wait_ack(1'b1, timed_out);
+    read_data = csr_rdata;
+    error = csr_error;
+    if (seen && (read_data !== seen_data || error !== seen_error)) begin
+      fail($sformatf("%s: held request answered %h/%b before the reset and %h/%b after", what, seen_data, seen_error,
+                     read_data, error));
     end
-    // dropped request: the next access was raised together with the end of the reset
-    csr_finish(read_data, error);
-    if (kind == 1) begin
-      if (read_data[31]) begin
-        if (read_data[10:0] != 11'(watched)) begin
-          fail($sformatf("reg reset kind 1 at %0.1f ns: recovery index %h", delay_ns, read_data));
-        end
-        csr_read_ok(RECOVERY_PACKETS, read_data);
-        packets = read_data[23:0];
-        if (seen && !first_error && first_data != read_data) begin
-          fail($sformatf("reg reset kind 1 at %0.1f ns: answered %h before the reset, recovery holds %h", delay_ns,
-                         first_data, read_data));
-        end
-        csr_read_ok(RECOVERY_BYTES, read_data);
-        bytes = read_data;
-        count = trace.match(packets, bytes, 0, trace.count_before($realtime));
-        if (count < 0) begin
-          fail($sformatf("reg reset kind 1 at %0.1f ns: recovered %0d packets %0d bytes, not a prefix", delay_ns,
-                         packets, bytes));
-        end else begin
-          trace.clear_at(count);
-        end
-      end else if (seen && !first_error) begin
-        fail($sformatf("reg reset kind 1 at %0.1f ns: answered read-and-clear left no recovery record", delay_ns));
-      end
+    if (error) begin
+      fail($sformatf("%s: held request answered with csr_error", what));
+    end
+    csr_drop();
+    csr_wait_ack(1'b0, timed_out);
+  endtask
+
+  // Read-and-clear result accounted against the stream of its counter
+  function automatic void account_clear(counter_trace trace, longint unsigned packets, longint unsigned bytes, string what);
+    int count;
+    count = trace.match(packets, bytes, 0, trace.length());
+    if (count < 0) begin
+      fail($sformatf("%s: %0d packets %0d bytes is no prefix of the %0d updates after the last clear", what, packets,
+                     bytes, trace.length() - trace.cut));
     end else begin
-      if (error || read_data[31:24] != 8'h0) begin
-        fail($sformatf("reg reset kind 2 at %0.1f ns: first read-and-clear after the reset got %h error %b (old access read %h)",
-                       delay_ns, read_data, error, scratch_value));
-      end
-      csr_read_ok(bytes_address(watched, 1'b1), bytes);
-      count = trace.match(read_data[23:0], bytes, 0, trace.count_before($realtime));
-      if (count < 0) begin
-        fail($sformatf("reg reset kind 2 at %0.1f ns: read-and-clear after the reset gave %0d packets %0d bytes, not a prefix",
-                       delay_ns, read_data[23:0], bytes));
-      end else begin
-        trace.clear_at(count);
-      end
-      if (seen && (first_error || first_data != scratch_value)) begin
-        fail($sformatf("reg reset kind 2 at %0.1f ns: SCRATCH read gave %h error %b before the reset", delay_ns,
-                       first_data, first_error));
-      end
+      trace.clear_at(count);
     end
+  endfunction
+
+  // Register reset at a chosen delay after a request is raised
+  //
+  // kind 0: read-and-clear, csr_req held through the reset
+  // kind 1: read-and-clear dropped at the reset, recovery read in the first cycle after it
+  // kind 2: read of SCRATCH dropped at the reset, read-and-clear in the first cycle after it
+  // kind 3: write of SCRATCH, csr_req held through the reset
+  // kind 4: read of ECC_INJECT dropped at the reset, read of SCRATCH raised during the reset
+  task automatic reg_reset_case(int kind, realtime delay_ns, realtime width_ns, int watched, int spare, int iteration);
+    string what;
+    bit seen;
+    bit second_seen;
+    logic [31:0] seen_data;
+    logic [31:0] second_data;
+    bit seen_error;
+    bit second_error;
+    logic [31:0] read_data;
+    logic [31:0] recovered_packets;
+    logic [31:0] inject_value;
+    bit error;
+    logic [31:0] scratch_value;
+    counter_trace trace;
+    logic [31:0] bytes;
+    trace = model.traces[watched];
+    what = $sformatf("reg reset kind %0d at %0.1f ns", kind, delay_ns);
+    scratch_value = {8'h5A, 24'(iteration * 4099 + 17)};
+    csr_expect(RECOVERY_INDEX, 32'h0, 32'h8000_0000, {what, ": no undelivered read-and-clear before the case"});
+    case (kind)
+      0: begin
+        access_with_reg_reset(1'b0, packets_address(watched, 1'b1), 32'h0, delay_ns, width_ns, 1'b1, 16'h0, -1.0, seen,
+                              seen_data, seen_error);
+        finish_held(seen, seen_data, seen_error, what, read_data, error);
+        csr_read_ok(bytes_address(watched, 1'b1), bytes);
+        account_clear(trace, read_data[23:0], bytes, what);
+      end
+      1: begin
+        access_with_reg_reset(1'b0, packets_address(watched, 1'b1), 32'h0, delay_ns, width_ns, 1'b0, RECOVERY_INDEX,
+                              width_ns, seen, seen_data, seen_error);
+        csr_finish(read_data, error);
+        if (read_data[31]) begin
+          if (seen) begin
+            fail($sformatf("%s: answer was delivered but RECOVERY_INDEX is still valid", what));
+          end
+          if (read_data[10:0] != 11'(watched)) begin
+            fail($sformatf("%s: recovery index %h", what, read_data));
+          end
+          csr_access(1'b0, packets_address(spare, 1'b1), 32'h0, read_data, error);
+          if (!error) begin
+            fail($sformatf("%s: read-and-clear ran while an undelivered result was held", what));
+          end
+          csr_read_ok(RECOVERY_PACKETS, recovered_packets);
+          csr_read_ok(RECOVERY_BYTES, bytes);
+          account_clear(trace, recovered_packets[23:0], bytes, {what, ", recovered"});
+          // the clearing write itself cut by a reset
+          access_with_reg_reset(1'b1, RECOVERY_INDEX, 32'h0, 0.7 + 9.0 * (iteration % 7), width_ns, 1'b0, 16'h0, -1.0,
+                                second_seen, second_data, second_error);
+          csr_read_ok(RECOVERY_INDEX, read_data);
+          if (read_data[31]) begin
+            if (second_seen) begin
+              fail($sformatf("%s: delivered write of RECOVERY_INDEX left it valid", what));
+            end
+            csr_expect(RECOVERY_PACKETS, recovered_packets, 32'hFFFF_FFFF, {what, ": recovery kept after a cut clear"});
+            csr_write_ok(RECOVERY_INDEX, 32'h0);
+          end
+          csr_expect(RECOVERY_INDEX, 32'h0, 32'h8000_0000, {what, ": recovery cleared"});
+        end else if (seen && !seen_error) begin
+          csr_read_ok(bytes_address(watched, 1'b1), bytes);
+          account_clear(trace, seen_data[23:0], bytes, what);
+        end
+      end
+      2: begin
+        csr_write_ok(SCRATCH, scratch_value);
+        access_with_reg_reset(1'b0, SCRATCH, 32'h0, delay_ns, width_ns, 1'b0, packets_address(watched, 1'b1), width_ns,
+                              seen, seen_data, seen_error);
+        csr_finish(read_data, error);
+        if (error || read_data[31:24] != 8'h0) begin
+          fail($sformatf("%s: read-and-clear in the first cycle after the reset got %h error %b (SCRATCH holds %h)", what,
+                         read_data, error, scratch_value));
+        end
+        csr_read_ok(bytes_address(watched, 1'b1), bytes);
+        account_clear(trace, read_data[23:0], bytes, what);
+        if (seen && (seen_error || seen_data != scratch_value)) begin
+          fail($sformatf("%s: SCRATCH read gave %h error %b before the reset", what, seen_data, seen_error));
+        end
+      end
+      3: begin
+        access_with_reg_reset(1'b1, SCRATCH, scratch_value, delay_ns, width_ns, 1'b1, 16'h0, -1.0, seen, seen_data,
+                              seen_error);
+        finish_held(seen, seen_data, seen_error, what, read_data, error);
+        csr_expect(SCRATCH, scratch_value, 32'hFFFF_FFFF, {what, ": write held through the reset"});
+      end
+      default: begin
+        csr_write_ok(SCRATCH, scratch_value);
+        inject_value = {19'h0, 1'b1, 1'b0, 11'(iteration)};
+        csr_write_ok(ECC_INJECT, inject_value);
+        access_with_reg_reset(1'b0, ECC_INJECT, 32'h0, delay_ns, width_ns, 1'b0, SCRATCH, 2.0 * REG_PERIOD_NS, seen,
+                              seen_data, seen_error);
+        csr_finish(read_data, error);
+        if (error || read_data != scratch_value) begin
+          fail($sformatf("%s: SCRATCH read raised during the reset got %h error %b, expected %h", what, read_data, error,
+                         scratch_value));
+        end
+        if (seen && (seen_error || seen_data != inject_value)) begin
+          fail($sformatf("%s: ECC_INJECT read gave %h error %b before the reset", what, seen_data, seen_error));
+        end
+        csr_write_ok(ECC_INJECT, 32'h0);
+      end
+    endcase
   endtask
 
   task automatic run_reg_reset();
     update_t lists[PIPES][$];
     update_t stream[$];
     int watched;
+    int spare;
     realtime delay_ns;
     watched = counter_index(1, 1, 33);
+    spare = counter_index(1, 1, 34);
+    counter_preset(spare, 3, 300);
     setup_uniform(8, lists);
     program_profile(0, 30, watched, 8'h01);
     void'(model.trace(watched));
@@ -1423,14 +1526,15 @@ module stats_engine_tb;
     for (int pipe = 1; pipe < PIPES; pipe++) begin
       start_uniform(pipe, lists[pipe], 100);
     end
-    for (int step = 0; step < 14; step++) begin
+    for (int step = 0; step < 13; step++) begin
       delay_ns = 1.3 + 9.0 * step;
-      for (int kind = 0; kind < 4; kind++) begin
-        reg_reset_case(kind, delay_ns, 4.0 * REG_PERIOD_NS + real'(step % 3) * 3.7, watched, step * 4 + kind);
+      for (int kind = 0; kind < 5; kind++) begin
+        reg_reset_case(kind, delay_ns, 4.0 * REG_PERIOD_NS + real'(step % 3) * 3.7, watched, spare, step * 5 + kind);
       end
     end
     quiesce();
     traced_final(watched, "stream counter after register resets");
+    counter_expect_model(spare, "counter whose read-and-clear was refused");
     swap_and_check("after register resets");
   endtask
 
@@ -1507,6 +1611,50 @@ module stats_engine_tb;
     endcase
   endtask
 
+  // Both resets overlapping, with a write of SCRATCH raised before them
+  //
+  // kind 0: csr_req dropped at the reg reset, core reset one reg cycle later
+  // kind 1: csr_req held, core reset starting one core cycle after the reg reset and ending after it
+  // kind 2: as kind 1 with csr_req dropped at the reg reset
+  task automatic both_reset_case(int kind, realtime delay_ns, int iteration);
+    logic [31:0] value;
+    logic [31:0] read_data;
+    bit error;
+    string what;
+    value = {8'h5A, 24'(iteration * 131 + 7)};
+    what = $sformatf("both resets kind %0d at %0.1f ns", kind, delay_ns);
+    csr_raise(1'b1, SCRATCH, value);
+    fork
+      begin
+        #(delay_ns);
+        reg_rst_n = 1'b0;
+        if (kind != 1) begin
+          csr_req = 1'b0;
+        end
+        #((kind == 0) ? REG_PERIOD_NS : core_period_ns);
+        enter_core_reset();
+        #((kind == 0) ? 4.0 * core_period_ns : 6.0 * REG_PERIOD_NS);
+        leave_core_reset();
+      end
+      begin
+        #(delay_ns + 4.5 * REG_PERIOD_NS);
+        reg_rst_n = 1'b1;
+      end
+    join
+    wait_core_open();
+    if (kind == 1) begin
+      csr_finish(read_data, error);
+      if (error) begin
+        fail($sformatf("%s: write held through both resets answered with csr_error", what));
+      end
+      csr_expect(SCRATCH, value, 32'hFFFF_FFFF, {what, ": write held through both resets runs once after the sweep"});
+    end else begin
+      repeat (40) @(posedge reg_clk);
+      csr_expect(SCRATCH, 32'h0, 32'hFFFF_FFFF, {what, ": withdrawn write must not run after the sweep"});
+    end
+    csr_expect(RECOVERY_INDEX, 32'h0, 32'h8000_0000, {what, ": no undelivered read-and-clear"});
+  endtask
+
   task automatic run_core_reset();
     update_t lists[PIPES][$];
     int watched;
@@ -1522,6 +1670,9 @@ module stats_engine_tb;
     for (int step = 0; step < 12; step++) begin
       for (int kind = 0; kind < 4; kind++) begin
         core_reset_case(kind, 0.7 + 11.0 * step + real'(kind) * 2.9, step * 4 + kind, watched);
+      end
+      for (int kind = 0; kind < 3; kind++) begin
+        both_reset_case(kind, 1.3 + 9.0 * step + real'(kind) * 3.1, step * 3 + kind);
       end
     end
     // drops since the last reset, all updates having no profile
@@ -1647,12 +1798,13 @@ module stats_engine_tb;
     counter = 64 * 2 + 3;
     counter_expect_model(counter, "counter before read-and-clear");
     csr_read_ok(packets_address(counter, 1'b1), read_data);
-    csr_expect(RECOVERY_INDEX, {1'b1, 20'h0, 11'(counter)}, 32'hFFFF_FFFF, "recovery index");
+    csr_expect(RECOVERY_INDEX, {1'b0, 20'h0, 11'(counter)}, 32'hFFFF_FFFF, "recovery index after a delivered answer");
     csr_expect(RECOVERY_PACKETS, 32'(model.packets[counter]), 32'hFFFF_FFFF, "recovery packets");
     csr_expect(RECOVERY_BYTES, 32'(model.bytes[counter]), 32'hFFFF_FFFF, "recovery bytes");
     model.set_counter(counter, 0, 0);
     csr_write_ok(RECOVERY_INDEX, 32'h0);
-    csr_expect(RECOVERY_INDEX, 32'h0, 32'hFFFF_F800, "recovery valid cleared");
+    csr_expect(RECOVERY_INDEX, 32'h0, 32'hFFFF_F800, "recovery index after a write");
+    counter_expect(counter, 0, 0, "counter after read-and-clear");
     // interrupts
     csr_write_ok(IRQ_ENABLE, 32'h4);
     swap_and_check("register run, first swap");
@@ -1743,12 +1895,13 @@ module stats_engine_tb;
     measuring = 1'b0;
     measured_cycles = 0;
     ready_low_seen = 4'b0;
-    core_in_reset = 1'b1;
-    sweep_running = 1'b0;
-    sweep_edges = 0;
-    core_reset_edges = 0;
+    core_resetting = 1'b0;
+    core_closed = 1'b0;
+    power_up = 1'b0;
+    reset_edges = 0;
+    closed_edges = 0;
+    csr_req_previous = 1'b0;
     reg_reset_edges = 0;
-    ack_closed = 1'b0;
     check_irq_low = 1'b0;
     csr_ack_previous = 1'b0;
     ready_mode = READY_ALWAYS;

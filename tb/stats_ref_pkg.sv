@@ -173,6 +173,27 @@ package stats_ref_pkg;
       base_bytes = bytes;
     endfunction
 
+    // Cut of a preset that met the stream, from the value once the stream has stopped
+    function int match_preset(longint unsigned packets, longint unsigned bytes, longint unsigned preset_packets,
+                              longint unsigned preset_bytes, int lowest, int highest);
+      int last;
+      last = length();
+      for (int count = (lowest > settled) ? lowest : settled; count <= highest; count++) begin
+        if (saturate(preset_packets + longint'(last - count), PACKETS_MAX) == packets &&
+            saturate(preset_bytes + prefix_bytes[last] - prefix_bytes[count], BYTES_MAX) == bytes) begin
+          return count;
+        end
+      end
+      return -1;
+    endfunction
+
+    function void preset_at(int count, longint unsigned packets, longint unsigned bytes);
+      cut = count;
+      settled = count;
+      base_packets = packets;
+      base_bytes = bytes;
+    endfunction
+
     function void clear_at(int count);
       cut = count;
       settled = count;
