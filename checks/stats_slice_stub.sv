@@ -1,0 +1,38 @@
+// Empty slice, so that the top's netlist can be simulated alone
+module stats_slice (
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  input  logic         scan_en,
+  input  logic [3:0]   scan_in,
+  output logic [3:0]   scan_out,
+  input  logic [3:0]   upd_valid,
+  input  logic [3:0]   upd_bank,
+  input  logic [31:0]  upd_entry,
+  input  logic [55:0]  upd_length,
+  output logic [7:0]   credit_return,
+  input  logic         cmd_valid,
+  input  logic [1:0]   cmd_op,
+  input  logic [23:0]  cmd_packets,
+  input  logic [31:0]  cmd_bytes,
+  input  logic         cmd_bank,
+  input  logic [7:0]   cmd_entry,
+  output logic         rsp_valid,
+  output logic [23:0]  rsp_packets,
+  output logic [31:0]  rsp_bytes,
+  input  logic         inject_valid,
+  input  logic         inject_bank,
+  input  logic [7:0]   inject_entry,
+  input  logic         inject_double,
+  output logic         inject_done,
+  output logic [1:0]   ecc_corrected,
+  output logic [1:0]   ecc_uncorrectable,
+  output logic [15:0]  ecc_entry,
+  input  logic         epoch_swap,
+  output logic         rec_valid,
+  output logic [123:0] rec_data,
+  input  logic         rec_credit,
+  output logic         init_done,
+  output logic         scan_done
+);
+
+endmodule
