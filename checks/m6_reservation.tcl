@@ -8,7 +8,7 @@ set min_free_tracks 217
 
 foreach name {FLOW_HOME CHECK_DEF CHECK_SLICE_LEF} {
   if {![info exists ::env($name)] || ![file readable $::env($name)]} {
-    puts "MISS $name is not set or not readable"
+    puts "MISS cannot read $name ([expr {[info exists ::env($name)] ? $::env($name) : "not set"}])"
     exit 1
   }
 }
