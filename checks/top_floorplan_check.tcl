@@ -229,6 +229,30 @@ foreach obstruction [$block getObstructions] {
   if {[$box getTechLayer] eq $m6} { lappend top_shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
 }
 
+# The top's own M6 wires, from a routed DEF. Over a slice they may lie on reserved
+# tracks only.
+set top_wires {}
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        foreach part [$shape getViaBoxes] {
+          if {[$part getTechLayer] eq $m6} { lappend top_wires [list [$part xMin] [$part yMin] [$part xMax] [$part yMax]] }
+        }
+      } elseif {[$shape getTechLayer] eq $m6} {
+        lappend top_wires [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+}
+
 puts "reserved M6 tracks over each slice:"
 dict for {name inst} $slices {
   set box [$inst getBBox]
@@ -269,8 +293,25 @@ dict for {name inst} $slices {
     }
     if {!$blocked} { incr free }
   }
-  puts [format "  %-9s %s  %3d reserved  %3d free  %3d off the top's grid  %5d M6 shapes" \
-    $name [$inst getOrient] $reserved $free $off_grid [llength $shapes]]
+
+  # Each top wire over the slice must sit on a reserved track, which it then uses.
+  set used {}
+  set astray 0
+  foreach wire $top_wires {
+    lassign $wire x1 y1 x2 y2
+    if {$x2 <= [$box xMin] || $x1 >= [$box xMax] || $y2 <= [$box yMin] || $y1 >= [$box yMax]} continue
+    set center [expr {($y1 + $y2) / 2}]
+    set local [expr {$flipped ? [$box yMax] - $center : $center - [$box yMin]}]
+    if {($local - $reserved_offset) % $reserved_period == 0 && $y2 - $y1 <= 2 * $m6_half_width} {
+      dict set used $center 1
+    } else {
+      incr astray
+    }
+  }
+  set wired [dict size $used]
+  puts [format "  %-9s %s  %3d reserved  %3d free  %3d carry top wires  %3d left free  %3d off the top's grid  %5d M6 shapes" \
+    $name [$inst getOrient] $reserved $free $wired [expr {$free - $wired}] $off_grid [llength $shapes]]
+  if {$astray > 0} { miss "$name has $astray M6 shapes of the top's wires off its reserved tracks" }
   if {$off_grid > 0} { miss "$name has $off_grid reserved tracks off the top's M6 grid" }
   if {$free < $min_free_tracks} { miss "$name keeps $free reserved tracks free, fewer than $min_free_tracks" }
 }
