@@ -7,6 +7,11 @@
 # by one, as sign-off does.
 set_joint_inputs 0
 
+# laypnr's repairs also buffer nets against crosstalk, which no limit of ours asks for.
+# At the top's global route that came to 3,274 buffers for no gain in slack, so the cure
+# is turned off. The setting is kept in the database, so it follows every read_db.
+trace add execution read_db leave {apply {args { set_signoff_parts -noise_cures 0 }}}
+
 # The kit's FF view of XOR2x2 and XNOR2x2 (RVT) holds a non-unate arc beside the two
 # unate ones that the SS view has. The cell is linked to the SS view, so that extra arc
 # is passed by at FF (STA-1122), and the unate arcs still time it. With two corners a
