@@ -67,3 +67,4 @@ check_placement -verbose
 
 save_stage clock
 report_stage clock
+report_corners clock
