@@ -65,6 +65,9 @@ step top_floorplan_check make --no-print-directory top-floorplan-check
 step top_floorplan_check_self_test make --no-print-directory test-top-floorplan-check
 step top_early make --no-print-directory early-top
 
+# The own sign-off scripts, each on its bad input, and on the placed databases
+step own_checks_self_test make --no-print-directory test-own-checks CHECK_STAGE=place
+
 # Restricted list and SLVT share on every netlist made so far
 step netlist_checks make --no-print-directory check-netlists \
   NETLISTS="build/synth/stats_slice/synth.v build/synth/stats_engine/synth.v build/stats_slice/global_place/stats_slice.v"
