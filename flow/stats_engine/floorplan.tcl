@@ -129,6 +129,21 @@ if {$placed != 4} { error "found $placed profile SRAMs, expected 4" }
 # merge in the middle. The 12 um to the east slice hold the output stage's first
 # registers and the east slices' interface.
 set fifo_x [snap_x [expr {$spine_right - 12.0 - 8.36}] down]
+
+# The FIFO's pins are 24 nm squares on its west edge, some level with its own M4 supply
+# bars, and the router reaches them cleanly only with the nearest M5 track west of them
+# 18 nm out. With that track 42 nm out the first detailed route left about 1,100 M4
+# markers at the pins, so the column moves west by whole sites until the gap is 18 nm.
+set m5_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+proc m5_gap {x} {
+  set edge [expr {round($x * 1000)}]
+  set nearest [tcl::mathfunc::max {*}[lmap track $::m5_tracks { expr {$track < $edge ? $track : -1} }]]
+  return [expr {$edge - $nearest}]
+}
+for {set shift 0} {[m5_gap $fifo_x] != 18} {incr shift} {
+  if {$shift >= 8} { error "no site within 8 steps puts the FIFO's pins 18 nm from an M5 track" }
+  set fifo_x [expr {$fifo_x - 0.054}]
+}
 set placed 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue

@@ -52,6 +52,11 @@ set via_names {VIA56 VIA67 VIA78}
 set vias [lmap name $via_names { $tech findVia $name }]
 if {"NULL" in $vias} { error "missing one of the vias $via_names" }
 set m8 [$tech findLayer M8]
+
+# The vias' own M6 and M7 pads fall short of the layers' least area (0.0022 um2), so each
+# stack also gets a pad 70 nm long along its M6 track and its M7 track.
+set m6 [$tech findLayer M6]
+set m7 [$tech findLayer M7]
 set tracks_per_strap {-3 0 3}
 
 foreach net_name {VDD VSS} {
@@ -98,6 +103,8 @@ foreach net_name {VDD VSS} {
           foreach via $vias {
             odb::dbSBox_create $stack_wire $via $x $y STRIPE
           }
+          odb::dbSBox_create $stack_wire $m6 [expr {$x - 35}] [expr {$y - 16}] [expr {$x + 35}] [expr {$y + 16}] STRIPE
+          odb::dbSBox_create $stack_wire $m7 [expr {$x - 16}] [expr {$y - 35}] [expr {$x + 16}] [expr {$y + 35}] STRIPE
           incr stacks
         }
       }
