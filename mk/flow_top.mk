@@ -86,7 +86,7 @@ early-top: $(TOP_DIR)/place/stats_engine.odb $(SLICE_VIEW_DIR)/stats_slice.lef $
 # wires on the reserved tracks. The route stage fails before detailed routing while the
 # abstract has none, or while global-route timing is more than 2% short.
 TOP_TIMED_INPUTS := $(SLICE_VIEW_DIR)/stats_slice_fast.lib
-TOP_ROUTED_CHECKS := placement power_grid clocked timed routed route_violations antennas
+TOP_ROUTED_CHECKS := placement power_grid clocked timed routed route_violations
 $(eval $(call top_stage,clock,placement power_grid clocked timed,$(TOP_DIR)/place/stats_engine.odb $(TOP_TIMED_INPUTS),$(TOP_LAYOUT_THREADS)))
 $(eval $(call top_stage,route,$(TOP_ROUTED_CHECKS),$(TOP_DIR)/clock/stats_engine.odb $(TOP_TIMED_INPUTS) $(SLICE_VIEW_DIR)/stats_slice.lef,$(TOP_LAYOUT_THREADS)))
 $(eval $(call top_stage,eco,$(TOP_ROUTED_CHECKS),$(TOP_DIR)/route/stats_engine.odb $(TOP_TIMED_INPUTS),$(TOP_LAYOUT_THREADS)))

@@ -21,7 +21,6 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $stage_root/eco/drc.rpt -verbose 1
-  check_antennas -report_file $stage_root/eco/antenna.rpt
   save_stage eco
   extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 }

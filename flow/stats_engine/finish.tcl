@@ -4,8 +4,8 @@ set ::clock_tree_built 1
 load_corner_stage eco
 file mkdir $stage_root/final
 
-# Fill every row
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill every row, with fillers of each threshold voltage so that implants stay whole
+filler_placement [concat {*}[lmap flavour {R L SL} { list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]]
 global_connect
 check_placement -verbose
 check_supplies

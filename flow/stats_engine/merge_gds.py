@@ -25,17 +25,21 @@ def main(top_path, slice_path, out_path):
         sys.exit(f"the {SLICE} cell of {top_path} is not empty")
     stand_in.name = f"{SLICE}_stand_in"
 
+    dbu = layout.dbu
     options = db.LoadLayoutOptions()
     options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
     layout.read(slice_path, options)
+    if abs(layout.dbu - dbu) > 1e-12:
+        sys.exit(f"{slice_path} has a database unit of {layout.dbu} um, the top {dbu} um")
     slice_cell = layout.cell(SLICE)
     if slice_cell is None or slice_cell.is_empty():
         sys.exit(f"{slice_path} has no {SLICE} layout")
 
     placed = 0
-    for parent in list(stand_in.each_parent_inst()):
-        parent.inst().cell_index = slice_cell.cell_index()
-        placed += 1
+    for instance in top.each_inst():
+        if instance.cell_index == stand_in.cell_index():
+            instance.cell_index = slice_cell.cell_index()
+            placed += 1
     if placed != 4:
         sys.exit(f"found {placed} slice instances in {top_path}, expected 4")
     layout.delete_cell(stand_in.cell_index())

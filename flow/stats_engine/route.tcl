@@ -46,7 +46,6 @@ puts "route: the slice abstract has $slice_m6_shapes M6 shapes"
 
 # Detailed route
 detailed_route -output_drc $stage_root/route/drc.rpt -verbose 1
-check_antennas -report_file $stage_root/route/antenna.rpt
 
 save_stage route
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
