@@ -16,6 +16,7 @@ trace add execution read_db leave {apply {args { set_signoff_parts -noise_cures 
 # unate ones that the SS view has. The cell is linked to the SS view, so that extra arc
 # is passed by at FF (STA-1122), and the unate arcs still time it. With two corners a
 # command that names none, such as all_registers, takes the first (STA-1556), which
-# is the slow one.
-check_run -allow {STA-1122 STA-1556} $::env(LAYOUT_CHECKS)
+# is the slow one. The technology LEF gives M5 and Pad density limits, which no step of
+# the router holds (DRT-9890); the kit leaves density to fill, and the block has none.
+check_run -allow {STA-1122 STA-1556 DRT-9890} $::env(LAYOUT_CHECKS)
 source $::env(LAYOUT_SCRIPT)
