@@ -75,6 +75,11 @@ test-top-floorplan-check: $(SLICE_VIEW_DIR)/stats_slice.lef
 	@mkdir -p $(CHECK_DIR)
 	$(call expect_fail,$(call top_floorplan_check_command,tests/cases/top_floorplan_bad.def,tests/cases/top_floorplan_bad.guide),a top floorplan that misses its targets)
 	$(call expect_fail,$(call top_floorplan_check_command,tests/cases/top_floorplan_bad.def,tests/cases/missing.guide),a top floorplan without its routing guides)
+	@if $(call top_floorplan_check_command,tests/cases/top_route_astray.def,tests/cases/top_floorplan_bad.guide) > $(CHECK_DIR)/astray.log 2>&1; \
+		then echo "FAIL: accepted a top wire on a slice's own M6 track"; exit 1; fi
+	@grep -q "M6 shapes of the top's wires off its reserved tracks" $(CHECK_DIR)/astray.log \
+		|| { tail -5 $(CHECK_DIR)/astray.log; echo "FAIL: the check missed the top wire on a slice's own M6 track"; exit 1; }
+	@echo "ok: rejected a top wire on a slice's own M6 track"
 
 # Constraints and taps of the placed top
 .PHONY: early-top
