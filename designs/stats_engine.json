@@ -86,7 +86,8 @@
       "+test=profile",
       "+test=reg_reset",
       "+test=core_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=random +seed=7"
     ]
   },
   "spec": "doc/interface.rst",

@@ -74,7 +74,8 @@
       "+test=profile",
       "+test=reg_reset",
       "+test=core_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=random +seed=7"
     ],
     "instance": "dut.u_slice0"
   },

@@ -3,6 +3,9 @@ module stats_engine_tb;
 
   import stats_ref_pkg::*;
 
+  // Delays follow the period given at run time, so they are not known when the bench is built
+  // verilator lint_off ZERODLY
+
   // Cycles after the last accepted update by which every update has reached its counter
   localparam int QUIET_CYCLES = 200;
 
@@ -132,7 +135,7 @@ module stats_engine_tb;
 
   // Watchdog
   initial begin
-    watchdog_ns = 2.0e6;
+    watchdog_ns = 4.0e5;
     forever begin
       #20000;
       if ($realtime > watchdog_ns) begin
@@ -164,7 +167,8 @@ module stats_engine_tb;
   longint unsigned measured_cycles;
   bit measuring;
   bit [3:0] ready_low_seen;
-  realtime last_accept_ns;
+  bit core_resetting;
+  bit core_closed;
 
   function automatic bit next_update(int pipe, output update_t update);
     int size;
@@ -204,7 +208,6 @@ module stats_engine_tb;
           void'(model.accept(pipe, current[pipe], $realtime));
         end
         accepted_total[pipe]++;
-        last_accept_ns = $realtime;
         holding[pipe] = 1'b0;
       end
       if (measuring && upd_ready[pipe] !== 1'b1) begin
@@ -441,8 +444,6 @@ module stats_engine_tb;
   // ---------------------------------------------------------------------------------------
   // Reset and port checks
 
-  bit core_resetting;
-  bit core_closed;
   bit power_up;
   int reset_edges;
   int closed_edges;
@@ -696,12 +697,12 @@ module stats_engine_tb;
     if (error || read_data[31:24] != 8'h0) begin
       fail($sformatf("packets word of counter %0d: data %h error %b", index, read_data, error));
     end
-    packets = read_data[23:0];
+    packets = longint'(read_data[23:0]);
     csr_access(1'b0, bytes_address(index, clear), 32'h0, read_data, error);
     if (error) begin
       fail($sformatf("bytes word of counter %0d gave csr_error after its packets word", index));
     end
-    bytes = read_data;
+    bytes = longint'(read_data);
   endtask
 
   task automatic counter_expect(int index, longint unsigned packets, longint unsigned bytes, string what);
@@ -915,7 +916,7 @@ module stats_engine_tb;
     end
     quiesce();
     swap_and_check("four ports on three counters of one bank");
-    // a counter whose updates come every other cycle with random gaps
+    // sparse updates on the same counters, with random gaps
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       start_source(pipe, lists[pipe], 600, 1'b1, 20);
     end
@@ -1308,18 +1309,20 @@ module stats_engine_tb;
                      packets, bytes, after_write));
       count = 0;
     end
-    counter_expect(new_index, trace.length() - count, trace.prefix_bytes[trace.length()] - trace.prefix_bytes[count],
+    counter_expect(new_index, longint'(trace.length()) - longint'(count), trace.prefix_bytes[trace.length()] - trace.prefix_bytes[count],
                    "new counter of a moved entry");
     model.traces.delete(old_index);
     model.write_profile(0, 20, {8'h0, 8'h01, 5'h0, 11'(new_index)});
     model.set_counter(old_index, packets, bytes);
-    model.set_counter(new_index, trace.length() - count, trace.prefix_bytes[trace.length()] - trace.prefix_bytes[count]);
+    model.set_counter(new_index, longint'(trace.length()) - longint'(count), trace.prefix_bytes[trace.length()] - trace.prefix_bytes[count]);
     swap_and_check("hammer with profile accesses");
   endtask
 
   // Access with a register reset starting delay_ns after the request. A held request keeps
   // csr_req high through the reset, otherwise the requester drops it when the reset starts.
-  // A follow-up request is raised follow_ns after the reset starts, if follow_ns is not negative.
+  // A follow-up request is raised follow_ns after the reset starts, if follow_ns is not
+  // negative. With a follow-up inside the reset, a held request drops one and a half reg
+  // cycles before it.
   task automatic access_with_reg_reset(bit write, logic [15:0] address, logic [31:0] data, realtime delay_ns,
                                        realtime width_ns, bit held, logic [15:0] follow_address, realtime follow_ns,
                                        output bit seen, output logic [31:0] seen_data, output bit seen_error);
@@ -1337,7 +1340,13 @@ module stats_engine_tb;
           csr_req = 1'b0;
         end
         if (follow_ns >= 0.0 && follow_ns < width_ns) begin
-          #(follow_ns);
+          if (held) begin
+            #(follow_ns - 1.5 * REG_PERIOD_NS);
+            csr_req = 1'b0;
+            #(1.5 * REG_PERIOD_NS);
+          end else begin
+            #(follow_ns);
+          end
           csr_set(1'b0, follow_address, 32'h0);
           #(width_ns - follow_ns);
           reg_rst_n = 1'b1;
@@ -1400,24 +1409,65 @@ module stats_engine_tb;
     end
   endfunction
 
+  // Account for a read-and-clear whose requester dropped csr_req in a reset. Its result was
+  // either delivered (csr_ack seen) or is held in the recovery registers, or it never ran.
+  task automatic recover_clear(string what, int watched, int spare, logic [31:0] recovery_index, bit seen,
+                               logic [31:0] seen_data, bit seen_error, int iteration);
+    counter_trace trace;
+    logic [31:0] read_data;
+    logic [31:0] recovered_packets;
+    logic [31:0] bytes;
+    logic [31:0] second_data;
+    bit second_seen;
+    bit second_error;
+    bit error;
+    trace = model.traces[watched];
+    if (recovery_index[31]) begin
+      if (seen) begin
+        fail($sformatf("%s: answer was delivered but RECOVERY_INDEX is still valid", what));
+      end
+      if (recovery_index[10:0] != 11'(watched)) begin
+        fail($sformatf("%s: recovery index %h", what, recovery_index));
+      end
+      csr_access(1'b0, packets_address(spare, 1'b1), 32'h0, read_data, error);
+      if (!error) begin
+        fail($sformatf("%s: read-and-clear ran while an undelivered result was held", what));
+      end
+      csr_read_ok(RECOVERY_PACKETS, recovered_packets);
+      csr_read_ok(RECOVERY_BYTES, bytes);
+      account_clear(trace, longint'(recovered_packets[23:0]), longint'(bytes), {what, ", recovered"});
+      // the clearing write itself cut by a reset
+      access_with_reg_reset(1'b1, RECOVERY_INDEX, 32'h0, 0.7 + 9.0 * (iteration % 7), 4.0 * REG_PERIOD_NS, 1'b0, 16'h0,
+                            -1.0, second_seen, second_data, second_error);
+      csr_read_ok(RECOVERY_INDEX, read_data);
+      if (read_data[31]) begin
+        if (second_seen) begin
+          fail($sformatf("%s: delivered write of RECOVERY_INDEX left it valid", what));
+        end
+        csr_expect(RECOVERY_PACKETS, recovered_packets, 32'hFFFF_FFFF, {what, ": recovery kept after a cut clear"});
+        csr_write_ok(RECOVERY_INDEX, 32'h0);
+      end
+      csr_expect(RECOVERY_INDEX, 32'h0, 32'h8000_0000, {what, ": recovery cleared"});
+    end else if (seen && !seen_error) begin
+      csr_read_ok(bytes_address(watched, 1'b1), bytes);
+      account_clear(trace, longint'(seen_data[23:0]), longint'(bytes), what);
+    end
+  endtask
+
   // Register reset at a chosen delay after a request is raised
   //
   // kind 0: read-and-clear, csr_req held through the reset
   // kind 1: read-and-clear dropped at the reset, recovery read in the first cycle after it
   // kind 2: read of SCRATCH dropped at the reset, read-and-clear in the first cycle after it
   // kind 3: write of SCRATCH, csr_req held through the reset
-  // kind 4: read of ECC_INJECT dropped at the reset, read of SCRATCH raised during the reset
+  // kind 4: read-and-clear held into the reset and dropped inside it, then a read of SCRATCH
+  //         raised during the reset
   task automatic reg_reset_case(int kind, realtime delay_ns, realtime width_ns, int watched, int spare, int iteration);
     string what;
     bit seen;
-    bit second_seen;
     logic [31:0] seen_data;
-    logic [31:0] second_data;
     bit seen_error;
-    bit second_error;
     logic [31:0] read_data;
-    logic [31:0] recovered_packets;
-    logic [31:0] inject_value;
     bit error;
     logic [31:0] scratch_value;
     counter_trace trace;
@@ -1432,42 +1482,13 @@ module stats_engine_tb;
                               seen_data, seen_error);
         finish_held(seen, seen_data, seen_error, what, read_data, error);
         csr_read_ok(bytes_address(watched, 1'b1), bytes);
-        account_clear(trace, read_data[23:0], bytes, what);
+        account_clear(trace, longint'(read_data[23:0]), longint'(bytes), what);
       end
       1: begin
         access_with_reg_reset(1'b0, packets_address(watched, 1'b1), 32'h0, delay_ns, width_ns, 1'b0, RECOVERY_INDEX,
                               width_ns, seen, seen_data, seen_error);
         csr_finish(read_data, error);
-        if (read_data[31]) begin
-          if (seen) begin
-            fail($sformatf("%s: answer was delivered but RECOVERY_INDEX is still valid", what));
-          end
-          if (read_data[10:0] != 11'(watched)) begin
-            fail($sformatf("%s: recovery index %h", what, read_data));
-          end
-          csr_access(1'b0, packets_address(spare, 1'b1), 32'h0, read_data, error);
-          if (!error) begin
-            fail($sformatf("%s: read-and-clear ran while an undelivered result was held", what));
-          end
-          csr_read_ok(RECOVERY_PACKETS, recovered_packets);
-          csr_read_ok(RECOVERY_BYTES, bytes);
-          account_clear(trace, recovered_packets[23:0], bytes, {what, ", recovered"});
-          // the clearing write itself cut by a reset
-          access_with_reg_reset(1'b1, RECOVERY_INDEX, 32'h0, 0.7 + 9.0 * (iteration % 7), width_ns, 1'b0, 16'h0, -1.0,
-                                second_seen, second_data, second_error);
-          csr_read_ok(RECOVERY_INDEX, read_data);
-          if (read_data[31]) begin
-            if (second_seen) begin
-              fail($sformatf("%s: delivered write of RECOVERY_INDEX left it valid", what));
-            end
-            csr_expect(RECOVERY_PACKETS, recovered_packets, 32'hFFFF_FFFF, {what, ": recovery kept after a cut clear"});
-            csr_write_ok(RECOVERY_INDEX, 32'h0);
-          end
-          csr_expect(RECOVERY_INDEX, 32'h0, 32'h8000_0000, {what, ": recovery cleared"});
-        end else if (seen && !seen_error) begin
-          csr_read_ok(bytes_address(watched, 1'b1), bytes);
-          account_clear(trace, seen_data[23:0], bytes, what);
-        end
+        recover_clear(what, watched, spare, read_data, seen, seen_data, seen_error, iteration);
       end
       2: begin
         csr_write_ok(SCRATCH, scratch_value);
@@ -1479,7 +1500,7 @@ module stats_engine_tb;
                          read_data, error, scratch_value));
         end
         csr_read_ok(bytes_address(watched, 1'b1), bytes);
-        account_clear(trace, read_data[23:0], bytes, what);
+        account_clear(trace, longint'(read_data[23:0]), longint'(bytes), what);
         if (seen && (seen_error || seen_data != scratch_value)) begin
           fail($sformatf("%s: SCRATCH read gave %h error %b before the reset", what, seen_data, seen_error));
         end
@@ -1492,19 +1513,15 @@ module stats_engine_tb;
       end
       default: begin
         csr_write_ok(SCRATCH, scratch_value);
-        inject_value = {19'h0, 1'b1, 1'b0, 11'(iteration)};
-        csr_write_ok(ECC_INJECT, inject_value);
-        access_with_reg_reset(1'b0, ECC_INJECT, 32'h0, delay_ns, width_ns, 1'b0, SCRATCH, 2.0 * REG_PERIOD_NS, seen,
-                              seen_data, seen_error);
+        access_with_reg_reset(1'b0, packets_address(watched, 1'b1), 32'h0, delay_ns, 12.0 * REG_PERIOD_NS, 1'b1,
+                              SCRATCH, 6.0 * REG_PERIOD_NS, seen, seen_data, seen_error);
         csr_finish(read_data, error);
         if (error || read_data != scratch_value) begin
           fail($sformatf("%s: SCRATCH read raised during the reset got %h error %b, expected %h", what, read_data, error,
                          scratch_value));
         end
-        if (seen && (seen_error || seen_data != inject_value)) begin
-          fail($sformatf("%s: ECC_INJECT read gave %h error %b before the reset", what, seen_data, seen_error));
-        end
-        csr_write_ok(ECC_INJECT, 32'h0);
+        csr_read_ok(RECOVERY_INDEX, read_data);
+        recover_clear(what, watched, spare, read_data, seen, seen_data, seen_error, iteration);
       end
     endcase
   endtask
@@ -1562,7 +1579,7 @@ module stats_engine_tb;
       csr_write_ok(SCRATCH, value);
     end
     wait_cycles(60);
-    before_packets = model.traces[watched].length();
+    before_packets = longint'(model.traces[watched].length());
     address = (kind == 2) ? packets_address(watched, 1'b1) : SCRATCH;
     if (kind == 3) begin
       fork
@@ -1604,7 +1621,7 @@ module stats_engine_tb;
         end
       end
       default: begin
-        if (read_data[31:24] != 8'h0 || read_data[23:0] > before_packets + QUIET_CYCLES + 200) begin
+        if (read_data[31:24] != 8'h0 || longint'(read_data[23:0]) > before_packets + longint'(QUIET_CYCLES) + 64'd200) begin
           fail($sformatf("core reset kind 2 at %0.1f ns: read-and-clear gave %h", delay_ns, read_data));
         end
       end
@@ -1746,15 +1763,15 @@ module stats_engine_tb;
     csr_write_ok(ECC_INJECT, 32'h0000_15A5);
     csr_expect(ECC_INJECT, 32'h0000_15A5, 32'h8000_17FF, "ECC_INJECT fields");
     csr_write_ok(ECC_INJECT, 32'h0);
-    csr_write_ok(profile_address(2, 8'h7F), 32'hFFFF_FFFF);
-    model.write_profile(2, 8'h7F, 32'hFFFF_FFFF);
-    csr_expect(profile_address(2, 8'h7F), PROFILE_MASK, 32'hFFFF_FFFF, "profile word keeps base and enable only");
+    csr_write_ok(profile_address(2, 127), 32'hFFFF_FFFF);
+    model.write_profile(2, 127, 32'hFFFF_FFFF);
+    csr_expect(profile_address(2, 127), PROFILE_MASK, 32'hFFFF_FFFF, "profile word keeps base and enable only");
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       if (pipe != 2) begin
-        csr_expect(profile_address(pipe, 8'h7F), 32'h0, 32'hFFFF_FFFF, "profile tables are separate");
+        csr_expect(profile_address(pipe, 127), 32'h0, 32'hFFFF_FFFF, "profile tables are separate");
       end
     end
-    program_profile(2, 8'h7F, 0, 8'h00);
+    program_profile(2, 127, 0, 8'h00);
     // unmapped addresses and the clear region answer with an error and change nothing
     for (int item = 0; item < 8; item++) begin
       logic [15:0] address;
@@ -1844,7 +1861,7 @@ module stats_engine_tb;
     csr_write_ok(IRQ_STATUS, 32'h7);
     // epoch timer, including a restart by a second write
     csr_read_ok(EPOCH_CTRL, read_data);
-    epoch = read_data[3:2];
+    epoch = int'(read_data[3:2]);
     csr_write_ok(EPOCH_TIMER, 32'd3000);
     csr_expect(EPOCH_TIMER, 32'd3000, 32'hFFFF_FFFF, "timer period");
     wait_cycles(2000);
@@ -1855,12 +1872,73 @@ module stats_engine_tb;
     csr_expect(EPOCH_CTRL, 32'(((epoch + 3) % 4) << 2), 32'hC, "three timer swaps");
     csr_write_ok(EPOCH_TIMER, 32'h0);
     csr_read_ok(EPOCH_CTRL, read_data);
-    epoch = read_data[3:2];
+    epoch = int'(read_data[3:2]);
     wait_cycles(7000);
     csr_expect(EPOCH_CTRL, 32'(epoch << 2), 32'hC, "timer off");
     if (exports_done != 4) begin
       fail($sformatf("%0d exports in the register run, expected one by request and three by the timer", exports_done));
     end
+  endtask
+
+  // Mixed traffic and register operations by seed, with swaps at quiet points. Each port owns
+  // one counter that is read and cleared while its stream runs, and no other profile reaches
+  // those counters.
+  task automatic run_random();
+    update_t lists[PIPES][$];
+    int hot[PIPES];
+    int base;
+    bit clash;
+    logic [7:0] enable;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      hot[pipe] = counter_index(pipe, int'(random.below(2)), int'(random.below(ENTRIES)));
+      program_profile(pipe, 200, hot[pipe], 8'h01);
+      void'(model.trace(hot[pipe]));
+    end
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      lists[pipe].delete();
+      for (int id = 0; id < 12; id++) begin
+        do begin
+          base = int'(random.below(COUNTERS));
+          clash = 1'b0;
+          for (int other = 0; other < PIPES; other++) begin
+            if ((hot[other] - base + COUNTERS) % COUNTERS < 8) begin
+              clash = 1'b1;
+            end
+          end
+        end while (clash);
+        enable = (random.below(4) == 0) ? 8'(random.next()) : 8'hFF;
+        program_profile(pipe, id, base, enable);
+        lists[pipe].push_back(make_update(id, 0));
+      end
+      for (int copy = 0; copy < 4; copy++) begin
+        lists[pipe].push_back(make_update(200, 0));
+      end
+    end
+    for (int phase = 0; phase < 8; phase++) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        start_uniform(pipe, lists[pipe], int'(random.range(20, 100)));
+      end
+      ready_mode = int'(random.below(3));
+      ready_percent = int'(random.range(30, 100));
+      repeat (random.range(2, 6)) begin
+        traced_operation(hot[random.below(PIPES)], random.below(2) == 0);
+      end
+      quiesce();
+      ready_mode = READY_ALWAYS;
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        csr_expect(DROP_COUNT0 + 16'(pipe), 32'(model.drop_count[pipe]), 32'hFFFF_FFFF, "drops in the random run");
+        traced_final(hot[pipe], "own counter of a port in the random run");
+      end
+      if (random.below(2) == 0) begin
+        expected_exports.push_back(model.swap($sformatf("random phase %0d", phase)));
+        csr_write_ok(EPOCH_CTRL, 32'h1);
+        wait_exports(exports_done + 1, 20000);
+      end
+    end
+    quiesce();
+    expected_exports.push_back(model.swap("end of the random run"));
+    csr_write_ok(EPOCH_CTRL, 32'h1);
+    wait_exports(exports_done + 1, 20000);
   endtask
 
   // ---------------------------------------------------------------------------------------
@@ -1908,7 +1986,6 @@ module stats_engine_tb;
     ready_percent = 100;
     stall_left = 0;
     allow_export_flags = 1'b0;
-    last_accept_ns = 0.0;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -1931,6 +2008,7 @@ module stats_engine_tb;
       "reg_reset": run_reg_reset();
       "core_reset": run_core_reset();
       "registers": run_registers();
+      "random": run_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (4) @(posedge reg_clk);

@@ -32,11 +32,6 @@ package stats_ref_pkg;
   localparam logic [15:0] RECOVERY_BYTES = 16'h300E;
   localparam logic [15:0] SCRATCH = 16'h300F;
 
-  // Interrupt bits
-  localparam int IRQ_UNCORRECTABLE = 0;
-  localparam int IRQ_CORRECTED = 1;
-  localparam int IRQ_EXPORT_DONE = 2;
-
   // Profile word fields that are stored
   localparam logic [31:0] PROFILE_MASK = 32'h00FF_07FF;
 
@@ -145,7 +140,7 @@ package stats_ref_pkg;
     endfunction
 
     function longint unsigned packets_after(int count);
-      return saturate(base_packets + longint'(count - cut), PACKETS_MAX);
+      return saturate(base_packets + longint'(count) - longint'(cut), PACKETS_MAX);
     endfunction
 
     function longint unsigned bytes_after(int count);
@@ -179,7 +174,7 @@ package stats_ref_pkg;
       int last;
       last = length();
       for (int count = (lowest > settled) ? lowest : settled; count <= highest; count++) begin
-        if (saturate(preset_packets + longint'(last - count), PACKETS_MAX) == packets &&
+        if (saturate(preset_packets + longint'(last) - longint'(count), PACKETS_MAX) == packets &&
             saturate(preset_bytes + prefix_bytes[last] - prefix_bytes[count], BYTES_MAX) == bytes) begin
           return count;
         end
@@ -265,7 +260,7 @@ package stats_ref_pkg;
     function int lookup(int pipe, update_t update);
       logic [31:0] word;
       word = profile[pipe][update.id];
-      if (!word[16 + update.event_class]) begin
+      if (!word[16 + int'(update.event_class)]) begin
         return -1;
       end
       return (int'(word[10:0]) + int'(update.event_class)) % COUNTERS;
