@@ -1,0 +1,46 @@
+# Testbench runs in the team's four-state simulator (Poppy)
+#
+# make sim          every run of the bench, in four states
+# make sim RUN=ecc  one run, by test name or by run name (test=random,seed=7)
+
+SIM_DIR := $(BUILD)/sim
+SIM_THREADS ?= 4
+SIM_SEED ?= 1
+RUN ?= $(BENCH_RUNS)
+
+POPPY_FLAGS := --timescale 1ns/1ps --top stats_engine_tb --threads $(SIM_THREADS) --seed $(SIM_SEED)
+
+.PHONY: sim
+sim: $(BENCH_RTL) $(BENCH_TB) $(BENCH_MODELS)
+	@mkdir -p $(SIM_DIR)
+	@for run in $(RUN); do \
+		case $$run in *=*) args="+$$(echo $$run | sed 's/,/ +/g')" ;; *) args="+test=$$run" ;; esac; \
+		poppy sim $(POPPY_FLAGS) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) $$args +period_ns=$(BENCH_PERIOD_NS) \
+			> $(SIM_DIR)/$$run.log 2>&1; \
+		status=$$?; \
+		if [ $$status -eq 0 ] && grep -v ' warning: ' $(SIM_DIR)/$$run.log | tail -1 | grep -qx 'BENCH PASS'; then \
+			echo "pass: $$run"; \
+		else \
+			echo "FAIL: $$run (exit $$status, $(SIM_DIR)/$$run.log)"; grep -m3 -i 'error\|fail' $(SIM_DIR)/$$run.log; exit 1; \
+		fi; \
+	done
+
+# Each deliberate bug in tests/cases is a patch on a copy of the RTL whose second line
+# names the run that must fail on it ("fails: RUN"). One thread each, for make -j.
+BENCH_FAULTS := $(sort $(wildcard tests/cases/bench_*.patch))
+
+.PHONY: sim-faults
+sim-faults: $(BENCH_FAULTS:tests/cases/%.patch=$(SIM_DIR)/faults/%.caught)
+
+$(SIM_DIR)/faults/%.caught: tests/cases/%.patch $(BENCH_RTL) $(BENCH_TB) $(BENCH_MODELS)
+	@rm -rf $(SIM_DIR)/faults/$* && mkdir -p $(SIM_DIR)/faults/$*
+	@cp -r rtl $(SIM_DIR)/faults/$*/rtl
+	@patch -s -p1 -d $(SIM_DIR)/faults/$* < $<
+	@run=$$(sed -n 's/^fails: //p' $< | head -1); \
+	if [ -z "$$run" ]; then echo "FAIL: $< names no run"; exit 1; fi; \
+	poppy sim $(POPPY_FLAGS:--threads $(SIM_THREADS)=--threads 1) $(BENCH_MODELS) $(addprefix $(SIM_DIR)/faults/$*/,$(BENCH_RTL)) $(BENCH_TB) \
+		+test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(SIM_DIR)/faults/$*/$$run.log 2>&1; \
+	if grep -v ' warning: ' $(SIM_DIR)/faults/$*/$$run.log | tail -1 | grep -qx 'BENCH PASS'; then \
+		echo "FAIL: run $$run passes with $<"; exit 1; fi; \
+	echo "caught $* in $$run: $$(grep -v ' warning: ' $(SIM_DIR)/faults/$*/$$run.log | grep -m1 'ERROR: ' | sed 's/.*ERROR: [^ ]* //' | cut -c1-150)"; \
+	touch $@
