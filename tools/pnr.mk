@@ -35,3 +35,6 @@ define layout_case
 		then tail -20 $(BUILD)/layout_cases/last.log; echo "FAIL: the flow accepted $(3)"; exit 1; \
 		else echo "ok: the flow refused $(3): $$(grep -m1 '^Error\|^\[ERROR' $(BUILD)/layout_cases/last.log)"; fi
 endef
+
+# Clock tree, routing and the final stage of the slice
+ROUTE_THREADS ?= 8
