@@ -63,10 +63,53 @@ proc snap {value step direction} {
   return [format %.3f [expr {$steps * $step}]]
 }
 
+# Columns from west to east: copy A and copy B of bank 0, then of bank 1. The macro pins
+# are 24 nm squares on the channel edge, some of them level with the macro's own M4
+# supply bars 24 nm further in, and how the router reaches them depends on where the
+# nearest M5 track outside the pin falls. The first routes left no marker at the pins
+# with that track 18 nm out on copy B (R0) and 10 nm out on copy A (MY), and up to 500
+# markers with other gaps or with a track over the pins, so each column moves east by
+# whole sites until it has that gap. The islands stand 0.216 um apart, since macros
+# 10 nm apart break the spacing of their M1 to M3 obstructions.
+set macro_master [[ord::get_db] findMaster fakeregfile_128x64]
+set width [expr {[$macro_master getWidth] / 1000.0}]
+set height [expr {[$macro_master getHeight] / 1000.0}]
+set island_gap 0.216
+set outer_track_gap {0 0.010 1 0.018}
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridPatternX 0] m5_origin - m5_step
+set m5_origin [expr {$m5_origin / 1000.0}]
+set m5_step [expr {$m5_step / 1000.0}]
+
+# Distance from a column's pin edge to the nearest M5 track outside it
+proc outer_gap {x copy width origin step} {
+  if {$copy == 0} {
+    set edge [expr {$x + $width}]
+    set track [expr {$origin + ceil(($edge - $origin) / $step - 1e-6) * $step}]
+    return [expr {$track - $edge}]
+  }
+  set track [expr {$origin + floor(($x - $origin) / $step + 1e-6) * $step}]
+  return [expr {$x - $track}]
+}
+
+set column_x {}
+set x $core_left
+foreach bank {0 1} {
+  foreach copy {0 1} {
+    set x [expr {$core_left + [snap [expr {$x - $core_left}] 0.054 up]}]
+    set target [dict get $outer_track_gap $copy]
+    set moves 0
+    while {abs([outer_gap $x $copy $width $m5_origin $m5_step] - $target) > 0.001} {
+      if {[incr moves] > 8} { error "no site gives bank $bank copy $copy an M5 track $target um outside its pins" }
+      set x [expr {$x + 0.054}]
+    }
+    dict set column_x $bank $copy [format %.3f $x]
+    set x [expr {$x + $width + ($copy == 0 ? $channel_width : $island_gap)}]
+  }
+}
+
 set placed_macros 0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] ne "fakeregfile_128x64"} continue
+  if {[$inst getMaster] ne $macro_master} continue
   set name [$inst getName]
   set plain_name [string map {\\ ""} $name]
   if {![regexp {bank\w*?\[?(\d)\]?\.} $plain_name -> bank] ||
@@ -74,17 +117,8 @@ foreach inst [$block getInsts] {
       ![regexp {g_deep\[(\d)\]} $plain_name -> deep]} {
     error "counter macro $name has no bank, copy and deep index in its name"
   }
-  set width [expr {[$master getWidth] / 1000.0}]
-  set height [expr {[$master getHeight] / 1000.0}]
-  set island_left [expr {$core_left + $bank * (2 * $width + $channel_width)}]
-  if {$copy == 0} {
-    set x $island_left
-    set orientation MY
-  } else {
-    set x [expr {$island_left + $width + $channel_width}]
-    set orientation R0
-  }
-  set x [expr {$core_left + [snap [expr {$x - $core_left}] 0.054 up]}]
+  set x [dict get $column_x $bank $copy]
+  set orientation [expr {$copy == 0 ? "MY" : "R0"}]
   set y [expr {$deep == 0 ? [snap $core_bottom 0.048 up] : [snap [expr {$core_top - $height}] 0.048 down]}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   incr placed_macros
