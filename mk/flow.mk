@@ -83,3 +83,61 @@ test-layout-checks: $(SLICE_DIR)/grid/stats_slice.odb
 	$(call layout_case,tests/cases/sdc_case.tcl,CASE_SDC=tests/cases/sdc_unconstrained.sdc,unconstrained endpoints)
 	$(call layout_case,tests/cases/macro_overlap.tcl,,overlapping macros)
 	$(call layout_case,tests/cases/supply_open.tcl,,a macro off the supply)
+
+# Clock tree, routing, ECO and the final database, with the slow and fast corners loaded
+SLICE_CORNER_COMMON := flow/lib/stage.tcl flow/lib/corners.tcl tools/pnr_stage.tcl \
+	constraints/stats_slice_func.sdc $(BUILD)/lib/restricted_dont_use.txt $(BUILD)/lib/flow_dont_use.txt
+
+$(SLICE_DIR)/clock/inputs.sha: $(SLICE_DIR)/place/stats_slice.odb FORCE
+	$(call layout_stamp,$@,$(SLICE_CORNER_COMMON) flow/stats_slice/clock.tcl $<,"$(LAYOUT_TOOL)" $(ROUTE_THREADS))
+
+$(SLICE_DIR)/route/inputs.sha: $(SLICE_DIR)/clock/stats_slice.odb FORCE
+	$(call layout_stamp,$@,$(SLICE_CORNER_COMMON) flow/stats_slice/route.tcl $<,"$(LAYOUT_TOOL)" $(ROUTE_THREADS))
+
+$(SLICE_DIR)/eco/inputs.sha: $(SLICE_DIR)/route/stats_slice.odb FORCE
+	$(call layout_stamp,$@,$(SLICE_CORNER_COMMON) flow/stats_slice/eco.tcl $<,"$(LAYOUT_TOOL)" $(ROUTE_THREADS))
+
+$(SLICE_DIR)/finish/inputs.sha: $(SLICE_DIR)/eco/stats_slice.odb FORCE
+	$(call layout_stamp,$@,$(SLICE_CORNER_COMMON) flow/stats_slice/finish.tcl $<,"$(LAYOUT_TOOL)" $(ROUTE_THREADS))
+
+$(SLICE_DIR)/clock/stats_slice.odb: $(SLICE_DIR)/clock/inputs.sha
+	$(call layout_stage,stats_slice,clock,$(ROUTE_THREADS))
+
+$(SLICE_DIR)/route/stats_slice.odb: $(SLICE_DIR)/route/inputs.sha
+	$(call layout_stage,stats_slice,route,$(ROUTE_THREADS))
+
+$(SLICE_DIR)/eco/stats_slice.odb: $(SLICE_DIR)/eco/inputs.sha
+	$(call layout_stage,stats_slice,eco,$(ROUTE_THREADS))
+
+$(SLICE_DIR)/finish/stats_slice.odb: $(SLICE_DIR)/finish/inputs.sha
+	$(call layout_stage,stats_slice,finish,$(ROUTE_THREADS))
+
+.PHONY: clock-slice route-slice finish-slice
+clock-slice: $(SLICE_DIR)/clock/stats_slice.odb
+route-slice: $(SLICE_DIR)/route/stats_slice.odb
+finish-slice: $(SLICE_DIR)/finish/stats_slice.odb
+
+# GDS of the final slice, with the kit's cell layouts as instances. The counter macro has
+# no layout in the kit, so it stays an empty cell.
+SLICE_PLATFORM := $(FLOW_HOME)/platforms/asap7
+$(SLICE_DIR)/finish/stats_slice.gds: $(SLICE_DIR)/finish/stats_slice.odb flow/lib/merge_gds.py
+	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with KLayout's module"; exit 1; }
+	$(PYTHON_EXE) flow/lib/merge_gds.py --def $(SLICE_DIR)/finish/stats_slice.def --top stats_slice \
+		--tech $(SLICE_PLATFORM)/KLayout/asap7.lyt --lef $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+		$(foreach flavour,R L SL,--lef $(SLICE_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+		--lef $(SLICE_PLATFORM)/lef/fakeregfile_128x64.lef \
+		$(foreach flavour,R L SL,--gds $(SLICE_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+		--allow-empty 'fake.*' --out $@
+
+$(SLICE_DIR)/finish/stats_slice.png: $(SLICE_DIR)/finish/stats_slice.odb flow/lib/picture.tcl
+	$(call layout_picture,$(SLICE_DIR)/finish/stats_slice.def,$@)
+
+.PHONY: slice-gds
+slice-gds: $(SLICE_DIR)/finish/stats_slice.gds $(SLICE_DIR)/finish/stats_slice.png
+
+# Feed points of the slice's IR-drop run, where the top's via stacks land on its M5
+# straps. Written from the top's grid, and committed.
+.PHONY: slice-power-sources
+slice-power-sources: $(BUILD)/stats_engine/grid/stats_engine.def
+	python3 flow/lib/slice_power_sources.py --top-def $< --instance u_slice0 --width 128.52 --height 76.8 \
+		--out signoff/stats_slice_power.toml

@@ -1,11 +1,11 @@
 # Statistics slice partition: implementation settings on top of the locked limits.
-include = "signoff/stats_slice.limits.toml"
+include = ["signoff/stats_slice.limits.toml", "signoff/stats_slice_power.toml"]
 design = "designs/stats_slice.json"
 
 [files]
 synth = "build/synth/stats_slice/synth.v"
-def = "build/stats_slice/final/stats_slice.def"
-gds = "build/stats_slice/final/stats_slice.gds"
+def = "build/stats_slice/finish/stats_slice.def"
+gds = "build/stats_slice/finish/stats_slice.gds"
 
 [[mode]]
 name = "func"
@@ -72,5 +72,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the four chains stitched by location after global placement"
 
-# The IR drop is measured with the grid fed over its M5 straps, which are the
-# block's supply pins, so no source points are listed.
+# The IR drop is measured with the grid fed where the top's via stacks land on the M5
+# straps of u_slice0 (signoff/stats_slice_power.toml, written by make slice-power-sources).
+# The other slices see the same stacks shifted by their place under the M8 straps.
