@@ -36,6 +36,7 @@
   "bench": {
     "top": "stats_engine_tb",
     "files": [
+      "macros/fakeram7_256x32.v",
       "rtl/core_regs.sv",
       "rtl/csr_block.sv",
       "rtl/csr_core_side.sv",
