@@ -1633,14 +1633,20 @@ module stats_engine_tb;
   // kind 0: csr_req dropped at the reg reset, core reset one reg cycle later
   // kind 1: csr_req held, core reset starting one core cycle after the reg reset and ending after it
   // kind 2: as kind 1 with csr_req dropped at the reg reset
-  task automatic both_reset_case(int kind, realtime delay_ns, int iteration);
+  // kind 3: read-and-clear instead of the write, dropped at the reg reset, core reset one core
+  //         cycle later, so that the core is often still running it
+  task automatic both_reset_case(int kind, realtime delay_ns, int iteration, int watched);
     logic [31:0] value;
     logic [31:0] read_data;
     bit error;
     string what;
     value = {8'h5A, 24'(iteration * 131 + 7)};
     what = $sformatf("both resets kind %0d at %0.1f ns", kind, delay_ns);
-    csr_raise(1'b1, SCRATCH, value);
+    if (kind == 3) begin
+      csr_raise(1'b0, packets_address(watched, 1'b1), 32'h0);
+    end else begin
+      csr_raise(1'b1, SCRATCH, value);
+    end
     fork
       begin
         #(delay_ns);
@@ -1667,13 +1673,15 @@ module stats_engine_tb;
       csr_expect(SCRATCH, value, 32'hFFFF_FFFF, {what, ": write held through both resets runs once after the sweep"});
     end else begin
       repeat (40) @(posedge reg_clk);
-      csr_expect(SCRATCH, 32'h0, 32'hFFFF_FFFF, {what, ": withdrawn write must not run after the sweep"});
+      csr_expect(SCRATCH, 32'h0, 32'hFFFF_FFFF, {what, ": SCRATCH at its reset value, so the withdrawn access did not run"});
     end
     csr_expect(RECOVERY_INDEX, 32'h0, 32'h8000_0000, {what, ": no undelivered read-and-clear"});
   endtask
 
   task automatic run_core_reset();
     update_t lists[PIPES][$];
+    logic [31:0] read_data;
+    bit error;
     int watched;
     real rate;
     watched = counter_index(3, 0, 12);
@@ -1688,9 +1696,20 @@ module stats_engine_tb;
       for (int kind = 0; kind < 4; kind++) begin
         core_reset_case(kind, 0.7 + 11.0 * step + real'(kind) * 2.9, step * 4 + kind, watched);
       end
-      for (int kind = 0; kind < 3; kind++) begin
-        both_reset_case(kind, 1.3 + 9.0 * step + real'(kind) * 3.1, step * 3 + kind);
+      for (int kind = 0; kind < 4; kind++) begin
+        both_reset_case(kind, 1.3 + 9.0 * step + real'(kind) * 3.1, step * 4 + kind, watched);
       end
+    end
+    // a request raised in the first cycle after the core reset ends waits for the sweep
+    csr_write_ok(SCRATCH, 32'h1234_5678);
+    @(negedge reg_clk);
+    enter_core_reset();
+    #(5.0 * core_period_ns);
+    leave_core_reset();
+    csr_set(1'b0, SCRATCH, 32'h0);
+    csr_finish(read_data, error);
+    if (error || read_data != 32'h0) begin
+      fail($sformatf("read of SCRATCH raised as the core reset ended got %h error %b", read_data, error));
     end
     // drops since the last reset, all updates having no profile
     stop_sources();
