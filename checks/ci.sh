@@ -66,6 +66,7 @@ step top_floorplan_check_self_test make --no-print-directory test-top-floorplan-
 step top_early make --no-print-directory early-top
 
 # The own sign-off scripts, each on its bad input, and on the placed databases
+step own_check_views make --no-print-directory check-views CHECK_STAGE=place
 step own_checks_self_test make --no-print-directory test-own-checks CHECK_STAGE=place
 
 # Restricted list and SLVT share on every netlist made so far
