@@ -42,9 +42,63 @@ if {$view eq "lef"} {
   lassign [layer_blocks $out_dir/grown.lef] text grown
   lassign [layer_blocks $out_dir/drawn.lef] - drawn
   set m6_shapes [expr {[dict exists $drawn M6] ? [dict get $drawn M6] : ""}]
+
+  # Pin edge
+  # Grown, the pins' own stubs on the east edge merge into one M4 strip over the whole
+  # pin column, and the top's first detailed route left 20 markers where its wires met
+  # that strip beside the pins. In a band of 1 um along the edge the shapes are taken
+  # as drawn instead, less those that only repeat a pin.
+  if {![regexp {SIZE ([0-9.]+) BY} $text -> width]} { error "the abstract has no SIZE" }
+  set band_start [expr {$width - 1.0}]
+  set pin_rects {}
+  foreach {- pin_body} [regexp -all -inline {\n  PIN (?!VDD|VSS)\S+\n(.*?)\n  END } $text] {
+    set layer ""
+    foreach line [split $pin_body \n] {
+      if {[regexp {LAYER (\S+) ;} $line -> layer]} continue
+      if {[regexp {RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} { dict lappend pin_rects $layer [list $x1 $y1 $x2 $y2] }
+    }
+  }
+  proc in_pin {layer x1 y1 x2 y2} {
+    if {![dict exists $::pin_rects $layer]} { return 0 }
+    foreach rect [dict get $::pin_rects $layer] {
+      lassign $rect px1 py1 px2 py2
+      if {$x1 >= $px1 && $y1 >= $py1 && $x2 <= $px2 && $y2 <= $py2} { return 1 }
+    }
+    return 0
+  }
+  proc clip_rects {lines keep} {
+    set kept ""
+    foreach line [split [string trimright $lines \n] \n] {
+      if {![regexp {^(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> indent x1 y1 x2 y2]} { error "unexpected OBS line: $line" }
+      if {$keep eq "inside"} {
+        if {$x1 >= $::band_start} continue
+        set x2 [expr {min($x2, $::band_start)}]
+      } else {
+        if {$x2 <= $::band_start} continue
+        set x1 [expr {max($x1, $::band_start)}]
+      }
+      append kept "${indent}RECT $x1 $y1 $x2 $y2 ;\n"
+    }
+    return $kept
+  }
+
   set obs ""
+  set pin_edge_shapes 0
   dict for {layer lines} [dict remove $grown M6] {
-    append obs "    LAYER $layer ;\n$lines"
+    set inside [clip_rects $lines inside]
+    set edge ""
+    if {[regexp {^[MV][1-5]$} $layer] && [dict exists $drawn $layer]} {
+      foreach line [split [clip_rects [dict get $drawn $layer] edge] \n] {
+        if {$line eq ""} continue
+        regexp {RECT (\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2
+        if {[in_pin $layer $x1 $y1 $x2 $y2]} continue
+        append edge "$line\n"
+        incr pin_edge_shapes
+      }
+    } else {
+      set inside $lines
+    }
+    if {"$inside$edge" ne ""} { append obs "    LAYER $layer ;\n$inside$edge" }
   }
   if {$m6_shapes ne ""} {
     append obs "    LAYER M6 ;\n$m6_shapes"
@@ -55,7 +109,7 @@ if {$view eq "lef"} {
   puts -nonewline $channel $text
   close $channel
   file delete $out_dir/grown.lef $out_dir/drawn.lef
-  puts "abstract: [regexp -all {RECT} $m6_shapes] M6 shapes from $source_stage"
+  puts "abstract: [regexp -all {RECT} $m6_shapes] M6 shapes and $pin_edge_shapes drawn shapes at the pin edge from $source_stage"
 } elseif {$view in {slow typical fast}} {
   # One corner a session: with several loaded every view gets the slow clock to output.
   set corner [dict get {slow SS typical TT fast FF} $view]
