@@ -4,7 +4,13 @@ TOP_DIR := $(BUILD)/stats_engine
 SLICE_VIEW_DIR := $(BUILD)/stats_slice/abstract
 TOP_NETLIST ?= $(SYNTH_DIR)/stats_engine/synth.v
 
-# The slice's latest database that the views are written from
+# The slice's database that the views are written from. The top's routed stages and the
+# full sign-off take the finished slice, whose abstract shows its own M6 shapes. The
+# placed slice serves the top's placement in CI.
+TOP_ROUTED_GOALS := clock-top route-top finish-top gds-top top-route-check signoff
+ifneq ($(filter $(TOP_ROUTED_GOALS),$(MAKECMDGOALS)),)
+SLICE_ABSTRACT_SOURCE ?= finish
+endif
 SLICE_ABSTRACT_SOURCE ?= place
 SLICE_ABSTRACT_DB := $(BUILD)/stats_slice/$(SLICE_ABSTRACT_SOURCE)/stats_slice.odb
 
@@ -104,7 +110,7 @@ $(TOP_DIR)/final/stats_engine.odb: $(TOP_DIR)/final/inputs.sha
 	$(call top_layout_run,flow/stats_engine/finish.tcl,$(TOP_ROUTED_CHECKS),$(TOP_DIR)/final/finish.log,$(TOP_LAYOUT_THREADS))
 
 # GDS: the top with the kit's cells, then the four slices merged in by KLayout
-SLICE_GDS := $(BUILD)/stats_slice/final/stats_slice.gds
+SLICE_GDS := $(BUILD)/stats_slice/finish/stats_slice.gds
 $(TOP_DIR)/final/stats_engine.gds: $(TOP_DIR)/final/stats_engine_cells.gds $(SLICE_GDS) flow/stats_engine/merge_gds.py
 	$(PYTHON_EXE) flow/stats_engine/merge_gds.py $< $(SLICE_GDS) $@
 

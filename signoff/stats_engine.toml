@@ -27,7 +27,7 @@ model = ["macros/fakeram7_256x32.v"]
 [[macro]]
 name = "stats_slice"
 lef = "build/stats_slice/abstract/stats_slice.lef"
-gds = "build/stats_slice/final/stats_slice.gds"
+gds = "build/stats_slice/finish/stats_slice.gds"
 lib = { slow = "build/stats_slice/abstract/stats_slice_slow.lib", typical = "build/stats_slice/abstract/stats_slice_typical.lib", fast = "build/stats_slice/abstract/stats_slice_fast.lib" }
 
 # Every port is driven and loaded like a short board trace with its buffer.
