@@ -865,6 +865,30 @@ module stats_engine_tb;
     rate = real'(end_accepted - start_accepted) / 2000.0;
   endtask
 
+  // Round-robin arbitration gives each pipeline a quarter of a hammered bank. A share under
+  // a sixth over 400 cycles means a pipeline is being starved.
+  task automatic hammer_share(int slice, int bank);
+    longint unsigned start_accepted[PIPES];
+    longint unsigned share;
+    int waited;
+    ready_low_seen = 4'b0;
+    waited = 0;
+    while (ready_low_seen != 4'hF && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      start_accepted[pipe] = accepted_total[pipe];
+    end
+    wait_cycles(400);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      share = accepted_total[pipe] - start_accepted[pipe];
+      if (share < 400 / 6) begin
+        fail($sformatf("hammer on slice %0d bank %0d: pipeline %0d got %0d of 400 slots", slice, bank, pipe, share));
+      end
+    end
+  endtask
+
   task automatic run_hammer();
     update_t lists[PIPES][$];
     real rate;
@@ -876,6 +900,16 @@ module stats_engine_tb;
     print_figure("hammer_updates_per_cycle", rate);
     quiesce();
     swap_and_check("after hammer");
+    // every bank's arbiter serves all four pipelines when they all hammer it
+    for (int bank_id = 0; bank_id < SLICES * 2; bank_id++) begin
+      setup_bank(bank_id % SLICES, bank_id / SLICES, 2, 8 * bank_id, 8 + 2 * bank_id, lists);
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        start_source(pipe, lists[pipe], -1, 1'b0, 100);
+      end
+      hammer_share(bank_id % SLICES, bank_id / SLICES);
+      quiesce();
+    end
+    swap_and_check("after a hammer on every bank");
   endtask
 
   task automatic run_spacing();
@@ -1018,6 +1052,25 @@ module stats_engine_tb;
     model.set_counter(victim, 0, 0);
     counter_expect(victim, 0, 0, "counter restarted by a read that found a double error");
     csr_write_ok(IRQ_STATUS, 32'h7);
+    // a single error in every slice and bank, each found by the next update
+    csr_write_ok(ECC_CORRECTED, 32'h0);
+    csr_write_ok(ECC_UNCORRECTABLE, 32'h0);
+    for (int bank_id = 0; bank_id < SLICES * 2; bank_id++) begin
+      victim = counter_index(bank_id % SLICES, bank_id / SLICES, 100 + bank_id);
+      program_profile(bank_id % PIPES, 60 + bank_id, victim, 8'h01);
+      csr_write_ok(ECC_INJECT, {1'b1, 20'h0, 11'(victim)});
+      one.delete();
+      one.push_back(make_update(60 + bank_id, 0));
+      start_source(bank_id % PIPES, one, 1, 1'b0, 100);
+      quiesce();
+      csr_expect(ECC_INJECT, 32'h0, 32'h8000_0000, "injection applied by the next write of its counter");
+      start_source(bank_id % PIPES, one, 1, 1'b0, 100);
+      quiesce();
+      csr_expect(ECC_CORRECTED, 32'(bank_id + 1), 32'hFFFF_FFFF, "one corrected error in each bank");
+      csr_expect(ECC_LAST, {1'b1, 1'b0, 19'h0, 11'(victim)}, 32'hFFFF_FFFF, "corrected error logged");
+      counter_expect_model(victim, "counter with a corrected error");
+    end
+    csr_write_ok(IRQ_STATUS, 32'h7);
     // errors found by the scanner only flag the record
     csr_write_ok(ECC_CORRECTED, 32'h0);
     csr_write_ok(ECC_UNCORRECTABLE, 32'h0);
@@ -1115,6 +1168,7 @@ module stats_engine_tb;
 
   task automatic run_saturate();
     update_t stream[$];
+    int pattern_index;
     int packets_edge;
     int bytes_edge;
     int both_edge;
@@ -1186,6 +1240,21 @@ module stats_engine_tb;
     traced_final(packets_edge, "after read-and-clear of a saturated packets count");
     traced_final(bytes_edge, "after read-and-clear of a saturated bytes count");
     traced_final(both_edge, "restarted counter");
+    // alternating bit patterns through the adders of every bank
+    for (int bank_id = 0; bank_id < SLICES * 2; bank_id++) begin
+      pattern_index = counter_index(bank_id % SLICES, bank_id / SLICES, 180 + bank_id);
+      program_profile(3, 90 + bank_id, pattern_index, 8'h01);
+      stream.delete();
+      stream.push_back(make_update(90 + bank_id, 0));
+      for (int phase = 0; phase < 2; phase++) begin
+        counter_preset(pattern_index, phase ? 64'hAA_AAAA : 64'h55_5555, phase ? 64'hAAAA_AAAA : 64'h5555_5555);
+        start_source(3, stream, 3, 1'b0, 100);
+        quiesce();
+        counter_expect_model(pattern_index, "alternating bits through an adder");
+      end
+    end
+    stream.delete();
+    stream.push_back(make_update(1, 0));
     // preset while the stream runs, close to the packets limit
     start_source(0, stream, 150, 1'b0, 100);
     wait_cycles(30);
