@@ -167,9 +167,8 @@ module csr_core_side (
   // The register side withdraws a request only during a core reset, long before the sweep
   // ends, so it can never fall while the register file is running the access.
   always_ff @(posedge core_clk) begin
-    if (core_state == CORE_BUSY && !req_sync) begin
-      $error("csr_core_side: request withdrawn while the access was running");
-    end
+    assert (!(core_state == CORE_BUSY && !req_sync))
+      else $error("csr_core_side: request withdrawn while the access was running");
   end
 
 endmodule
