@@ -136,8 +136,8 @@ $(SLICE_DIR)/finish/stats_slice.png: $(SLICE_DIR)/finish/stats_slice.odb flow/li
 slice-gds: $(SLICE_DIR)/finish/stats_slice.gds $(SLICE_DIR)/finish/stats_slice.png
 
 # Feed points of the slice's IR-drop run, where the top's via stacks land on its M5
-# straps. Written from the top's grid, and committed.
+# straps: the top's M8 straps and the slice's own M5 straps, by the top's rule. Committed.
 .PHONY: slice-power-sources
-slice-power-sources: $(BUILD)/stats_engine/grid/stats_engine.def
-	python3 flow/lib/slice_power_sources.py --top-def $< --instance u_slice0 --width 128.52 --height 76.8 \
-		--out signoff/stats_slice_power.toml
+slice-power-sources: $(BUILD)/stats_engine/grid/stats_engine.def $(SLICE_DIR)/finish/stats_slice.odb
+	python3 flow/lib/slice_power_sources.py --top-def $< --slice-def $(SLICE_DIR)/finish/stats_slice.def \
+		--instance u_slice0 --out signoff/stats_slice_power.toml

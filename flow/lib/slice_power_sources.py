@@ -1,51 +1,83 @@
-"""Writes the slice's IR-drop feed points, where the top's via stacks land on its M5 straps."""
+"""Writes the slice's IR-drop feed points: the top's via stacks on the slice's M5 straps.
+
+The top lands a stack on every M5 strap of a net under each of its M8 straps of that
+net, on three reserved M6 tracks 576 nm apart nearest the strap's centre line. The M8
+straps and the slice's place come from the top's DEF, the M5 straps from the slice's.
+"""
 
 import argparse
 import re
 import sys
 
+RESERVED_OFFSET = 144
+RESERVED_PERIOD = 192
+TRACK_STEPS = (-3, 0, 3)
+PAD_HALF = 40
+
+
+def special_nets(text):
+    found = re.search(r"^SPECIALNETS \d+ ;\n(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if not found:
+        return {}
+    nets = {}
+    for net_text in re.split(r"^\s*- ", found.group(1), flags=re.M)[1:]:
+        nets[net_text.split()[0]] = net_text
+    return nets
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--top-def", required=True, help="DEF of the top with its supply grid")
+    parser.add_argument("--top-def", required=True)
+    parser.add_argument("--slice-def", required=True)
     parser.add_argument("--instance", required=True, help="slice instance whose feed points are taken")
-    parser.add_argument("--width", type=float, required=True, help="slice width in um")
-    parser.add_argument("--height", type=float, required=True, help="slice height in um")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    text = open(args.top_def).read()
-    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
-    placed = re.search(rf"^\s*- {re.escape(args.instance)} \S+ \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+) ;", text, re.M)
-    special = re.search(r"^SPECIALNETS \d+ ;\n(.*?)^END SPECIALNETS", text, re.M | re.S)
-    if not (units and placed and special):
-        sys.exit(f"{args.top_def}: no units, no placed {args.instance} or no special nets")
-    scale = float(units.group(1))
-    origin_x, origin_y = int(placed.group(1)) / scale, int(placed.group(2)) / scale
-    orientation = placed.group(3)
+    top = open(args.top_def).read()
+    piece = open(args.slice_def).read()
+    placed = re.search(rf"^\s*- {re.escape(args.instance)} (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+) ;", top, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", piece, re.M)
+    units = [re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M) for text in (top, piece)]
+    if not (placed and die and all(units)) or units[0].group(1) != units[1].group(1):
+        sys.exit("the DEFs lack the instance, the die or equal units")
+    scale = int(units[0].group(1))
+    origin_x, origin_y, orientation = int(placed.group(2)), int(placed.group(3)), placed.group(4)
+    width, height = int(die.group(3)) - int(die.group(1)), int(die.group(4)) - int(die.group(2))
     if orientation not in ("N", "FN"):
         sys.exit(f"{args.instance} stands {orientation}, not N or FN")
 
-    # Each stack begins with a plain VIA56 on one of the slice's M5 straps.
+    top_nets, slice_nets = special_nets(top), special_nets(piece)
     sources = {}
-    for net_text in re.split(r"^\s*- ", special.group(1), flags=re.M)[1:]:
-        net = net_text.split()[0]
-        for x, y in re.findall(r"\bM5 \d+ \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) VIA56\s", net_text):
-            local_x, local_y = int(x) / scale - origin_x, int(y) / scale - origin_y
-            if not (0 < local_x < args.width and 0 < local_y < args.height):
+    for net in ("VDD", "VSS"):
+        if net not in top_nets or net not in slice_nets:
+            sys.exit(f"{net} is missing from the special nets")
+        straps = sorted({int(x) for x, low, x2, high in re.findall(
+            r"\bM5 \d+ \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+) \)", slice_nets[net])
+            if x2 in ("*", x) and int(high) - int(low) >= height // 2})
+        if orientation == "FN":
+            straps = sorted(width - x for x in straps)
+        points = set()
+        for strap_width, y, y2 in re.findall(
+                r"\bM8 (\d+) \+ SHAPE STRIPE \( -?\d+ (-?\d+) \) \( (?:-?\d+|\*) (-?\d+|\*) \)", top_nets[net]):
+            low, high = int(y) - int(strap_width) // 2, int(y) + int(strap_width) // 2
+            if y2 not in ("*", y) or int(strap_width) < 1000 or high <= origin_y or low >= origin_y + height:
                 continue
-            if orientation == "FN":
-                local_x = args.width - local_x
-            sources.setdefault(net, []).append((round(local_x, 3), round(local_y, 3)))
-    if sorted(sources) != ["VDD", "VSS"]:
-        sys.exit(f"feed points found on {sorted(sources)}, expected VDD and VSS")
+            nearest = round((int(y) - origin_y - RESERVED_OFFSET) / RESERVED_PERIOD)
+            for step in TRACK_STEPS:
+                local_y = RESERVED_OFFSET + (nearest + step) * RESERVED_PERIOD
+                if local_y - PAD_HALF < max(low - origin_y, 0) or local_y + PAD_HALF > min(high - origin_y, height):
+                    continue
+                points.update((x, local_y) for x in straps)
+        if not points:
+            sys.exit(f"no feed points on {net}")
+        sources[net] = sorted(points)
 
     with open(args.out, "w") as out:
-        out.write(f"# Generated by flow/lib/slice_power_sources.py from {args.top_def} ({args.instance}).\n")
-        out.write("# The slice is fed where the top's via stacks land on its M5 straps.\n")
+        out.write(f"# Generated by flow/lib/slice_power_sources.py from {args.top_def} and {args.slice_def}\n")
+        out.write(f"# ({args.instance}). The slice is fed where the top's via stacks land on its M5 straps.\n")
         out.write("[power]\n")
         for net in ("VDD", "VSS"):
-            points = ", ".join(f'["M5", {x}, {y}]' for x, y in sorted(sources[net]))
+            points = ", ".join(f'["M5", {x / scale:g}, {y / scale:g}]' for x, y in sources[net])
             out.write(f"sources.{net} = [{points}]\n")
     print(f"power sources: {len(sources['VDD'])} on VDD, {len(sources['VSS'])} on VSS, from {args.instance}")
 
