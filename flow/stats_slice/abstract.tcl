@@ -43,13 +43,31 @@ if {$view eq "lef"} {
   lassign [layer_blocks $out_dir/drawn.lef] - drawn
   set m6_shapes [expr {[dict exists $drawn M6] ? [dict get $drawn M6] : ""}]
 
+  # The slice's own M6 tracks
+  # Besides its drawn M6 shapes, the abstract covers every M6 track of the slice's own
+  # with a strip one wire wide, so that the top's router keeps to the reserved tracks
+  # (every third, 144 nm plus multiples of 192 nm from the origin) even where the slice
+  # left its own tracks empty. One wide strip between two reserved tracks would ask for
+  # the wide-metal spacing of 72 nm, which the track pitch does not leave.
+  if {![regexp {SIZE ([0-9.]+) BY ([0-9.]+)} $text -> width height]} { error "the abstract has no SIZE" }
+  set track_offset 16
+  set track_pitch 64
+  set reserved_offset 144
+  set reserved_period 192
+  set half_wire 16
+  set track_strips 0
+  for {set track $track_offset} {$track + $half_wire <= round($height * 1000)} {incr track $track_pitch} {
+    if {($track - $reserved_offset) % $reserved_period == 0} continue
+    append m6_shapes [format "      RECT 0 %.3f %s %.3f ;\n" [expr {($track - $half_wire) / 1000.0}] $width [expr {($track + $half_wire) / 1000.0}]]
+    incr track_strips
+  }
+
   # Pin edge
   # Grown, the pins' own stubs on the east edge merge into one M4 strip over the whole
   # pin column, and the top's first detailed route left 20 markers where its wires met
-  # that strip beside the pins. In a band of 1 um along the edge the shapes are taken
+  # that strip beside the pins. In a band of 0.3 um along the edge the shapes are taken
   # as drawn instead, less those that only repeat a pin.
-  if {![regexp {SIZE ([0-9.]+) BY} $text -> width]} { error "the abstract has no SIZE" }
-  set band_start [expr {$width - 1.0}]
+  set band_start [expr {$width - 0.3}]
   set pin_rects {}
   foreach {- pin_body} [regexp -all -inline {\n  PIN (?!VDD|VSS)\S+\n(.*?)\n  END } $text] {
     set layer ""
@@ -109,7 +127,7 @@ if {$view eq "lef"} {
   puts -nonewline $channel $text
   close $channel
   file delete $out_dir/grown.lef $out_dir/drawn.lef
-  puts "abstract: [regexp -all {RECT} $m6_shapes] M6 shapes and $pin_edge_shapes drawn shapes at the pin edge from $source_stage"
+  puts "abstract: [regexp -all {RECT} $m6_shapes] M6 shapes ($track_strips over the slice's own tracks) and $pin_edge_shapes drawn shapes at the pin edge from $source_stage"
 } elseif {$view in {slow typical fast}} {
   # One corner a session: with several loaded every view gets the slow clock to output.
   set corner [dict get {slow SS typical TT fast FF} $view]
