@@ -87,12 +87,16 @@ set_dont_use [get_lib_cells -quiet [lmap cell $dont_use_cells { string cat */ $c
 
 # Routing layers
 # M8 and M9 carry only the supply mesh. Over a slice only one M6 track in three is the
-# top's, so two thirds of M6 are taken out there. The slice's abstract shows no M6 until
-# the slice is routed.
+# top's. The routed slice's abstract covers the other two, and until it is routed two
+# thirds of M6 are taken out there for global routing.
 set signal_layers M2-M7
 proc set_top_routing_layers {} {
   set_routing_layers -signal $::signal_layers -clock $::signal_layers
   set_global_routing_layer_adjustment M2-M7 0.2
+  set m6 [[ord::get_db_tech] findLayer M6]
+  foreach obstruction [[[ord::get_db] findMaster stats_slice] getObstructions] {
+    if {[$obstruction getTechLayer] eq $m6} return
+  }
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne "stats_slice"} continue
     set box [$inst getBBox]
