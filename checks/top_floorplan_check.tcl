@@ -243,8 +243,13 @@ foreach net [$block getNets] {
     while {[$paths getNextShape $path_shape]} {
       set shape [odb::dbWirePathShape_shape_get $path_shape]
       if {[$shape isVia]} {
-        foreach part [$shape getViaBoxes] {
-          if {[$part getTechLayer] eq $m6} { lappend top_wires [list [$part xMin] [$part yMin] [$part xMax] [$part yMax]] }
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        lassign [$shape getViaXY] x y
+        foreach part [$via getBoxes] {
+          if {[$part getTechLayer] ne $m6} continue
+          lappend top_wires [list [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
+            [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]]
         }
       } elseif {[$shape getTechLayer] eq $m6} {
         lappend top_wires [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
