@@ -33,7 +33,7 @@ function_run() {
   return $status
 }
 
-FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,mutants}
+FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 SIGNOFF_CORES=${SIGNOFF_CORES:-8}
 
 # Locked limits
