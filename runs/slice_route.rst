@@ -5,7 +5,7 @@ Slice routing: macro pin access
    :width: 640
 
 The slice routes M2 to M6 on its own M6 track grid, which leaves out every third
-track for the top. Global routing ended without overflow on all three runs below. A
+track for the top. Global routing ended without overflow on all runs below. A
 few gcell edges went over the 20% layer adjustment but none over the real track
 count::
 
@@ -61,11 +61,20 @@ Run    Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow              Marker
 3      clock         +47.9     0         +6.2       \-                    \-       5,095
 3      global route  +36.1     0         +12.0      19 edges over 20%     \-       \-
 3      route         +42.9     0         +8.6       \-                    0        5,115
+4      place         +36.1     0         +25.7      30 edges over 20%     \-       4,957
+4      clock         +64.1     0         +6.2       \-                    \-       5,113
+4      global route  +52.5     0         +7.0       23 edges over 20%     \-       \-
+4      route         +53.6     0         +6.7       \-                    0        5,131
 =====  ============  ========  ========  =========  ====================  =======  ==========
 
 Run 3 at the slow corner: setup +42.9 ps, hold +11.9 ps. At the fast corner: setup
 +323.5 ps, hold +8.6 ps. Repair on global routes added 352 hold buffers. The ECO
 stage found setup and hold met and left the routed slice as it was.
+
+Run 4 is the same flow on the supply grid with M5 straps at 2.7 um, which the first
+sign-off run asked for (see the sign-off record). The extra M2 to M5 via stacks cost
+no routing: it closed with no marker again, with setup +53.6 ps (SS) and hold +6.7 ps
+(FF) on extracted wires. The picture above is run 4.
 
 The reserved M6 tracks stay free. Every M6 shape of the routed slice lies on its own
 tracks (offsets 16 and 80 nm in each 192 nm period), so all 400 reserved tracks keep

@@ -1,0 +1,19 @@
+name,figure,value
+stats_slice,bench_cycles,19133
+stats_slice,bench_hammer_updates_per_cycle,1
+stats_slice,bench_ready_low_pct,0
+stats_slice,bench_updates_per_cycle,4
+stats_slice,bench_workload_end_ns,17002.2
+stats_slice,bench_workload_start_ns,5578.24
+stats_slice,cell_area_um2,2828.26
+stats_slice,core_area_um2,9634.46
+stats_slice,die_area_um2,9870.34
+stats_slice,excepted_endpoints,0
+stats_slice,exceptions,2
+stats_slice,hold_slack_ns,0.006907
+stats_slice,period_ns,0.952
+stats_slice,power_mw,73.048
+stats_slice,setup_slack_ns,0.062855
+stats_slice,synth_cells,13393
+stats_slice,timed_endpoints,20700
+stats_slice,wire_length_um,137128
