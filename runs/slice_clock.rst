@@ -30,12 +30,13 @@ which is the wrong way for hold::
 The stage now sets a latency of -30 ps on the 16 macro clock pins and has the tree
 build it as skew. This is the earlier tap of the plan. It clears every macro input at
 FF with some margin and costs less setup and insertion delay than -50 ps. The read
-data path from the macros gains the same 30 ps. Hold repair then added 132 buffers,
+data path from the macros gains the same 30 ps. Hold repair then added 140 buffers,
 mostly on scan inputs, and no macro input needed one.
 
-Result on the final floorplan (clock stage, estimates): setup +47.9 ps, hold +6.2 ps,
+Result on the final layout (clock stage, estimates): setup +64.1 ps, hold +6.2 ps,
 287 clock buffers, register latency 272 to 309 ps with 36 ps of skew, and 53%
-utilization (5,095 um2).
+utilization (5,113 um2). Sign-off measured 11.6 ps of clock skew and 6.1 ps of port
+skew on the routed slice.
 
 Not checked here
 ----------------
