@@ -7,8 +7,8 @@ specification* was reviewed against the requirements alone, by working
 concrete cases through it: ordinary operation, limits and mode changes, and the
 budgets. Each fault below was shown with a failing case, and the specification
 was changed before any RTL was written. The last column names the testbench run
-(by its plusargs), the model or the run record that shows the fix holds. Runs
-marked *intended* do not exist yet.
+(by its plusargs), the model or the run record that shows the fix holds. Where
+that run has no record yet, the column says so.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +32,9 @@ marked *intended* do not exist yet.
        read-and-clears are refused until software clears them. ``csr_req`` is
        sampled through the reset (section Register port).
      - Handshake model and its bad inputs ``request_unwatched``,
-       ``clear_over_recovery`` and ``recovery_ignores_delivery``;
-       ``test=reg_reset``
+       ``clear_over_recovery`` and ``recovery_ignores_delivery``.
+       ``+test=reg_reset``, which sweeps the reset start over a read-and-clear
+       held, dropped, or dropped with a new request raised inside the reset.
    * - R2
      - ``core_rst_n`` pulses while the core's acknowledge is up. The register
        side captures the acknowledge with read data already cleared, with no
@@ -42,8 +43,9 @@ marked *intended* do not exist yet.
      - The core side holds its acknowledge, read data and error through a core
        reset and is reset only while idle. An access caught before its answer
        gets ``csr_error`` after the sweep (section Register port).
-     - Handshake model and its bad input ``core_reset_both``;
-       ``test=core_reset``
+     - Handshake model and its bad input ``core_reset_both``.
+       ``+test=core_reset``, with core resets and overlapping resets of both
+       domains swept over the access.
    * - R3
      - The clear sweep wrote only the active copy. After the first swap the
        other copy's power-up contents become counts and raise false
@@ -52,8 +54,10 @@ marked *intended* do not exist yet.
      - high
      - The sweep writes zero through the write port of every counter macro at
        once, both copies, in 128 cycles (section Clocks and resets).
-     - ``test=export`` (swap straight after reset exports zeros); the
-       testbench on netlists from random start states in sign-off
+     - ``+test=export`` (two swaps straight after reset export both copies
+       as zeros) and ``+test=core_reset`` (a core reset in mid-export, then
+       both copies exported with no old count). The testbench runs on netlists
+       from unknown start states have no run record yet.
    * - R4
      - One counter is updated every cycle. From the sixth update on, each S2
        read meets the word written at the same edge and returns X. The sum is
@@ -63,7 +67,9 @@ marked *intended* do not exist yet.
      - On a forward hit the macro read is not enabled, and the ECC status acts
        only when the read data is the selected value (section Forwarding).
      - Pipeline model and its bad inputs ``status_unselected`` and
-       ``no_s7_compare``; ``test=ecc`` on RTL and netlists
+       ``no_s7_compare``. ``+test=ecc`` (one counter updated every cycle with no
+       ECC event, an injected error under a burst counted once) and
+       ``+test=spacing`` on the RTL. The netlist runs have no run record yet.
    * - R5
      - A short, uneven core reset let credit pulses from queue entries granted
        during the reset reach credit counters that had already left reset, so
@@ -71,8 +77,8 @@ marked *intended* do not exist yet.
      - medium
      - Resets are stretched to 16 cycles with a pin minimum of four, and the
        credit counters are loaded when the clear sweep ends (section Credits).
-     - ``test=core_reset`` (four-cycle core reset in mid-hammer, then a hammer
-       that checks every update)
+     - ``+test=core_reset`` (a four-cycle core reset in mid-hammer, then a
+       hammer that checks every update and drains at least 0.99 per cycle)
    * - R6
      - The S2 compares included the write history, which holds operations six
        to eight ahead that the read already sees. By S5 they have left, so a hit
@@ -80,7 +86,8 @@ marked *intended* do not exist yet.
      - medium
      - The compares are made against S3 to S7 only, which become S6, S7 and
        history entries 0 to 2 at S5 (section Forwarding).
-     - Pipeline model and its bad input ``history_compare``; ``test=spacing``
+     - Pipeline model and its bad input ``history_compare``.
+       ``+test=spacing`` (same-counter pairs at distances 1 to 9)
    * - R7
      - Read-and-clear of the packets and bytes pair was undefined. Clearing the
        whole word at the first access loses the bytes, and clearing each half
@@ -89,7 +96,8 @@ marked *intended* do not exist yet.
      - The packets-word access runs one operation and keeps the bytes in a
        snapshot tagged with the index. The bytes-word access returns the
        snapshot, or ``csr_error`` on a tag mismatch (section Register port).
-     - ``test=read_clear``
+     - ``+test=read_clear``, and ``+test=saturate`` for the bytes word of a
+       saturated counter
    * - R8
      - With one register per top stage, a stall at T4 left the next profile
        word only on the SRAM output, which the macro does not hold and which a
@@ -97,7 +105,7 @@ marked *intended* do not exist yet.
      - medium
      - T3 captures the SRAM output after every read into a two-entry buffer,
        and a stall holds only new reads (section Top pipeline).
-     - ``test=profile``
+     - ``+test=profile`` (profile reads and writes under a hammer)
    * - R9
      - The hammer figure counted from the start of the hammer, so the queue
        fill (56 to 88 updates) made a bank that loses one cycle in 50 still read
@@ -105,8 +113,8 @@ marked *intended* do not exist yet.
      - low
      - The measured window of 2,000 cycles starts once every queue of the
        hammered bank is full.
-     - ``test=hammer`` (``FIGURE hammer_updates_per_cycle`` against its locked
-       limit)
+     - ``+test=hammer`` (``FIGURE hammer_updates_per_cycle`` against its locked
+       limit, 1.0 on the RTL)
    * - R10
      - The slice's M6 supply straps covered about 60 of the 396 reserved M6
        tracks over a slice, since any strap wider than the minimum spans a
@@ -115,8 +123,11 @@ marked *intended* do not exist yet.
      - The slice's grid ends on M5, whose straps are its supply pins. The top's
        via stacks land at fixed sites on a few reserved tracks (section Routing
        and power).
-     - Floorplan check in CI, which counts the free reserved tracks (about 370
-       against 217 needed); slice and top layout run records (*intended*)
+     - Floorplan check in CI, which counts the free reserved tracks against
+       217 needed. *Trial netlist at placement, both levels* (361 to 363 of 400
+       free over each slice) and *Slice routing: macro pin access* (every routed
+       slice M6 shape on the slice's own tracks). The top's routing record is
+       not written yet.
    * - R11
      - Two tiers of macros left about 300 channel nets per tier to cross the
        inner macros on about 296 slice M6 tracks, and the band between the tiers
@@ -125,8 +136,9 @@ marked *intended* do not exist yet.
      - Each bank is an island of two columns of two macros facing a channel
        that holds its pipeline and scan logic, so only about 150 nets leave it
        (section Floorplan, Slice).
-     - Global route of the placed slice without overflow, with its congestion
-       map in the run record (*intended*)
+     - *Trial netlist at placement, both levels* (global route without
+       overflow, with its congestion map) and *Slice routing: macro pin access*
+       (detailed route with no marker)
    * - R12
      - Registers beside the macro pins have 44 to 54 ps of clock-to-output at
        the fast corner, against 50 ps of macro input hold plus uncertainty and
@@ -134,7 +146,10 @@ marked *intended* do not exist yet.
      - low
      - The channel leaves room for delay cells, and the macro clock pins may
        take an earlier tap of the clock tree (section Sizes and margins).
-     - Hold at the fast corner in the slice's sign-off run (*intended*)
+     - *Slice clock tree: macro clock pins* (macro clock pins 30 ps early, no
+       hold miss at a macro input at FF) and *Slice routing: macro pin access*
+       (hold +6.7 ps at FF, run 4). The slice's sign-off record is not written
+       yet.
 
 The review also worked through these cases without finding a fault: the
 forwarding window and its read-during-write edge, the credit round trip for

@@ -5,9 +5,9 @@ Statistics engine integration notes
 The statistics engine (``stats_engine``) is one of four identical engines on
 the chip, each serving one group of four packet pipelines. It is delivered as
 a hard block that contains its four hardened slices (``stats_slice``). The
-planned outline is 2:1, about 332 x 166 um (an estimate from the *Statistics
-engine specification*, section Sizes and margins). Port behaviour is in the
-*Statistics engine interface*.
+outline is 343.296 x 171.648 um, exactly 2:1, as placed in the *Trial netlist at
+placement, both levels* run record. Port behaviour is in the *Statistics engine
+interface*.
 
 Clocks
 ======
@@ -56,22 +56,25 @@ Resets
 Both resets are active low and may be asserted and released asynchronously.
 Each is synchronized inside its own domain and stretched to 16 cycles of its
 clock. The clocks must run throughout reset, since the block only sees a reset
-on clock edges. At power-up both resets must be low together for at least
-eight ``reg_clk`` cycles (64 ns), so that the register handshake between the
-domains is cleared on both sides. No order is required when they are released,
-and either may later be pulsed alone. The effect of each reset on a register
-access in flight is given in the *Statistics engine interface*, section Resets.
-After a reset of the register domain alone, software should run the recovery
-steps given there, section Read-and-clear recovery, before it issues a
-read-and-clear.
+on clock edges.
 
-After ``core_rst_n`` rises, the core domain passes the synchronizer, the
-16-cycle stretch and the reset fan-out, and then clears both epoch copies of
-every counter (128 cycles) and all four profile tables (256 cycles). The first
-update can therefore be taken a few cycles more than 16 + 256 = 272, about 280
-``core_clk`` cycles or 0.27 us, after the pin rises. The exact time need not be known, because the block shows
-the end of the sweep itself: ``updP_ready`` rises, and a register request made
-earlier is acknowledged. A bring-up sequence is:
+At power-up both resets must be low together for at least eight ``reg_clk``
+cycles (64 ns). The handshake flops between the domains start unknown, and only
+a reset of both domains at once clears them on both sides. No order is required
+when the resets are released, and either may later be pulsed alone. The effect
+of each reset on a register access in flight is given in the *Statistics engine
+interface*, section Resets. After a reset of the register domain alone,
+software should run the recovery steps given there, section Read-and-clear
+recovery, before it issues a read-and-clear.
+
+After ``core_rst_n`` rises, the core domain passes the three-stage
+synchronizer, the 16-cycle stretch and the reset fan-out, about 20 cycles, and
+then clears both epoch copies of every counter (128 cycles) and all four
+profile tables (256 cycles) at the same time. The profile sweep is the longer,
+so the first update can be taken about 280 ``core_clk`` cycles (0.27 us) after
+the pin rises. This is derived from the RTL. The exact time need not be known,
+because the block shows the end of the sweep itself: ``updP_ready`` rises, and a
+register request made earlier is acknowledged. A bring-up sequence is:
 
 1. Start both clocks and assert both resets for at least their minimum widths.
 2. Release the resets.
@@ -87,19 +90,26 @@ profile word is zero after reset, and they are counted in ``DROP_COUNT0`` to
 Pins
 ====
 
+Signal pins on the west and east edges are on M4 and those on the south edge on
+M5, at least three tracks apart. Each bus keeps its bits together and in order.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 44 44
 
    * - Edge
      - Pins
-     - Order
+     - Position
    * - West
      - ``upd0_*`` to ``upd3_*``
-     - Pipeline 0 at the south, pipeline 3 at the north
+     - Pipeline ``p`` in the ``p``-th half slice height from the south, so
+       pipeline 0 at the south and pipeline 3 at the north
    * - East
-     - ``exp_*``, ``csr_*``
-     - Set by the pin placement script, see the run records
+     - ``exp_*``
+     - Level with the south-east slice
+   * - East
+     - ``csr_*``, including ``csr_irq``
+     - Level with the north-east slice
    * - South
      - ``core_clk``, ``reg_clk``, ``core_rst_n``, ``reg_rst_n``,
        ``scan_en``, ``scan_in[20:0]``, ``scan_out[20:0]``
@@ -109,9 +119,15 @@ Pins
      -
 
 Every pin of the update ports, the export stream and the register port has a
-register beside it inside the block. The update port
-registers are in the west strip, and the export output stage and the register
-port logic at the east edge.
+register beside it inside the block. The update port registers are in the west
+strip, and the export output stage and the register port logic at the east
+edge.
+
+Inside the block the slice has all its signal pins on its own east edge. The
+west slices stand as drawn and the east slices (``u_slice2`` at the south-east,
+``u_slice3`` at the north-east) are mirrored about the y axis, so that every
+slice faces the spine. This matters only to a chip-level ECO that touches a
+slice.
 
 Port timing
 ===========
@@ -152,7 +168,8 @@ Power
 The block has one supply, ``VDD`` and ``VSS``. Its top level carries a mesh on
 M8 and M9, and the supply pins are on that mesh. Inside, the mesh reaches each
 slice by via stacks down to the slice's M5 straps, which are the slice's own
-supply pins.
+supply pins. The slice straps are at a 2.7 um pitch over M1 and M2 rails, and
+the slice has no M6 strap.
 
 The static IR drop limit is 2% of the supply per rail, split between the levels
 because their drops add: 1% inside each slice, measured from its M5 pins, and
@@ -165,7 +182,8 @@ Routing over the block
 
 The top of the block routes signals on M1 to M7, and M8 and M9 carry its
 supply mesh, so the chip routes no signal across the block. Inside, the top
-takes every third M6 track over each slice for the buses that cross it. The
+takes every third M6 track over each slice for the buses that cross it, at
+144 nm plus a multiple of 192 nm from the slice origin (400 tracks a slice). The
 slice abstract shows its real M6 shapes so that these tracks stay free. The
 reservation matters to the chip team only if the slices are ever placed or
 repaired outside this block, for example in a chip-level ECO, which must then
@@ -227,7 +245,9 @@ repair or ECO near the block, so that no banned cell is added.
 Status
 ======
 
-The sizes above are the specification's estimates. The layout figures (outline,
-pin positions, chain lengths, timing, IR drop and the free reserved tracks) come
-from the run records in ``runs/``, and the README states whether the block is
-signed off. Until it is, the views are built from the best routed database.
+The outline, the pin sides, the free reserved tracks and the slice's routed
+timing are measured in the run records in ``runs/``. The records of the top's
+clock tree and routing, and those of sign-off at both levels, are not written
+yet, so the block's timing, IR drop and chain lengths are not stated here. The
+README states whether the block is signed off. Until it is, the views are built
+from the best routed database.

@@ -261,7 +261,8 @@ The time from ``csr_req`` to ``csr_ack`` is not fixed. It includes the crossing
 into the core clock domain and back, a slot in the bank's arbiter for a counter
 operation or in the pipeline's profile SRAM for a profile access, and waiting
 for the end of a core reset. A requester must wait for ``csr_ack`` and must not
-count cycles.
+count cycles. As a guide, a read-and-clear in a quiet bank is answered 6 to 7
+``reg_clk`` cycles after ``csr_req`` rises.
 
 The example below reads and clears counter 130. Edge numbers count ``reg_clk``
 rising edges. The acknowledge edges ``n`` and ``m`` depend on the core's load.
@@ -386,11 +387,15 @@ the same moment.
      - write
      - ``csr_error`` = 1, no effect
 
-There is one snapshot register, shared by both regions, and it holds the result
-of the latest packets-word access. A bytes-word read whose index differs from
-its tag, or one made before any packets-word access since the core reset,
-returns ``csr_error`` = 1 and zero. The same rule, with its own tag, holds for
-the preset staging register.
+There is one snapshot register, shared by both regions, and it holds the bytes
+of the latest packets-word read that ran an operation. A bytes-word read whose
+index differs from its tag, or one made before any such read since the core
+reset, returns ``csr_error`` = 1 and zero. Reading the bytes word does not use
+the snapshot up, so it can be read again. The same rules, with its own tag, hold
+for the preset staging register, which stays valid after its preset. The
+refusal while ``RECOVERY_INDEX`` bit 31 is set applies to the packets word of
+the read-and-clear region only. The bytes word there still returns the
+snapshot.
 
 For example, a read of ``0x0104`` (counter 130, packets) followed by a read of
 ``0x0107`` (counter 131, bytes) gives an error on the second access. Reading
@@ -489,6 +494,12 @@ zero and are ignored on writes.
      - R/W
      - 32 bits with no function.
 
+Writes to read-only registers and fields are ignored and answered without
+error. A write that clears a count and an event in the same cycle leave the
+count of that cycle's events, and an event also wins over a clearing write of
+``ECC_LAST`` and over the write-1-to-clear of ``IRQ_STATUS``. The drop and ECC
+counts follow their event by 2 to 3 ``core_clk`` cycles.
+
 The recovery registers keep the result of a read-and-clear whose answer a
 register domain reset has dropped, so that no count is lost.
 
@@ -512,17 +523,24 @@ in the record flags, not in these registers or the interrupt.
 ``ECC_INJECT`` lets the testbench and software test this. Once armed, the next
 write of the chosen counter by its bank pipeline stores the word with data bit 0
 flipped (single) or data bits 0 and 1 flipped (double), and then the arm bit
-clears. The next update, read or read-and-clear of that counter that takes the
-word from memory finds the error. Note that an operation following within five
-bank slots takes the forwarded value instead and writes the counter back clean,
-so an error injected in the middle of a burst to one counter is never seen.
+clears. A write with bit 31 low changes the fields that read back but neither
+arms nor disarms, and an armed injection keeps the counter it was armed with. A
+new arm replaces one not yet applied when both counters are in the same slice
+(index bits [1:0]). Software should arm one injection at a time and wait for bit
+31 to read 0 before the next.
+
+The next update, read or read-and-clear of that counter that takes the word from
+memory finds the error. Note that an operation following within five bank slots
+takes the forwarded value instead and writes the counter back clean, so an error
+injected in the middle of a burst to one counter is never seen.
 
 Interrupt
 ---------
 
 ``csr_irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``. The status bits are
 sticky until written with 1. The level is formed in the core domain and reaches
-``csr_irq`` a few ``reg_clk`` cycles later.
+``csr_irq`` within eight ``reg_clk`` cycles of the event or of the register
+write that changes it. ``csr_irq`` is low while the register domain is in reset.
 
 Export stream
 =============
@@ -594,8 +612,9 @@ under the old number. Export busy (``EPOCH_CTRL`` bit 1) is high from the grant
 until the ``exp_tlast`` record has been transferred. ``IRQ_STATUS`` bit 2 is set
 at that transfer.
 
-For example, a swap right after reset exports copy B, which the reset cleared,
-as 1,024 zero records with epoch number 0, and the active number reads 1.
+For example, a swap right after reset exports copy A, which the reset cleared
+and which has taken no update, as 1,024 zero records with epoch number 0. Copy B
+becomes active and the active number reads 1.
 
 Ordering and collisions
 =======================
@@ -604,7 +623,10 @@ A counter operation from the register port takes a slot in its bank's arbiter,
 like an update. It includes every update that reached that arbiter before it
 and none after. Updates that are still in the top pipeline or an input queue
 when the register access starts may fall on either side, and the testbench
-must accept both. No increment is ever lost.
+must accept both. An update accepted at its port at least 200 ``core_clk``
+cycles before ``csr_req`` rises is always included. Once the ports are idle,
+every accepted update has reached its counter within 200 ``core_clk`` cycles.
+No increment is ever lost.
 
 .. list-table::
    :header-rows: 1
@@ -654,6 +676,27 @@ reset. At power-up both must be low together for at least eight ``reg_clk``
 cycles. Inside, a reset takes a few cycles to reach every register. No port
 accepts a transfer while the logic behind it is in reset.
 
+.. list-table:: Reset timing at the pins
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - Limit
+   * - ``updP_ready`` low after ``core_rst_n`` falls, also for a pulse of the
+       minimum width
+     - within 8 ``core_clk`` edges
+   * - ``updP_ready`` stays low after it falls
+     - while ``core_rst_n`` is low and at least 256 cycles
+   * - ``updP_ready`` rises again after it falls, for the short pulses of the
+       testbench (up to about ten ``reg_clk`` cycles)
+     - within 1,000 ``core_clk`` cycles
+   * - ``csr_ack`` low after ``reg_rst_n`` falls
+     - within 5 ``reg_clk`` edges
+   * - Register domain out of reset after ``reg_rst_n`` rises
+     - about 20 ``reg_clk`` edges
+
+An answer shown on ``csr_ack`` in the edges before it falls counts as delivered.
+
 Core reset
 ----------
 
@@ -699,10 +742,11 @@ register domain reset does not touch them.
    * - Taken, ``csr_ack`` not yet high
      - ``csr_ack`` low
      - If ``csr_req`` stayed high, ``csr_ack`` rises with the access's own
-       ``csr_rdata`` and ``csr_error``. If not, the answer is dropped.
+       ``csr_rdata`` and ``csr_error``. If not, the answer is dropped, and a
+       read-and-clear leaves ``RECOVERY_INDEX`` bit 31 set.
      - Runs once
    * - ``csr_req`` and ``csr_ack`` high
-     - ``csr_ack`` falls
+     - ``csr_ack`` falls within 5 edges
      - If ``csr_req`` stayed high, ``csr_ack`` rises again with the same
        ``csr_rdata`` and ``csr_error``. If not, idle, and the answer counts as
        delivered.
@@ -747,9 +791,10 @@ answer of the access before the reset.
      - Ran once, its effect is then cleared by the reset
 
 When both domains are in reset at the same time, an access in flight is
-withdrawn and gets no ``csr_ack``. If ``csr_req`` is still high when
-``reg_rst_n`` rises, it is taken as a new access and runs once after the
-sweep.
+withdrawn and gets no ``csr_ack``. If ``csr_req`` is still high when the
+register domain leaves reset, it is taken as a new access and runs once after
+the sweep. The withdrawn access leaves no trace, because the core reset clears
+whatever it did.
 
 Read-and-clear recovery
 -----------------------
@@ -765,7 +810,9 @@ While bit 31 is 1, a packets-word read in the read-and-clear region runs no
 operation and returns ``csr_error`` = 1 and zero, so a second dropped answer
 can never overwrite the first. Reads, presets, profile accesses and the other
 registers are served as usual. A write of ``RECOVERY_INDEX`` clears bit 31 only
-when the answer of that write is delivered.
+when the answer of that write is delivered, and its data is ignored. It leaves
+the index and the counts as they were, so after any read-and-clear the three
+registers hold its result until the next one.
 
 Software recovers a dropped result after a register domain reset as follows:
 

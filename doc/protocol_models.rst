@@ -96,6 +96,11 @@ core's stretched reset, so it ends, and any withdrawal it caused has arrived,
 long before the 256-cycle clear sweep ends. ``csr_ack`` is high for at least one
 ``reg_clk`` edge, at which the requester takes the answer.
 
+The RTL has overtaken the first of these. Its core side never looks at the
+register reset, and no synchronizer carries that reset into the core. Only the
+rule rejected by ``core_reset_both`` used the core's view of it, so the guard
+now matters only for that bad input. The other two facts hold in the RTL.
+
 What it leaves out
 ------------------
 
@@ -129,8 +134,12 @@ Counterexamples
 ---------------
 
 Cycle numbers count ``reg_clk`` edges from the one at which ``csr_req`` rises.
-The answer of a read-and-clear reaches ``csr_ack`` at about cycle 5 or 6, so the
-testbench sweeps each reset start over cycles 0 to 8.
+In the RTL the answer of a read-and-clear reaches ``csr_ack`` 6 to 7 cycles after
+``csr_req``, and the register side sees a falling ``reg_rst_n`` about four edges
+late, so the cycles at the pins run a few edges behind the model's. The
+testbench therefore sweeps each reset start in steps of about one cycle over a
+wider range: ``+test=reg_reset`` over cycles 0 to 13, ``+test=core_reset`` over
+about 0 to 16 for a core reset alone and 0 to 13 for both resets.
 
 .. list-table::
    :header-rows: 1
@@ -149,40 +158,44 @@ testbench sweeps each reset start over cycles 0 to 8.
        ``SCRATCH`` write of 0x5A5A in place of the read-and-clear, with
        ``csr_req`` dropped in the reset, must leave ``SCRATCH`` at 0.
      - unexpected acknowledge fall
-     - ``test=core_reset`` (both-reset case, intended)
+     - ``+test=core_reset`` (both-reset cases)
    * - ``request_unwatched``
      - A read-and-clear runs in the core, ``reg_rst_n`` falls at cycle 3 and
        ``csr_req`` is dropped during the reset. Without sampling ``csr_req`` in
        reset, the register side raises ``csr_ack`` after the reset for a request
-       that no longer exists. At the pins: raise a read B of ``SCRATCH`` at
-       cycle 5, still in reset. B must get ``SCRATCH``, not the first answer.
+       that no longer exists. At the pins: hold the read-and-clear into a
+       12-cycle reset, drop it inside, and raise a read B of ``SCRATCH`` six
+       cycles into the reset. B must get ``SCRATCH``, not the first answer.
      - csr_ack rose with no request
-     - ``test=reg_reset``
+     - ``+test=reg_reset``
    * - ``clear_over_recovery``
      - Counter k holds 5 packets. Its read-and-clear runs, ``reg_rst_n`` falls
        at cycle 3 and ``csr_req`` drops. A read-and-clear of counter j (3
        packets) must then answer ``csr_error``, leaving j at 3 and
        ``RECOVERY_PACKETS`` at 5.
      - no count lost or counted twice
-     - ``test=reg_reset``
+     - ``+test=reg_reset``
    * - ``recovery_ignores_delivery``
      - As above up to the drop. ``RECOVERY_INDEX`` must read valid with index k.
      - no count lost or counted twice
-     - ``test=reg_reset``
+     - ``+test=reg_reset``
 
 Two more traces came up while the model was written and are now rules rather
 than bad inputs. In the first, a ``RECOVERY_INDEX`` write whose answer was lost
 in a register reset had still cleared the valid bit, so software could not tell
-whether its clear had run. The testbench replays it in ``test=reg_reset``: after
-the case above, read the recovery registers, write ``RECOVERY_INDEX`` with
-``reg_rst_n`` falling at cycle 3 and ``csr_req`` dropped, and expect valid still
-set and the same values on the next read. In the second, the core's sweep
+whether its clear had run. The testbench replays it in ``+test=reg_reset``.
+After the case above it reads the recovery registers and writes
+``RECOVERY_INDEX`` with ``reg_rst_n`` falling at a start swept over cycles 0 to
+6 and ``csr_req`` dropped. If the write was not delivered, the next read must
+find valid still set and the same values. In the second, the core's sweep
 ended before the register side's withdrawal arrived, so the core had started an
 access that the register side had already given up. That is why the register
 side's view of the core reset must end well before the sweep does. The
-testbench covers it in ``test=core_reset`` with ``reg_rst_n`` falling at cycle 1
-and ``core_rst_n`` one core cycle later: no ``csr_ack`` for the access, and at
-most one run of it after the sweep if ``csr_req`` stayed high.
+testbench covers it in ``+test=core_reset``, with ``reg_rst_n`` falling at a swept
+start and ``core_rst_n`` one core cycle later, for a ``SCRATCH`` write and for a
+read-and-clear. A withdrawn access gets no ``csr_ack`` and leaves ``SCRATCH`` at
+its reset value, and a write whose ``csr_req`` stayed high runs once after the
+sweep.
 
 Bank pipeline model
 ===================
@@ -240,7 +253,9 @@ Decisions
 ---------
 
 * Every operation writes at S7 (an update its sum, a read-and-clear zero). An
-  operation that does not write must not match in the S2 compares.
+  operation that does not write must not match in the S2 compares. In the RTL
+  plain reads and presets write too (a read its corrected value, a preset its
+  value), so every valid operation takes part in the compares.
 * The ECC status registered at S4 is qualified by the select of read data, and
   the correction, counts, log, interrupt and restart act only on it.
 * An uncorrectable read-and-clear returns zero and writes zero.
@@ -269,17 +284,18 @@ of updates at the ports and lets the arbiter place them.
        extra compare hits and selects history entry 0 at S5, which by then
        holds the slot-3 operation.
      - forward from an empty history entry
-     - ``test=spacing`` (spacing 6 to 8)
+     - ``+test=spacing`` (distances 1 to 9)
    * - ``no_s7_compare``
      - Slot 0 update of B, slot 5 update of B. Without the S7 compare the slot-5
        read meets the slot-0 write at the same edge and gets X.
      - read of undefined value
-     - ``test=spacing`` (spacing 5)
+     - ``+test=spacing`` (distances 1 to 9)
    * - ``no_copy_compare``
      - Slot 0 update of A, swap at slot 1, slot 2 update of A in the new copy,
        which forwards the old epoch's sum from the slot-0 operation.
      - forwarded value belongs to another counter
-     - ``test=export``
+     - ``+test=export`` (one counter updated every cycle across swaps, and a
+       burst cut by a swap)
    * - ``early_scan``
      - A's word holds a correctable error. Slot 0 update of A reads it, swap at
        slot 2, scanner starting at once. The scanner exports and zeroes A while
@@ -288,11 +304,12 @@ of updates at the ports and lets the arbiter place them.
        The count is in neither epoch's export and comes back when the copy is
        active again.
      - correctable event without a bad word, or counted twice
-     - ``test=export``
+     - ``+test=export`` covers the lost count under traffic across swaps. No run
+       has an operation reading a bad word while a swap starts the scanner.
    * - ``status_unselected``
      - A's word holds a correctable error. Slot 0 update of A reads it and
        counts it. Slot 1 update of A forwards from slot 0, but with the read
        always enabled and the status used regardless of the select, it counts
        the same bad word again.
      - ECC event without a bad word, or counted twice
-     - ``test=ecc``
+     - ``+test=ecc``

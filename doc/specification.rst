@@ -60,7 +60,7 @@ The top holds all other logic in a spine between the slices.
      - ``shift`` runs both clocks at 100 MHz with ``scan_en`` high
    * - Queue depth
      - ``QUEUE_DEPTH``
-     - Entries per input queue, 8, allowed 4 to 16, set in ``stats_pkg``
+     - Entries per input queue, 16 (allowed 4 to 16), set in ``stats_pkg``
 
 All sizes are in the package ``stats_pkg``. Parameters are never overridden
 at an instance, so each module has one size. The SDC names each clock after its
@@ -116,28 +116,32 @@ Each update port has its own six-stage pipeline in the top.
    * - Stage
      - Work
    * - T0
-     - Port register beside the west pins, with a two-entry skid buffer so that
+     - Port register beside the west pins, a two-entry skid buffer, so that
        ``updP_ready`` is a register output
    * - T1
-     - Spine input register, after the bus has crossed the west slice on M6
+     - Spine input register, after the bus has crossed the west slice on M6.
+       It is a two-entry skid buffer as well, so that no ready path crosses the
+       slice.
    * - T2
      - Profile SRAM address
    * - T3
-     - Profile SRAM data, captured in the cycle after every read into a
-       two-entry buffer
+     - Two-entry buffer that captures the profile SRAM data in the cycle after
+       every read. The index add and the class-enable test are made as the word
+       is captured.
    * - T4
-     - Index add, class-enable test, credit check for the target queue
+     - Credit check for the target queue
    * - T5
      - Crossbar output register toward the target slice
 
-Every stage that can stall is elastic, so a stall holds only new profile
-reads. T3 captures the SRAM output after every read because the SRAM does not
-hold its output, and a register port access to the profile table may use the
-SRAM in a stalled cycle. A profile access from the register port takes one
-cycle of its pipeline's SRAM and holds that pipeline for one cycle.
+Every stage that can stall is elastic. A lookup read is issued only when a T3
+slot will be free for it, so a stall holds only new profile reads. T3 captures
+the SRAM output after every read because the SRAM does not hold its output, and
+a register port access to the profile table may use the SRAM in a stalled cycle.
+Such an access takes one cycle of its pipeline's SRAM, in a cycle without a
+lookup, and so holds that pipeline's lookups for one cycle.
 
-Dropped updates (class not enabled) leave the pipeline at T4 and pulse the
-pipeline's drop count.
+A dropped update (class not enabled) leaves at the head of T3 without taking a
+credit and pulses the pipeline's drop count.
 
 Credits
 -------
@@ -149,7 +153,7 @@ credit at T4, and the slice returns it as a one-cycle registered pulse on
 waits in T4 and stalls its own pipeline only. ``updP_ready`` goes low only when
 the port's skid buffer fills behind such a stall.
 
-We load the counters with ``QUEUE_DEPTH`` when the clear sweep ends, because
+We hold the counters at ``QUEUE_DEPTH`` until the clear sweep ends, because
 then no credit can be in flight. If they were loaded when the reset ends, a
 pulse from a queue entry granted during a short, unevenly arriving reset could
 reach a counter that had already been loaded, and that queue would hold one
@@ -282,6 +286,8 @@ top keeps at most one command outstanding in the whole engine. For a counter
 pair, the packets-word access runs the operation and keeps the bytes in a
 snapshot tagged with the index, and the bytes-word access returns the snapshot.
 This makes a read-and-clear of the pair atomic without a 56-bit data port.
+A profile access starts one cycle after the core register file raises its
+request and is acknowledged two cycles later for a write and three for a read.
 
 Neither reset alone cuts the handshake between the domains. The register side
 holds its request level until the answer has been delivered to the requester
@@ -331,14 +337,15 @@ It settled these rules:
 * The register side samples ``csr_req`` during its own reset too. Otherwise a
   request dropped and raised again during the reset would take the old answer.
 
-The rules rest on three timing facts that the RTL must keep. The register
-domain's stretched reset (16 cycles of 8 ns) outlasts the three-stage
-synchronizer into the core. The register side takes its view of the core reset
-from the core's stretched reset, not from the end of the sweep, so a withdrawal
-reaches the core long before the 256-cycle sweep ends. At power-up both resets
-are low together for at least eight ``reg_clk`` cycles, which clears the
-handshake flops that start unknown. The model starts from a clean state and
-leaves out the power-up contents, metastability, plain reads and other
+The rules rest on two timing facts that the RTL keeps. The register side takes
+its view of the core reset from the core's stretched reset, not from the end of
+the sweep, so a withdrawal reaches the core long before the 256-cycle sweep
+ends. At power-up both resets are low together for at least eight ``reg_clk``
+cycles, which clears the handshake flops that start unknown. The model also
+assumes that the core sees every register reset before it ends. The RTL does not
+need this, because its core side never looks at the register reset. Only the
+rejected first version of the rules did. The model starts from a clean state
+and leaves out the power-up contents, metastability, plain reads and other
 registers, and the bytes snapshot, which follows the packets word.
 
 Bank pipeline
@@ -379,6 +386,39 @@ back to back included), presets and plain reads, the snapshot, the real Hsiao
 code (a word is only clean, correctable or uncorrectable), the injection
 mechanism, more than one bad word at a time, errors in the frozen copy, and the
 scanner's own correction and packing.
+
+Decisions made in the RTL
+-------------------------
+
+The RTL had to settle some cases that the models leave out. In the register
+handshake:
+
+* A ``csr_req`` sampled low at any ``reg_clk`` edge counts as dropped, also
+  during a register domain reset.
+* ``csr_ack`` falls at the fifth ``reg_clk`` edge that samples ``reg_rst_n``
+  low, and an answer shown before then counts as delivered.
+* An access caught by a core reset before its answer gets ``csr_error`` once
+  ``core_ready`` rises. An acknowledge already raised in the core is kept and
+  may reach ``csr_ack`` during the sweep.
+* The preset staging register stays valid after its preset, and the snapshot
+  is not used up by a read of the bytes word.
+* A clearing write and an event in the same cycle leave the count of that
+  cycle's events. An event wins over a clearing write of ``ECC_LAST`` and over
+  the write-1-to-clear of ``IRQ_STATUS``.
+
+In the bank pipeline:
+
+* A preset writes its value at S7 like every other operation, so every valid
+  operation takes part in the S2 compares. It reads nothing, so it never raises
+  an ECC event.
+* A forward from a read-and-clear one slot ahead selects nothing, because its
+  sum register holds the value read and not the zero it writes. The base is
+  then zero, as it would be from the written word.
+* An operation granted at the edge that carries ``epoch_swap`` still goes to the
+  old copy. Only operations granted from the next cycle count into the new one.
+* Error injection flips bits only at the macro's write data. The S7 word and
+  the history keep the clean value, so an operation that forwards it never sees
+  the error.
 
 Memories
 ========
@@ -452,12 +492,38 @@ Restricted cell list
 ====================
 
 The foundry's yield-approved list is built by a script from the installed kit at
-build time. It only removes cells, by three rules:
+build time. It reads the SS Liberty files, which hold 835 cells in four
+threshold-voltage flavours (RVT, LVT, SLVT and the SRAM flavour), and only
+removes cells, by three rules:
 
-1. No AOI, OAI, AO or OA cell with a three-input group (such as AOI31, AO33 or
-   OAI322). NAND3, NOR3 and other cells outside these families stay.
-2. No weakest drive of a logic function that also comes in a stronger drive.
-3. No SLVT flop, latch or clock gate.
+a. No AO, AOI, OA or OAI cell with a three-input group (such as AOI31, AO33 or
+   OAI322). The rule goes by the family names in this list. A cell belongs to
+   the families only if its name is one of these four followed by its group
+   sizes. Compound cells named otherwise, such as A2O1A1I and O2A1O1I,
+   stay under this rule, as do NAND3, NOR3 and the other cells outside the
+   families.
+b. No weakest drive of a logic function that also comes in a stronger drive.
+   A function is a name stem (such as NAND2 or DFFHQN), and the rule is judged
+   within each flavour. For example, the weakest RVT drive of a stem is removed
+   only if a stronger RVT drive exists. The script stops if two cells of one
+   stem differ in their pins or functions. O2A1O1Ixp33 and ICGx1 go by this
+   rule, while ``ICGx2_ASAP7_75t_R``, which the clock gate wrapper uses, stays.
+c. No SLVT flop, latch or clock gate.
+
+.. list-table:: Cells removed (the list's own report from the build)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Rule
+     - Cells
+   * - a, three-input groups
+     - 156
+   * - b, weakest drive
+     - 193
+   * - c, SLVT sequential cells
+     - 42
+   * - Any rule
+     - 345, leaving 490
 
 Synthesis and every placement and repair step read the list as dont-use, ECOs
 included. Cells that the flow avoids for its own reasons are kept in a separate
@@ -470,116 +536,290 @@ Floorplan
 Outline
 -------
 
-The outline is 2:1. Two slices sit west of a vertical spine and two east of
-it, with at most 12 um between the north and south slice of each pair. Narrow
-strips along the west and east edges hold the port registers. The west slices
-are mirrored copies, so that every slice has its pins on the edge that faces the
-spine.
+The die is 343.296 x 171.648 um, exactly 2:1. Two slices stand west of a
+vertical spine and two east of it, with a 9.984 um channel between the south and
+north slice of each pair. Strips 5.4 um wide along the west and east edges hold
+the port registers.
+
+The slice has all its pins on its own east edge. The west pair therefore stands
+as drawn and the east pair is mirrored about the y axis (MY), so that every slice
+faces the spine. No slice is flipped about the x axis, because that would move
+its reserved M6 tracks off the top's track grid. Slice corners stand on multiples
+of 192 nm in y for the same reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Instance
+     - Position
+     - Orientation
+     - Pins face
+   * - ``u_slice0``
+     - south-west
+     - R0
+     - east, toward the spine
+   * - ``u_slice1``
+     - north-west
+     - R0
+     - east, toward the spine
+   * - ``u_slice2``
+     - south-east
+     - MY
+     - west, toward the spine
+   * - ``u_slice3``
+     - north-east
+     - MY
+     - west, toward the spine
 
 Slice
 -----
 
-Each bank is an island at the end of the slice away from the spine. Its four
-macros stand upright in two columns of two, mirrored so that their pins face a
-channel between the columns. The channel holds the bank's read-add-write
-pipeline and its scanner read, correct and zero-write logic. Only the granted
-operations, the register port's results and the corrected scan entries leave
-the island (about 150 nets), over the macros on the slice's own M6 tracks or
-out of the channel's ends. The two islands stand side by side. Input queues,
-arbiters, the record packer and the command logic sit along the spine edge.
+The slice die is 128.52 x 76.8 um, and its core 127.44 x 75.6 um (280 rows).
+The height is a whole number of 192 nm periods, so the slice has exactly 400
+reserved M6 tracks.
 
-Macro inputs need 50 ps of hold at every corner, while a register beside the
-pins launches in about 44 to 54 ps at FF. The channel therefore leaves room for
-delay cells, and the macros' clock pins may be taken from an earlier tap of the
-tree.
+The two banks are islands at the west end of the slice, away from the spine and
+the pins. Each island has two columns of two macros. Copy A stands in the west
+column, mirrored (MY) so that its pins face east, and copy B in the east column
+as drawn (R0), with its pins facing west. The two columns face a 10.8 um
+channel that holds the bank's read-add-write pipeline and its scanner read,
+correct and zero-write logic. The deep 0 macro of each column sits on the core's
+south edge and the deep 1 macro on its north edge, which leaves 8.4 um of rows
+between them. Input queues, arbiters, the record packer and the command logic
+sit along the east edge beside the pins.
+
+Each macro column is moved east by whole sites until the nearest M5 track
+outside its pins is 10 nm out for copy A and 18 nm out for copy B, and the two
+islands stand 0.216 um apart. The first detailed routes left 1,001 markers at
+the macro pins and between the islands, and none once the columns were placed
+this way (*Slice routing: macro pin access*, runs 1 to 3).
+
+Macro inputs need 50 ps of hold at every corner, while the registers beside the
+pins launch in about 44 to 54 ps at FF. The clock tree therefore clocks the 16
+macro clock pins 30 ps ahead of the registers (a latency of -30 ps built as
+skew), which clears every macro input at FF without delay cells (*Slice clock
+tree: macro clock pins*).
 
 Spine
 -----
 
-The four profile SRAMs stand in two staggered columns near the heights where
-their pipelines' buses arrive. The crossbar sits in the middle, and the export
-FIFO and the register port logic toward the east.
+The four profile SRAMs stand in two staggered columns, each at the height where
+its pipeline's bus comes off the west slice. Pipelines 0 and 2 take the west
+column, with their pins facing west to the buses, and pipelines 1 and 3 the east
+column, mirrored so that their pins face east to the crossbar. The crossbar sits
+in the middle. The two export FIFO macros stand in one column in the east of the
+spine beside the south-east slice, with their pins facing west to the merge. The
+register port logic sits at the east edge beside its pins.
+
+The FIFO column is moved west by whole sites until its pins lie 18 nm from an M5
+track. A trial detailed route of the top left about 1,100 M4 markers at the FIFO
+pins with the track 42 nm out, and none with this placement.
 
 Routing and power
 -----------------
 
-Slices route M1 to M6 and the top M1 to M7. Over every slice one M6 track in
-three belongs to the top. The slice's M6 track pattern leaves out every third
-track, and its abstract shows its real M6 shapes, so the top's router finds
-those tracks free. The update buses cross the west slices on them, and the
-export and register buses the east slices.
+Slice signals are routed on M2 to M6 and the top's on M1 to M7. Over every
+slice one M6 track in three belongs to the top. These reserved tracks lie at
+144 nm plus a multiple of 192 nm from the slice origin. The slice's own M6 track pattern keeps only the
+other two (offsets 16 and 80 nm in each 192 nm period), and its abstract shows
+its real M6 shapes, so the top's router finds the reserved tracks free. The
+update buses cross the west slices on them. The export stream crosses the
+south-east slice and the register port the north-east slice, so neither east
+slice carries both.
 
-The slice's supply grid ends on M5, and its M5 straps are its supply pins. An
-M6 strap wider than the minimum would cover reserved tracks. The top's M8 and
-M9 mesh reaches the slice straps by via stacks whose M6 and M7 landing pads
-stand at fixed sites on a few of the reserved tracks.
+The slice's supply grid has M1 and M2 rails and M5 straps at a 2.7 um pitch,
+and no M6 straps, since an M6 strap wider than the minimum would cover reserved
+tracks. The M5 straps are the slice's supply pins. The pitch was halved from
+5.4 um after the slice's first sign-off IR analysis found 1.41% of drop at the
+counter macros, which were fed by one or two straps each. On the 2.7 um grid the
+same analysis gives 0.69%. The top's M8 and M9 mesh reaches the slice straps by
+via stacks whose M6 and M7 landing pads stand on reserved tracks.
 
 Pins
 ----
 
-The four update ports are on the west edge, pipeline 0 at the south. The
-export stream, the register port and the interrupt are on the east edge.
-Clocks, resets and scan are on the south edge under the spine. Each slice has
-all its signal pins on the edge that faces the spine.
+The four update ports are on the west edge, pipeline ``p`` in the ``p``-th half
+slice height from the south, where its bus crosses the west slice. The export
+stream is on the east edge beside the south-east slice, and the register port
+with the interrupt beside the north-east slice. Clocks, resets and scan are on
+the south edge under the spine.
 
 Sizes and margins
 =================
 
-These are first estimates. We derive them here from the macro sizes and the
-planned cell counts, and we will replace them with measured figures from the
-first synthesis and the layout runs.
+We first derived these figures from the macro sizes and the planned cell
+counts. They are now replaced by measured figures, each with the run record
+that gave it, and the plan's estimate is kept beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 30 26
+
+   * - Item
+     - Plan
+     - Measured
+     - Run record
+   * - Slice cells
+     - about 23,000
+     - 13,401 synthesized, 4,681 of them registers (``QUEUE_DEPTH`` 16)
+     - *Trial netlist at placement, both levels*
+   * - Top cells
+     - about 13,000
+     - 11,263 synthesized, 16,676 placed with scan, port buffers and repair
+     - *Trial netlist at placement, both levels*
+   * - Slice outline
+     - 135 x 76 um
+     - 128.52 x 76.8 um
+     - *Trial netlist at placement, both levels*
+   * - Slice utilization
+     - 52%
+     - 51.4% placed, 53% routed
+     - *Trial netlist at placement, both levels*, *Slice routing: macro pin access*, run 4
+   * - Die
+     - 332 x 166 um
+     - 343.296 x 171.648 um
+     - *Trial netlist at placement, both levels*
+   * - Spine width
+     - 52 um
+     - 70.056 um
+     - *Trial netlist at placement, both levels*
+   * - Channel between slices
+     - 10 um
+     - 9.984 um
+     - *Trial netlist at placement, both levels*
+   * - Free reserved M6 tracks a slice
+     - about 370 of 396
+     - 361 to 363 of 400
+     - *Trial netlist at placement, both levels*
+   * - S5 loop
+     - about 650 ps
+     - about 840 ps, within a few ps of the slice's worst path
+     - *Trial netlist at placement, both levels*
+
+Queue depth
+-----------
+
+``QUEUE_DEPTH`` is 16. The plan set it at 8, with the slice at about 23,000
+cells. The first synthesis at 8 gave only 10,725 cells, and the requirements
+accept any depth from 4 to 16, so we took the depth that comes nearest the
+planned size. Each entry costs about 330 cells a slice.
+
+.. list-table:: Slice cells by depth, first synthesis (*Trial netlist at placement, both levels*)
+   :header-rows: 1
+
+   * - Depth
+     - 4
+     - 8
+     - 12
+     - 16
+   * - Cells
+     - 9,228
+     - 10,725
+     - 12,065
+     - 13,401
+
+At 16 the slice is still 42% under the estimate, and nothing in the function is
+missing that would explain the gap. The deeper queues buy headroom for a single
+pipeline streaming into one bank (see `Credit round trip`_), and they cost
+area, which the slice width absorbs.
 
 Slice area
 ----------
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 25 25
 
    * - Item
-     - Area (um2)
-   * - Standard cells, about 23,000 at about 0.13 um2
-     - about 3,000
+     - Plan (um2)
+     - Measured (um2)
+   * - Standard cells with scan, taps, port buffers and repair
+     - about 3,060
+     - 2,710
    * - Eight counter macros, 8 x 8.36 x 33.6
      - 2,247
-   * - Tap and end cells, about 7 a row over 281 rows of 0.27 um
-     - about 60
-   * - Total
+     - 2,247
+   * - Total at placement
      - about 5,300
+     - 4,957
+   * - Total routed
+     -
+     - 5,131
 
-At 52% utilization the core needs 5,300 / 0.52, about 10,200 um2, which is
-135 x 76 um. Two macros stacked are 67.2 um high, which leaves 4.4 um above
-and below each island column for halos and rows.
+The measured figures come from the slice at placement and after routing
+(*Slice routing: macro pin access*, run 4). The plan priced 23,000 cells at about
+0.13 um2. The real slice has 13,401 synthesized cells, which take about 0.20 um2
+each once scan flops, taps, buffers and repair are added at placement.
+
+At 52% utilization the core needs 4,957 / 0.52, about 9,530 um2. Two macros
+stacked are 67.2 um high, and the core is 75.6 um high (280 rows of 0.27 um),
+so it must be at least 126 um wide. We took a core of 127.44 um, which gives
+51.4% at placement and 53% routed. With a 0.54 um margin on each side the slice
+die is 128.52 x 76.8 um. The slice was 110.16 um wide before ``QUEUE_DEPTH``
+went to 16.
 
 Die and spine
 -------------
 
-Two slices high with a 10 um channel and about 2 um at each edge give
-2 x 76 + 10 + 4 = 166 um, so the 2:1 die is 332 x 166 um. Two slices of
-135 um and port strips of about 5 um leave a spine of 332 - 270 - 10 = 52 um.
+The spine's need sets the die. The top's first placement (commit 789f27f, before
+its run record) had 2,460 um2 of cells and 170 um2 of taps. With the four
+profile SRAMs (4 x 351 = 1,404 um2) and the two FIFO macros (2 x 281 = 562 um2)
+that is about 4,600 um2. At 40% density it needs 11,500 um2, which is 68 um of
+width over the spine's 170 um of rows, and we keep 70 um.
 
-The spine (52 x 166 = 8,632 um2) holds the top's 13,000 cells (about
-1,700 um2), four profile SRAMs (4 x 351 = 1,404 um2) and two FIFO macros
-(2 x 281 = 562 um2), about 3,670 um2 or 42%. Four profile SRAMs of 42 um
-would fill 168 um in one column, more than the die height, so they stand in
-two columns.
+The width is then the sum of these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Width (um)
+   * - Two slices, 2 x 128.52
+     - 257.04
+   * - Spine
+     - 70.0
+   * - Two port strips, 2 x 5.4
+     - 10.8
+   * - Four macro halos, 4 x 1.08
+     - 4.32
+   * - Core inset, 2 x 0.54
+     - 1.08
+   * - Total
+     - 343.24
+
+Half of that, 171.62 um, is more than the 159.36 um that two slices need in
+height (2 x 76.8 um, a least channel of 1.92 um and 1.92 um at each edge). So
+the width sets the 2:1 die, and rounded up to whole 192 nm steps it is
+343.296 x 171.648 um. The spine comes out at 70.056 um. Of the 12.288 um of
+spare height the channel between slices takes 9.984 um, the most that stays
+within 10 um on the 192 nm grid and well under the 12 um limit, and the north
+and south edges share the rest. The floorplan script reads every figure from
+the slice abstract, so the outline follows a new slice size.
+
+The spine holds the top's 16,676 placed cells (*Trial netlist at placement, both levels*).
 
 S5 loop
 -------
 
-The period is 952 ps. Less 30 ps of setup uncertainty, 922 ps remain. With the
-5% late derate on cells and nets, the loop's own delay may be up to about
-878 ps. The first estimate puts the loop (clock to output, one-hot select of six
-sources, 32-bit saturating add, setup) at about 650 ps, which with derate is
-about 683 ps and leaves about 240 ps. This margin is what the restricted list,
-the SLVT cap and placement can spend.
+The period is 952 ps. Less 30 ps of setup uncertainty, 922 ps remain, and with
+the 5% late derate on cells and nets the loop's own delay may be up to about
+878 ps. The plan estimated the loop at about 650 ps. At placement the slice's
+worst path arrived at 842.4 ps against 922 ps required (+38.1 ps), and the S5
+loop (``s5_select`` to ``s6_sum``) followed within a few picoseconds (*Trial
+netlist at placement*). The loop therefore uses nearly all of the period rather
+than two thirds of it. Routed and extracted, the slice meets setup with
++53.6 ps at SS (*Slice routing: macro pin access*, run 4).
 
 Macro read paths
 ----------------
 
 The typical view gives 218 ps from the read clock to data for both macro types,
 or about 240 ps with the 10% derate. The S3 and T3 registers capture it after
-one 2:1 select at most, well inside 922 ps. These figures are estimates.
+one 2:1 select at most, well inside 922 ps. The counter macros are clocked 30 ps
+early (see the slice floorplan), which gives their read paths 30 ps more. These figures
+rest on typical-only views and remain estimates.
 
 Forwarding window
 -----------------
@@ -631,28 +871,33 @@ A credit spent at T4 comes back after T5, S0, the S1 grant, the slice's
 ``credit_return`` register and the top's counter update, about five to six
 cycles. Under the hammer each of the four queues of a bank is served every
 fourth cycle, so a queue needs about 6 / 4 = 1.5 credits in flight to stay
-served, and ``QUEUE_DEPTH`` = 4 is enough. Under uniform traffic each queue
-receives one update in eight cycles, under one credit in flight. A single
-pipeline streaming into one bank alone needs about six credits for one update
-per cycle, which the planned depth of 8 gives, while a depth of 4 would limit it
-to about 4 / 6 of a cycle. No requirement covers that case.
+served. Under uniform traffic each queue receives one update in eight cycles,
+under one credit in flight. A single pipeline streaming into one bank alone
+needs about six credits for one update per cycle, and the depth of 16 gives more
+than twice that. No requirement covers that case.
+
+The testbench measures 4.0 updates per cycle with ready never low on the
+uniform workload (``+test=workload``), and 1.0 update per cycle on a hammered
+bank (``+test=hammer``), both on the RTL.
 
 Reserved M6 tracks
 ------------------
 
-M6 runs horizontally at a 64 nm pitch, so a 76 um slice has 1,187 M6 tracks, of
-which every third, 396, is reserved for the top. The via stacks to the slice's
-M5 straps land on a few of them, and about 370 are expected to stay free.
-The floorplan check counts them.
+M6 runs horizontally at a 64 nm pitch, so a 76.8 um slice has 1,200 M6 tracks,
+of which every third, 400, is reserved for the top. The via stacks of the top's
+supply mesh take 37 to 39 of them over each slice, and 361 to 363 stay free after
+placement (*Trial netlist at placement, both levels*). Routed, every M6 shape of the slice
+lies on its own tracks, so all 400 keep the full M6 spacing (*Slice routing:
+macro pin access*).
 
-The worst slice is an east slice when the pin order puts both east buses over
-it:
+The floorplan check holds every slice to the free tracks that both east buses
+would need over one slice, although the pin placement now splits them:
 
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
-   * - Bus over one east slice
+   * - Bus
      - Wires
    * - Export stream (``exp_tdata``, ``exp_tvalid``, ``exp_tlast``,
        ``exp_tready``)
@@ -667,8 +912,7 @@ it:
 
 A west slice carries two update buses of 27 wires each (valid, ID, class,
 length and ready), 54 in all. The scan enable and the register chain's ends add
-at most three wires where they cross. That leaves more than 150 free tracks
-over the worst slice.
+at most three wires where they cross.
 
 Macro power
 -----------
@@ -677,12 +921,13 @@ For the IR drop analysis each 128 x 64 macro counts 2.5 mW and each 256 x 32
 macro 1.5 mW. A slice carries 8 x 2.5 = 20 mW of macros and the spine
 2 x 2.5 + 4 x 1.5 = 11 mW. Because the drops of the two levels add, the 2%
 limit per rail is split into 1% inside the slice, measured at its M5 pins, and
-1% at the top.
+1% at the top. The slice meets its share with 0.69% on the 2.7 um strap grid
+(see `Routing and power`_).
 
 Budgets
 =======
 
-These are the targets. Measured results come from the runs.
+These are the targets. Measured results come from the run records.
 
 .. list-table::
    :header-rows: 1
@@ -706,6 +951,10 @@ These are the targets. Measured results come from the runs.
    * - Register port
      - 3.2 ns input and output delay on ``reg_clk``
      - sign-off
+   * - Slice ports
+     - 380 ps input delay (40% of the period) with a 20 ps minimum, 430 ps
+       output delay (45%), in both modes
+     - sign-off of the slice
    * - Slice cells
      - about 23,000, set by ``QUEUE_DEPTH``
      - first synthesis
@@ -728,7 +977,7 @@ These are the targets. Measured results come from the runs.
      - 1.0% in the slice plus 1.0% at the top, per rail
      - sign-off at each level
    * - Reserved M6 tracks
-     - kept free over every slice
+     - at least 217 free over every slice
      - floorplan check
    * - Sustained throughput
      - ``updates_per_cycle`` at least 3.92
@@ -740,6 +989,14 @@ These are the targets. Measured results come from the runs.
      - ``hammer_updates_per_cycle`` at least 0.998
      - testbench, hammer run
 
+The slice port budgets follow from the spine. Every slice input is launched by a
+register in the spine and crosses up to about 100 um of buffered spine wiring,
+so the top takes 40% of the period. An output also needs the spine register's
+setup and, for the export merge, one arbiter decision, so the top takes 45%. The
+slice keeps 542 ps and 492 ps for its side, where its S0 and output registers
+stand beside the pins. The 20 ps minimum is less than any spine register's clock
+to output at FF.
+
 The testbench prints each throughput figure as a ``FIGURE`` line. The workload
 run keeps all four ports valid every cycle with indices spread uniformly.
 ``updates_per_cycle`` counts accepted updates per cycle and ``ready_low_pct``
@@ -747,3 +1004,8 @@ is the worst port's share of cycles with ready low, both after warm-up. The
 hammer run sends all four pipelines to one bank and counts accepted updates per
 cycle over 2,000 cycles that start once every queue of that bank is full, so
 that the queue fill is left out.
+
+RTL freeze
+==========
+
+Not yet declared.
