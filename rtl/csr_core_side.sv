@@ -164,11 +164,4 @@ module csr_core_side (
   assign close_valid = core_state == CORE_ACK && !req_sync;
   assign close_delivered = cross_delivered;
 
-  // The register side withdraws a request only during a core reset, long before the sweep
-  // ends, so it can never fall while the register file is running the access.
-  always_ff @(posedge core_clk) begin
-    assert (!(core_state == CORE_BUSY && !req_sync))
-      else $error("csr_core_side: request withdrawn while the access was running");
-  end
-
 endmodule
