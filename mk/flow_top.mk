@@ -5,13 +5,15 @@ SLICE_VIEW_DIR := $(BUILD)/stats_slice/abstract
 TOP_NETLIST ?= $(SYNTH_DIR)/stats_engine/synth.v
 
 # The slice's database that the views are written from. The top's routed stages and the
-# full sign-off take the finished slice, whose abstract shows its own M6 shapes. The
-# placed slice serves the top's placement in CI.
+# full sign-off take the finished slice, whose abstract shows its own M6 shapes. Every
+# other goal takes it too once it exists, so that the one folder of views does not
+# change source from goal to goal. A fresh checkout (CI) places the top on the placed
+# slice.
 TOP_ROUTED_GOALS := clock-top route-top finish-top gds-top top-route-check signoff
 ifneq ($(filter $(TOP_ROUTED_GOALS),$(MAKECMDGOALS)),)
 SLICE_ABSTRACT_SOURCE ?= finish
 endif
-SLICE_ABSTRACT_SOURCE ?= place
+SLICE_ABSTRACT_SOURCE ?= $(if $(wildcard $(BUILD)/stats_slice/finish/stats_slice.odb),finish,place)
 SLICE_ABSTRACT_DB := $(BUILD)/stats_slice/$(SLICE_ABSTRACT_SOURCE)/stats_slice.odb
 
 # Slice views
