@@ -66,23 +66,35 @@ if {$view eq "lef"} {
   # Grown, the pins' own stubs on the east edge merge into one M4 strip over the whole
   # pin column, and the top's first detailed route left 20 markers where its wires met
   # that strip beside the pins. In a band of 0.3 um along the edge the shapes are taken
-  # as drawn instead, less those that only repeat a pin.
+  # as drawn instead. A drawn shape that touches a pin on its layer is the pin's own
+  # wire, so it joins that pin's geometry. Left as an obstruction, it put the end-of-line
+  # keep-out of each top wire that ends on the pin (368 markers in sign-off's check).
   set band_start [expr {$width - 0.3}]
   set pin_rects {}
-  foreach {- pin_body} [regexp -all -inline {\n  PIN (?!VDD|VSS)\S+\n(.*?)\n  END } $text] {
-    set layer ""
-    foreach line [split $pin_body \n] {
-      if {[regexp {LAYER (\S+) ;} $line -> layer]} continue
-      if {[regexp {RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} { dict lappend pin_rects $layer [list $x1 $y1 $x2 $y2] }
+  set pin_name ""
+  foreach line [split $text \n] {
+    if {[regexp {^  PIN (\S+)$} $line -> pin_name]} continue
+    if {[regexp {^  END } $line] || $pin_name in {"" VDD VSS}} {
+      set pin_name ""
+      continue
+    }
+    if {[regexp {LAYER (\S+) ;} $line -> layer]} continue
+    if {[regexp {RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
+      dict lappend pin_rects $layer [list $pin_name $x1 $y1 $x2 $y2]
     }
   }
-  proc in_pin {layer x1 y1 x2 y2} {
-    if {![dict exists $::pin_rects $layer]} { return 0 }
+  # The pins that a shape touches on its layer, and whether it lies inside one of them
+  proc pins_touched {layer x1 y1 x2 y2} {
+    set names {}
+    set inside 0
+    if {![dict exists $::pin_rects $layer]} { return [list $names $inside] }
     foreach rect [dict get $::pin_rects $layer] {
-      lassign $rect px1 py1 px2 py2
-      if {$x1 >= $px1 && $y1 >= $py1 && $x2 <= $px2 && $y2 <= $py2} { return 1 }
+      lassign $rect name px1 py1 px2 py2
+      if {$x1 > $px2 || $x2 < $px1 || $y1 > $py2 || $y2 < $py1} continue
+      lappend names $name
+      if {$x1 >= $px1 && $y1 >= $py1 && $x2 <= $px2 && $y2 <= $py2} { set inside 1 }
     }
-    return 0
+    return [list [lsort -unique $names] $inside]
   }
   proc clip_rects {lines keep} {
     set kept ""
@@ -102,6 +114,7 @@ if {$view eq "lef"} {
 
   set obs ""
   set pin_edge_shapes 0
+  set pin_extensions {}
   dict for {layer lines} [dict remove $grown M6] {
     set inside [clip_rects $lines inside]
     set edge ""
@@ -109,7 +122,12 @@ if {$view eq "lef"} {
       foreach line [split [clip_rects [dict get $drawn $layer] edge] \n] {
         if {$line eq ""} continue
         regexp {RECT (\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2
-        if {[in_pin $layer $x1 $y1 $x2 $y2]} continue
+        lassign [pins_touched $layer $x1 $y1 $x2 $y2] names within
+        if {$within} continue
+        if {[llength $names] == 1} {
+          dict lappend pin_extensions [lindex $names 0] $layer "        RECT $x1 $y1 $x2 $y2 ;"
+          continue
+        }
         append edge "$line\n"
         incr pin_edge_shapes
       }
@@ -123,11 +141,26 @@ if {$view eq "lef"} {
   }
   regsub {\n  OBS\n.*?\n  END\n} $text "\n  OBS\n[string trimright $obs \n]\n  END\n" text
 
+  # Pin wires into their pins' ports, after the port's layer line
+  set extended ""
+  set pin_name ""
+  foreach line [split $text \n] {
+    append extended "$line\n"
+    if {[regexp {^  PIN (\S+)$} $line -> pin_name]} continue
+    if {[regexp {^  END } $line]} { set pin_name "" }
+    if {$pin_name ne "" && [dict exists $pin_extensions $pin_name] && [regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
+      foreach {extension_layer rect} [dict get $pin_extensions $pin_name] {
+        if {$extension_layer eq $layer} { append extended "$rect\n" }
+      }
+    }
+  }
+  set text [string range $extended 0 end-1]
+
   set channel [open $out_dir/$design.lef w]
   puts -nonewline $channel $text
   close $channel
   file delete $out_dir/grown.lef $out_dir/drawn.lef
-  puts "abstract: [regexp -all {RECT} $m6_shapes] M6 shapes ($track_strips over the slice's own tracks) and $pin_edge_shapes drawn shapes at the pin edge from $source_stage"
+  puts "abstract: [regexp -all {RECT} $m6_shapes] M6 shapes ($track_strips over the slice's own tracks), $pin_edge_shapes drawn shapes at the pin edge and [expr {[llength [concat {*}[dict values $pin_extensions]]] / 2}] pin wires joined to their pins from $source_stage"
 } elseif {$view in {slow typical fast}} {
   # One corner a session: with several loaded every view gets the slow clock to output.
   set corner [dict get {slow SS typical TT fast FF} $view]
