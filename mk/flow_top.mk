@@ -129,3 +129,8 @@ gds-top: $(TOP_DIR)/final/stats_engine.gds
 .PHONY: top-route-check
 top-route-check: $(TOP_DIR)/final/stats_engine.odb
 	$(call top_floorplan_check,$(TOP_DIR)/final/stats_engine.def,$(TOP_DIR)/global_route/stats_engine.guide,$(TOP_DIR)/final/floorplan_check.log)
+
+# IR-drop feed points of the top: the chip's bumps over its M9 straps
+.PHONY: top-power-sources
+top-power-sources: $(TOP_DIR)/grid/stats_engine.odb
+	python3 flow/stats_engine/power_sources.py --def $(TOP_DIR)/grid/stats_engine.def --out signoff/stats_engine_power.toml

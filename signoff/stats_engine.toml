@@ -1,5 +1,5 @@
 # Statistics engine, top level: implementation settings on top of the locked limits.
-include = "signoff/stats_engine.limits.toml"
+include = ["signoff/stats_engine.limits.toml", "signoff/stats_engine_power.toml"]
 design = "designs/stats_engine.json"
 
 [files]
@@ -81,6 +81,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
+
+# The IR drop is measured with the grid fed at the chip's bumps over the M9 straps
+# (signoff/stats_engine_power.toml, written by make top-power-sources).
 
 # Resets
 [[crossing]]
