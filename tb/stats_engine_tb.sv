@@ -461,7 +461,9 @@ module stats_engine_tb;
     if (core_resetting) begin
       reset_edges++;
       if (!core_closed) begin
-        if (upd_ready === 4'b0) begin
+        // From a random power-up state the outputs mean nothing until the reset has
+        // reached the port registers, so the closed state is judged only after the grace
+        if (upd_ready === 4'b0 && reset_edges > CORE_RESET_GRACE) begin
           core_closed = 1'b1;
           closed_edges = 0;
         end else if (reset_edges > CORE_RESET_GRACE && !power_up) begin
