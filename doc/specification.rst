@@ -1008,4 +1008,21 @@ that the queue fill is left out.
 RTL freeze
 ==========
 
-Not yet declared.
+The RTL was frozen at commit 4cf9c37, once the testbench met the coverage bars on both
+levels (99.6% of lines and 99.2% of branches over the top's runs, 100% of both over the
+slice's RTL) and the last changes that the layout and gate-level runs called for were in.
+From then on an RTL change needs a reason from a report, a review or a failing test,
+written in its commit message.
+
+The outline at 52% slice utilization follows from the slice's first whole sign-off run
+(the slice sign-off record). Cells, taps and macros come to 5,131 um2 there (2,828 um2 of
+cells, 55 um2 of taps, 2,247 um2 of macros) in a core of 9,634 um2, which is 53.3%. At
+52% the core needs 9,867 um2. With the core height held at 75.6 um (two stacked macros
+and the rows between them) that is 130.52 um of core width, so the slice die is
+131.60 x 76.80 um (10,107 um2). The top keeps its spine of 70 um, its port strips of
+5.4 um and the halos, so its width becomes 2 x 131.60 + 70 + 2 x 5.4 + 4 x 1.08 +
+2 x 0.54 = 349.4 um, and at 2:1 the top die is about 349.4 x 174.7 um (61,040 um2).
+
+The layout in this release is still the one built at 128.52 x 76.80 um for the slice
+(53.3%, inside the floorplan check's window of 49 to 55%) and 343.296 x 171.648 um for
+the top (58,926 um2). Moving to the derived outline is a floorplan change only.
