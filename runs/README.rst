@@ -1,0 +1,167 @@
+Runs
+====
+
+One row for each run that decided something, failed runs included. Timing is the
+worst of the slow and fast corners unless the row says otherwise; routed figures are
+on extracted parasitics. Markers are the router's own unless marked as sign-off's.
+Each record named in the first column holds the cause, the fix and the report lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (record)
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC markers
+     - Area
+   * - slice trial netlist (placement)
+     - 3e58e2b
+     - place
+     - +38.1
+     - 0
+     - +25.7
+     - 0 (21 edges over the adjustment)
+     - \-
+     - 4,957 um2
+   * - top trial netlist (placement)
+     - eb16e73
+     - place
+     - +67.4
+     - 0
+     - +34.0
+     - 0 (36 edges over the adjustment)
+     - \-
+     - \-
+   * - slice run 1 (slice_route)
+     - 3e58e2b
+     - detailed route, stopped
+     - +46.3 (global route)
+     - 0
+     - +10.7
+     - 0
+     - 1,001
+     - 5,092 um2
+   * - slice run 2 (slice_route)
+     - 3e58e2b
+     - detailed route, stopped
+     - +30.3 (global route)
+     - 0
+     - +11.4
+     - 0
+     - 49
+     - \-
+   * - slice run 3 (slice_route, slice_clock)
+     - 866282e
+     - GDS
+     - +42.9
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 5,115 um2
+   * - slice run 4, M5 straps at 2.7 um (slice_route)
+     - ee44f40
+     - GDS
+     - +53.6
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 5,131 um2
+   * - slice sign-off 1 (slice_signoff)
+     - 866282e
+     - sign-off, FAIL (ir, gatesim, record)
+     - +49.2
+     - 0
+     - +8.2
+     - \-
+     - 0
+     - \-
+   * - slice sign-off 2 (slice_signoff)
+     - 136465b
+     - sign-off, FAIL (gatesim)
+     - +62.9
+     - 0
+     - +6.9
+     - \-
+     - 0
+     - 53.3%
+   * - top clock run 1 (top_clock_tree)
+     - 36b43b6
+     - clock tree
+     - -849.4
+     - -83,367
+     - -82.8
+     - \-
+     - \-
+     - \-
+   * - top trial A (top_route)
+     - 4664123
+     - detailed route, stopped
+     - +50.3 (global route)
+     - 0
+     - +7.7
+     - 0
+     - 7,937
+     - \-
+   * - top trial B (top_route)
+     - 0f1c73a
+     - route
+     - +55.7
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 43,935 um2
+   * - top run 1 (top_route)
+     - 82fa450
+     - detailed route, stopped
+     - -5.3 (global route)
+     - -9.7
+     - +9.4
+     - 0
+     - 20
+     - \-
+   * - top run 2 (top_route)
+     - 28f2b58
+     - GDS
+     - +31.6
+     - 0
+     - +7.9
+     - 0
+     - 0 (2,206 M6 shapes off the reserved tracks)
+     - \-
+   * - top run 3 (top_route)
+     - dd85406
+     - detailed route, stopped
+     - \-
+     - \-
+     - \-
+     - 0
+     - 14,288
+     - \-
+   * - top run 4 (top_route, top_clock_tree)
+     - dd85406
+     - GDS
+     - +32.1
+     - 0
+     - +9.7
+     - 0
+     - 0 (368 sign-off)
+     - 43,963 um2
+   * - top run 5 (top_route, top_clock_tree)
+     - 203f308
+     - GDS, sign-off FAIL (ir)
+     - +31.0 (sign-off +42.2)
+     - 0
+     - +8.7 (sign-off +10.3)
+     - 0
+     - 0
+     - 43,894 um2
+
+``signoff.csv`` holds the main figures of the last recorded sign-off run of each level,
+which the sign-off command compares each new run with.
