@@ -985,6 +985,11 @@ module stats_engine_tb;
     update_t one[$];
     int hammered;
     int victim;
+    int other;
+    int double_index;
+    int single_index;
+    int scanned[$];
+    bit scanned_double[$];
     epoch_snapshot snapshot;
     csr_write_ok(IRQ_ENABLE, 32'h7);
     // one counter updated in every cycle by all four pipelines
@@ -1073,32 +1078,62 @@ module stats_engine_tb;
       counter_expect_model(victim, "counter with a corrected error");
     end
     csr_write_ok(IRQ_STATUS, 32'h7);
-    // errors found by the scanner only flag the record
+    // arms pending in two slices at once, each applied with its own kind
+    for (int order = 0; order < 2; order++) begin
+      csr_write_ok(ECC_CORRECTED, 32'h0);
+      csr_write_ok(ECC_UNCORRECTABLE, 32'h0);
+      victim = counter_index(0, 1, 40 + order);
+      other = counter_index(1 + order, order, 50 + order);
+      double_index = (order == 0) ? victim : other;
+      single_index = (order == 0) ? other : victim;
+      program_profile(0, 70 + order, victim, 8'h01);
+      program_profile(1, 72 + order, other, 8'h01);
+      csr_write_ok(ECC_INJECT, {1'b1, 18'h0, order == 0, 1'b0, 11'(victim)});
+      csr_write_ok(ECC_INJECT, {1'b1, 18'h0, order != 0, 1'b0, 11'(other)});
+      one.delete();
+      one.push_back(make_update(70 + order, 0));
+      start_source(0, one, 1, 1'b0, 100);
+      one.delete();
+      one.push_back(make_update(72 + order, 0));
+      start_source(1, one, 1, 1'b0, 100);
+      quiesce();
+      csr_expect(ECC_INJECT, 32'h0, 32'h8000_0000, "both pending injections applied");
+      counter_expect(double_index, 0, 0, "double error armed beside a single one in another slice");
+      model.set_counter(double_index, 0, 0);
+      counter_expect_model(single_index, "single error armed beside a double one in another slice");
+      csr_expect(ECC_UNCORRECTABLE, 32'h1, 32'hFFFF_FFFF, "one double error from two slices' arms");
+      csr_expect(ECC_CORRECTED, 32'h1, 32'hFFFF_FFFF, "one single error from two slices' arms");
+      csr_expect(ECC_LAST, {1'b1, 1'b0, 19'h0, 11'(single_index)}, 32'hFFFF_FFFF, "single error read last");
+    end
+    csr_write_ok(IRQ_STATUS, 32'h7);
+    // errors found by the scanner only flag the record, also in slice 0, whose scan
+    // decoders the slice's own sign-off judges
     csr_write_ok(ECC_CORRECTED, 32'h0);
     csr_write_ok(ECC_UNCORRECTABLE, 32'h0);
-    victim = counter_index(2, 1, 9);
-    program_profile(3, 13, victim, 8'h01);
-    program_profile(3, 14, victim + 8, 8'h01);
-    one.delete();
-    one.push_back(make_update(13, 0));
-    one.push_back(make_update(14, 0));
-    start_source(3, one, 12, 1'b0, 100);
-    quiesce();
-    csr_write_ok(ECC_INJECT, {1'b1, 20'h0, 11'(victim)});
-    one.delete();
-    one.push_back(make_update(13, 0));
-    start_source(3, one, 1, 1'b0, 100);
-    quiesce();
-    csr_write_ok(ECC_INJECT, {1'b1, 18'h0, 1'b1, 1'b0, 11'(victim + 8)});
-    one.delete();
-    one.push_back(make_update(14, 0));
-    start_source(3, one, 1, 1'b0, 100);
-    quiesce();
+    scanned = '{counter_index(2, 1, 9), counter_index(2, 1, 10), counter_index(0, 1, 9), counter_index(0, 1, 10),
+                counter_index(0, 0, 11)};
+    scanned_double = '{1'b0, 1'b1, 1'b0, 1'b1, 1'b1};
+    for (int item = 0; item < scanned.size(); item++) begin
+      program_profile(3, 13 + item, scanned[item], 8'h01);
+      one.delete();
+      one.push_back(make_update(13 + item, 0));
+      start_source(3, one, 6, 1'b0, 100);
+      quiesce();
+      csr_write_ok(ECC_INJECT, {1'b1, 18'h0, scanned_double[item], 1'b0, 11'(scanned[item])});
+      start_source(3, one, 1, 1'b0, 100);
+      quiesce();
+      csr_expect(ECC_INJECT, 32'h0, 32'h8000_0000, "injection stored before the swap");
+    end
     snapshot = model.swap("scanner finds injected errors");
-    snapshot.corrected[victim] = 1'b1;
-    snapshot.uncorrectable[victim + 8] = 1'b1;
-    snapshot.packets[victim + 8] = 0;
-    snapshot.bytes[victim + 8] = 0;
+    for (int item = 0; item < scanned.size(); item++) begin
+      if (scanned_double[item]) begin
+        snapshot.uncorrectable[scanned[item]] = 1'b1;
+        snapshot.packets[scanned[item]] = 0;
+        snapshot.bytes[scanned[item]] = 0;
+      end else begin
+        snapshot.corrected[scanned[item]] = 1'b1;
+      end
+    end
     expected_exports.push_back(snapshot);
     csr_write_ok(EPOCH_CTRL, 32'h1);
     wait_exports(1, 40000);
