@@ -1,0 +1,108 @@
+Verification
+============
+
+The engine is verified at its ports by one self-checking testbench, written from the
+interface document and kept apart from the RTL. A reference model in SystemVerilog
+(``tb/stats_ref_pkg.sv``) keeps every counter, profile and register as the interface
+document defines them, and a scoreboard compares each register answer and each export
+record with it. Where the order of two requests is free, the check uses bounds or waits
+for a quiet point instead of assuming the RTL's latency. The protocol models cover the
+register handshake and the bank pipeline (see Protocol models), and each of their
+counterexamples is a case in one of the runs below.
+
+Runs
+----
+
+Every run is one entry of the design description's plusargs. Together they simulate in
+about 12 s in Verilator (the testbench run at commit 4f2d646), and they also pass in the
+team's four-state simulator.
+
+==========================  =============================================================
+Run                         What it checks
+==========================  =============================================================
+``test=workload``           four ports valid every cycle with uniform indices; prints
+                            ``updates_per_cycle`` and ``ready_low_pct``; the power workload
+``test=hammer``             all pipelines on one bank; ``hammer_updates_per_cycle`` over
+                            2,000 cycles from the moment every queue of the bank is full
+``test=spacing``            same-counter pairs 1 to 9 slots apart with other entries between
+``test=ecc``                one counter hammered 1,000 cycles with no ECC event and
+                            ``csr_irq`` low; injected errors counted once; two slices armed
+                            at once; errors in the frozen copy exported by the scanner
+``test=read_clear``         read and read-and-clear pairs against a same-counter stream
+``test=saturate``           presets near both limits, saturation under concurrent reads
+``test=export``             swap and export under long back-pressure, a swap during an
+                            export, and a swap straight after reset
+``test=profile``            profile reads and writes during a hammer
+``test=reg_reset``          register-domain reset in every handshake phase
+``test=core_reset``         core reset in every handshake phase, a 4-cycle reset in mid-hammer
+``test=registers``          every register's reset value and access, errors, interrupts, timer
+``test=random +seed=7``     random mixed traffic, register accesses and swaps
+==========================  =============================================================
+
+Results
+-------
+
+The figures are from the testbench run on the RTL at commit 4f2d646 and from the
+sign-off command's function checks on both levels (``build/signoff_tb2_top`` and
+``build/signoff_tb2_slice`` at that commit).
+
+===============================  =========================  ===========================
+Item                             Figure                     Bar
+===============================  =========================  ===========================
+Updates a cycle, uniform         4.00                       at least 3.92
+Worst port's ready low           0.0% of cycles             under 2%
+Updates a cycle, one bank        1.000                      at least 0.998
+Line and branch coverage, top    99.6% and 99.2%            90%
+Line and branch coverage, slice  100% and 100%              90%
+Mutants caught, top              28 of 30, 19 of 20         85% and 70%
+Mutants caught, slice            27 of 30, 19 of 20         85% and 70%
+Deliberate RTL bugs caught       14 of 14                   every one
+===============================  =========================  ===========================
+
+The deliberate bugs are the patches ``tests/cases/bench_*.patch``, and ``make sim-faults``
+replays them.
+
+Surviving mutants
+-----------------
+
+Seven mutants survive the testbench. A test was sought for each, and none of them can
+change what is seen at the engine's ports.
+
+- Two in the credit counters' reload (``queue_credits``): every reset copy comes from one
+  register, so the counters and the slices leave reset on the same edge, and no credit can
+  be spent while the reload is active.
+- Two that only add macro reads (a read enable stuck high in the counter macro wrapper, and
+  the scan term of ``counter_memory``): only enabled reads are ever selected.
+- One in the scanner's decoder (``syndrome_full`` stuck low): it matters only for an
+  all-ones syndrome, which the injection (data bit 0, or bits 0 and 1) and the clear sweep
+  cannot produce.
+- Two in the slice's ``scan_done`` output: the top leaves that output unconnected, since it
+  counts the records at its output stage instead. Its logic therefore serves no function in
+  this engine and is a weakness of the slice's interface, kept because the RTL is frozen.
+
+The project's own checks
+------------------------
+
+These measure what the sign-off command does not. Each is seen to fail on a bad input
+(``make test-own-checks``), and ``make own-checks`` runs them on the final data.
+
+==================  ===============================================  ==========================
+Check               What it holds                                    Result (final data)
+==================  ===============================================  ==========================
+scan shift          a pattern through all 21 chains of the routed    pass, 22,243 scan flops
+                    netlists, slices included
+reset               no control output unknown after both resets     pass
+                    and the sweep, in four states
+flat timing         both levels' netlists and parasitics linked,     func SS setup +43.5 ps,
+                    both modes at SS and FF                          func FF hold +6.9 ps
+slice utilization   52% target, floorplan check window 49 to 55%     51.4% at placement
+channels            12 um at most between north and south slices     9.984 um
+SLVT share          28% at most at each level                        2.9% and 2.9%
+banned cells        none in any netlist of either level              none
+M6 reservation      reserved tracks free over each slice, top        314 of 400 free on each
+                    wires only on them
+IR split            slice plus top drop at most 2% per rail          fails, see signoff/pending
+==================  ===============================================  ==========================
+
+The results in the last column are from ``make own-checks`` on the slice's third whole
+sign-off run and the top's first.
