@@ -91,7 +91,7 @@ Check               What it holds                                    Result (fin
 ==================  ===============================================  ==========================
 scan shift          a pattern through all 21 chains of the routed    pass, 22,243 scan flops
                     netlists, slices included
-reset               no control output unknown after both resets     pass
+reset               no control output unknown after both resets      pass
                     and the sweep, in four states
 flat timing         both levels' netlists and parasitics linked,     func SS setup +43.5 ps,
                     both modes at SS and FF                          func FF hold +6.9 ps
