@@ -9,16 +9,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell grid and the M8/M9 mesh
 # The spine and the strips get the slice's own M5 pattern. The M8 and M9 straps run
-# over the whole die and stay clear of every layer that a slice uses.
+# over the whole die and stay clear of every layer that a slice uses. The slices draw
+# 73 mW each, and at a 12 um and 20 um pitch the mesh dropped 3.9% (VDD) and 4.7% (VSS)
+# from the bumps, so both meshes stand at 5.4 um, the closest that 1.6 um straps allow
+# (1.0 um of spacing between wide straps). Wider straps would need two cuts in every
+# via stack into the slices.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 3.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.025 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.35 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# Six rows of cuts at most from M5 to M8, so that the stack's M6 pad stays under M6's
+# largest vertical width (640 nm) and its V6 and V7 rows line up for the V7 enclosure.
+# Full stacks under the 1.6 um straps gave 246 and 49 markers in the sign-off deck.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Spine macros
