@@ -200,7 +200,7 @@ test-own-checks: $(SIM_CELL_MODELS)
 # Every level from its sources to sign-off
 # The layout of each level to its GDS, and its ECOs. The top is built on the views of
 # the finished slice.
-SIGNOFF_BUILD_TARGETS ?= finish-slice gds-slice finish-top gds-top
+SIGNOFF_BUILD_TARGETS ?= finish-slice slice-gds slice-abstract finish-top gds-top
 SIGNOFF_ECO_TARGETS ?=
 SIGNOFF_BUILD_SETTINGS ?= SLICE_ABSTRACT_SOURCE=finish
 
