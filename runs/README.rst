@@ -163,5 +163,33 @@ Each record named in the first column holds the cause, the fix and the report li
      - 0
      - 43,894 um2
 
+   * - slice sign-off 3 (slice_signoff)
+     - 33ce7d6
+     - sign-off, PASS
+     - +62.9
+     - 0
+     - +6.9
+     - \-
+     - 0
+     - 53.3%
+   * - top sign-off 1 (top_signoff)
+     - 3340e9b
+     - sign-off, FAIL (ir, drc, levels, record)
+     - +42.2
+     - 0
+     - +10.3
+     - \-
+     - 295 (deck)
+     - 75.3%
+   * - top sign-off 2, mesh at 5.4 um (top_signoff)
+     - 24ca9fa
+     - sign-off, open (ir, record)
+     - +47.9
+     - 0
+     - +4.0
+     - \-
+     - 0
+     - 75.3%
+
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of each level,
 which the sign-off command compares each new run with.
