@@ -84,8 +84,8 @@ The whole run at commit 33ce7d6 passed every check::
 
 Its figures equal the second run's (setup +62.9 ps at func SS, hold +6.9 ps at func FF,
 IR drop 0.69% and 0.58%, 53.3% utilization, 73.0 mW). Mutants: 90% of all and 95% of
-the control mutants caught. The four survivors are listed in the top's sign-off record
-with the tests that answer them.
+the control mutants caught. The four survivors, and why none of them can be seen at the
+engine's ports, are in the verification document's section on surviving mutants.
 
 Not checked here
 ----------------
