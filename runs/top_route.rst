@@ -77,17 +77,18 @@ sign-off's router check, and also carries the SRAM clock buffers of the clock re
 Reserved M6 tracks after routing
 --------------------------------
 
-Counted by the floorplan check on the final DEF of run 5. A track is free when no M6
-shape of the slice or of the supply mesh touches it. The via stacks of the mesh take 37
-or 39 tracks of each slice.
+Counted by the floorplan check on the final DEF. A track is free when no M6 shape of
+the slice or of the supply mesh touches it. The figures are those of run 6 in the
+sign-off record, whose denser M8 mesh puts its via stacks on 86 tracks of each slice
+(37 to 39 in run 5, which kept 361 to 363 free).
 
 =========  ===========  ====  =====================  ==========
 Slice      Orientation  Free  Carry the top's wires  Left free
 =========  ===========  ====  =====================  ==========
-u_slice0   R0           363   60                     303
-u_slice1   R0           361   67                     294
-u_slice2   MY           363   215                    148
-u_slice3   MY           361   101                    260
+u_slice0   R0           314   62                     252
+u_slice1   R0           314   83                     231
+u_slice2   MY           314   212                    102
+u_slice3   MY           314   96                     218
 =========  ===========  ====  =====================  ==========
 
 ``u_slice2`` carries the export stream to the east pins and ``u_slice3`` the register
