@@ -26,8 +26,9 @@ report_stage global_route
 report_corners global_route
 
 # Detailed routing waits for timing within 2% of the period at both corners and for
-# the routed slice, whose abstract shows its own M6 shapes. Without them the router
-# would take every M6 track over the slices.
+# the routed slice, whose abstract shows its own M6 wires beside the strips that cover
+# its M6 tracks from edge to edge. Routed over a placed slice, the top's wires would
+# not be held to the slice's real shapes.
 set setup_floor -19.0
 set hold_floor -5.0
 set worst_setup [worst_slack -max]
@@ -37,12 +38,13 @@ if {$worst_setup < $setup_floor || $worst_hold < $hold_floor} {
     $worst_setup $worst_hold $setup_floor $hold_floor]
 }
 set m6 [[ord::get_db_tech] findLayer M6]
-set slice_m6_shapes 0
-foreach obstruction [[[ord::get_db] findMaster stats_slice] getObstructions] {
-  if {[$obstruction getTechLayer] eq $m6} { incr slice_m6_shapes }
+set slice_master [[ord::get_db] findMaster stats_slice]
+set slice_m6_wires 0
+foreach obstruction [$slice_master getObstructions] {
+  if {[$obstruction getTechLayer] eq $m6 && [$obstruction getDX] < [$slice_master getWidth]} { incr slice_m6_wires }
 }
-if {$slice_m6_shapes == 0} { error "the slice abstract has no M6 shapes, so the slice is not routed yet" }
-puts "route: the slice abstract has $slice_m6_shapes M6 shapes"
+if {$slice_m6_wires == 0} { error "the slice abstract has no M6 wires, so the slice is not routed yet" }
+puts "route: the slice abstract has $slice_m6_wires M6 wires"
 
 # Detailed route
 detailed_route -output_drc $stage_root/route/drc.rpt -verbose 1
