@@ -169,7 +169,11 @@ The block has one supply, ``VDD`` and ``VSS``. Its top level carries a mesh on
 M8 and M9, and the supply pins are on that mesh. Inside, the mesh reaches each
 slice by via stacks down to the slice's M5 straps, which are the slice's own
 supply pins. The slice straps are at a 2.7 um pitch over M1 and M2 rails, and
-the slice has no M6 strap.
+the slice has no M6 strap. In the slice's LEF and DEF each strap's pin is written
+as pieces 1.08 um long that tile the strap end to end, with the metal unchanged.
+A tool that takes a hard block's current at the centre of each supply pin shape,
+as the IR drop analysis of the top does, then spreads it along the straps as the
+cells draw it, instead of loading the middle and the ends of each strap.
 
 The static IR drop limit is 2% of the supply per rail, split between the levels
 because their drops add: 1% inside each slice, measured from its M5 pins, and

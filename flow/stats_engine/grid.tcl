@@ -83,17 +83,25 @@ foreach net_name {VDD VSS} {
     set slice_box [$inst getBBox]
     set master [$inst getMaster]
     if {[$inst getOrient] ni {R0 MY}} { error "[$inst getName] stands [$inst getOrient], not R0 or MY" }
-    set m5_straps {}
+    # The slice writes each strap's pin as short pieces that tile it, so the pieces are
+    # summed by their centre line and a line counts as a strap when they cover more than
+    # half the slice's height.
+    set strap_length [dict create]
     foreach mterm [$master getMTerms] {
       if {[$mterm getName] ne $net_name} continue
       foreach mpin [$mterm getMPins] {
         foreach shape [$mpin getGeometry] {
-          if {[$shape getTechLayer] ne $m5 || [$shape yMax] - [$shape yMin] < [$master getHeight] / 2} continue
+          if {[$shape getTechLayer] ne $m5} continue
           set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
-          if {[$inst getOrient] eq "MY"} { set x [expr {[$master getWidth] - $x}] }
-          lappend m5_straps [expr {[$slice_box xMin] + $x}]
+          dict incr strap_length $x [expr {[$shape yMax] - [$shape yMin]}]
         }
       }
+    }
+    set m5_straps {}
+    dict for {x length} $strap_length {
+      if {$length < [$master getHeight] / 2} continue
+      if {[$inst getOrient] eq "MY"} { set x [expr {[$master getWidth] - $x}] }
+      lappend m5_straps [expr {[$slice_box xMin] + $x}]
     }
     set m5_straps [lsort -unique -integer $m5_straps]
     if {[llength $m5_straps] == 0} { error "[$inst getName] has no M5 straps on $net_name" }
