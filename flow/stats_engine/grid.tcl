@@ -30,9 +30,23 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Spine macros
 # Their supply pins are M4 bars across the whole macro, reached from the M5 straps.
-define_pdn_grid -name spine_macros -voltage_domains CORE -macro -cells {fakeram7_256x32 fakeregfile_128x64} \
+define_pdn_grid -name spine_macros -voltage_domains CORE -macro -cells fakeram7_256x32 \
   -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid spine_macros -layers {M4 M5}
+
+# Each export FIFO macro draws 5.8 mW in the workload, twice a lookup macro. Fed by the
+# core grid's three straps of each rail they dropped up to 8.7 mV (VSS), about 6 mV of
+# it between the M8 straps and their M4 bars. With straps of their own at half the
+# pitch VSS still came to 6.99 mV, 4 mV of it in the single-column stacks and the M4 to
+# M5 cuts, so the straps stand at 0.81 um (nine of VDD, ten of VSS), with their own
+# stacks up to M8. The first pair stands 0.9 um in from the pin edge. The halo is
+# 0.54 um to the north and south, so that the cut core straps still reach the last rails
+# beside the macro.
+define_pdn_grid -name fifo_macros -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+  -halo {1.08 0.54 1.08 0.54}
+add_pdn_stripe -grid fifo_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 0.81 -offset 0.93
+add_pdn_connect -grid fifo_macros -layers {M4 M5}
+add_pdn_connect -grid fifo_macros -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 
 # The slices' own M5 straps are their supply pins, and the core grid's M5 straps must
 # not run over them. Blockages on M5 keep pdngen off the slices while it runs.
