@@ -8,7 +8,10 @@ concrete cases through it: ordinary operation, limits and mode changes, and the
 budgets. Each fault below was shown with a failing case, and the specification
 was changed before any RTL was written. The last column names the testbench run
 (by its plusargs), the model or the run record that shows the fix holds. Where
-that run has no record yet, the column says so.
+that run has no record yet, the column says so. R13 to R15 were raised later
+against the plan and worked through directed tests on the RTL, which found each
+case already handled. Their fix column gives the rule that handles it, now
+stated in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -150,6 +153,55 @@ that run has no record yet, the column says so.
        hold miss at a macro input at FF) and *Slice routing: macro pin access*
        (hold +6.7 ps at FF, run 4). The slice's sign-off record is not written
        yet.
+   * - R13
+     - A read-and-clear is answered and ``reg_rst_n`` falls as the requester
+       drops ``csr_req``. While the stretched reset still holds the register
+       side, even after the pin has risen, the requester raises a profile write.
+       If the register side kept the old answer for it, the write would be
+       answered with the read-and-clear's packets and never run.
+     - high
+     - None needed. Every low sample of ``csr_req`` is recorded, in reset too,
+       and the register side takes a request only at the first four edges after
+       the fall or from the 20th edge after the rise, as a new access. A
+       dropped answer stays in the recovery registers (section Register port).
+     - ``+test=reg_reset``, answered and cut read-and-clears with the drop swept
+       from three cycles before the fall to six after and a profile write or a
+       read of another counter raised inside the reset or just after it. Bad
+       inputs ``bench_req_low_in_reset``, ``bench_hold_drop_undelivered`` and
+       ``bench_ack_in_reset``.
+   * - R14
+     - Counter X holds 10 packets and 9,000 bytes. A read-and-clear of its
+       packets word returns 10 and clears both fields, and ``reg_rst_n`` pulses
+       before software reads the bytes word. A snapshot kept on the register
+       side would lose the 9,000 bytes.
+     - medium
+     - None needed. The snapshot with its tag and valid bit, and the preset
+       staging register, are core registers that only the core reset clears.
+       After a core reset the bytes word answers ``csr_error`` until a
+       packets word has run (section Register port).
+     - ``+test=reg_reset`` (resets of 4 and 12 cycles, the bytes word and a
+       staged preset's second write raised inside and after them) and
+       ``+test=core_reset`` (both after a minimum core reset). Bad inputs
+       ``bench_snapshot_reg_reset``, ``bench_staging_reg_reset``,
+       ``bench_snapshot_core_reset`` and ``bench_staging_core_reset``.
+   * - R15
+     - Both pins fall together at their minimum widths while a read-and-clear is
+       in the core. The plan's rule withdraws the access, but the register side
+       sees the core reset only through its synchronizer, and the core reset
+       ends about 22 ns after the fall. For about one alignment of the clocks in
+       five the register side never sees it while its own reset acts. The core
+       then answers ``csr_error`` after the sweep, and a new request raised
+       after the reset could take it.
+     - medium
+     - The withdrawal applies only when the register side sees the core reset
+       during its own, and otherwise each domain's rule applies. The recorded
+       drop keeps the old ``csr_error`` from a new request (section Register
+       port).
+     - ``+test=core_reset``, held, dropped and with the pins up to 5 ns apart,
+       swept over 2 to 16.5 ns after ``csr_req`` rises, and a write raised at
+       power-up. Bad inputs ``bench_caught_rerun``,
+       ``bench_caught_keeps_error``, ``bench_req_low_in_reset`` and
+       ``bench_take_in_sweep``.
 
 The review also worked through these cases without finding a fault: the
 forwarding window and its read-during-write edge, the credit round trip for

@@ -63,7 +63,10 @@ cycles (64 ns). The handshake flops between the domains start unknown, and only
 a reset of both domains at once clears them on both sides. No order is required
 when the resets are released, and either may later be pulsed alone. The effect
 of each reset on a register access in flight is given in the *Statistics engine
-interface*, section Resets. After a reset of the register domain alone,
+interface*, section Resets. Note that two short pulses of both pins together
+overlap inside the block only for some alignments of the two clocks, so an
+access held through them is either withdrawn or answered by each domain's own
+rule, and a requester must accept both. After a reset of the register domain alone,
 software should run the recovery steps given there, section Read-and-clear
 recovery, before it issues a read-and-clear.
 

@@ -674,7 +674,9 @@ Both resets are asynchronous at the pins and active low. Each must stay low for
 at least four cycles of its own clock, and both clocks must keep running during
 reset. At power-up both must be low together for at least eight ``reg_clk``
 cycles. Inside, a reset takes a few cycles to reach every register. No port
-accepts a transfer while the logic behind it is in reset.
+accepts a transfer while the logic behind it is in reset. A register request
+raised while both are low waits until both domains have left reset and the
+clear sweep has ended, and then runs once.
 
 .. list-table:: Reset timing at the pins
    :header-rows: 1
@@ -693,7 +695,10 @@ accepts a transfer while the logic behind it is in reset.
    * - ``csr_ack`` low after ``reg_rst_n`` falls
      - within 5 ``reg_clk`` edges
    * - Register domain out of reset after ``reg_rst_n`` rises
-     - about 20 ``reg_clk`` edges
+     - at the 20th ``reg_clk`` edge
+   * - A request first sampled high after ``reg_rst_n`` falls is taken
+     - at edges 1 to 4 after the fall, if the register side is idle, or
+       else from the 20th edge after the rise
 
 An answer shown on ``csr_ack`` in the edges before it falls counts as delivered.
 
@@ -705,8 +710,10 @@ domain holds every ``updP_ready`` low and ``exp_tvalid`` low, and a register
 request waits without acknowledge. The sweep writes zero into every word of both
 epoch copies and every profile entry. When it ends, every counter and profile
 word is zero, every register (the recovery registers included) is at its reset
-value and the active epoch number is 0. The update ports then raise ready and a
-waiting register request runs.
+value and the active epoch number is 0. The bytes snapshot and the preset
+staging register hold nothing, so a bytes-word read or write returns
+``csr_error`` until a packets-word access has run. The update ports then raise
+ready and a waiting register request runs.
 
 A core reset in mid-traffic clears every count, exported or not, and ends any
 export in progress.
@@ -738,7 +745,7 @@ register domain reset does not touch them.
    * - ``csr_req`` high, not yet taken
      - ``csr_ack`` low
      - If ``csr_req`` stayed high, the access is taken and answered normally
-     - Runs once, after the reset
+     - Runs once
    * - Taken, ``csr_ack`` not yet high
      - ``csr_ack`` low
      - If ``csr_req`` stayed high, ``csr_ack`` rises with the access's own
@@ -758,7 +765,14 @@ register domain reset does not touch them.
 
 A request that the requester raises again after dropping ``csr_req``, during
 the reset or after it, is a new access and gets its own answer, never the
-answer of the access before the reset.
+answer of the access before the reset. It is taken at once if it is first
+sampled high in the first four edges after ``reg_rst_n`` falls and the register
+side is idle, and otherwise at the 20th edge after ``reg_rst_n`` rises. For
+example, a read-and-clear of counter 130's packets word returns 10 and
+``csr_ack`` falls. ``reg_rst_n`` then pulses for four cycles, and the requester
+raises a read of the bytes word while the register domain is still in reset.
+The read is taken at the 20th edge after the rise and returns the bytes of the
+snapshot, because the reset did not touch it.
 
 .. list-table:: Core domain reset alone
    :header-rows: 1
@@ -790,11 +804,36 @@ answer of the access before the reset.
      - The handshake ends normally
      - Ran once, its effect is then cleared by the reset
 
-When both domains are in reset at the same time, an access in flight is
-withdrawn and gets no ``csr_ack``. If ``csr_req`` is still high when the
-register domain leaves reset, it is taken as a new access and runs once after
-the sweep. The withdrawn access leaves no trace, because the core reset clears
-whatever it did.
+When both domains are reset together, the outcome depends on whether the
+register side sees the core reset while its own reset acts, that is, on or
+after the fifth ``reg_clk`` edge after ``reg_rst_n`` falls. The core domain is in
+reset until 20 ``core_clk`` cycles after ``core_rst_n`` rises, and the register
+side sees this two or three ``reg_clk`` edges late. When both pins fall
+together at their minimum widths, it sees it for about four alignments of the
+two clocks in five.
+
+.. list-table:: Reset of both domains
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Register side sees the core reset during its own
+     - Outcome
+   * - Yes
+     - An access in flight is withdrawn and gets no further ``csr_ack``, also
+       one whose answer was already shown. If ``csr_req`` is still high when
+       the register domain leaves reset, it is taken as a new access and runs
+       once after the sweep. The withdrawn access leaves no trace, because the
+       core reset clears whatever it did.
+   * - No
+     - The two resets act as described above for each alone. A held access
+       that the core had seen but not finished gets ``csr_error`` = 1 after
+       the sweep, one that the core had not seen runs after the sweep, and an
+       answer already raised in the core is delivered.
+
+In both cases a request dropped during the resets is never answered, and a
+request raised after the register domain has left reset gets its own answer,
+never ``csr_error`` or data from the access before the resets. A requester that
+holds ``csr_req`` through both resets must accept either outcome.
 
 Read-and-clear recovery
 -----------------------

@@ -286,6 +286,10 @@ top keeps at most one command outstanding in the whole engine. For a counter
 pair, the packets-word access runs the operation and keeps the bytes in a
 snapshot tagged with the index, and the bytes-word access returns the snapshot.
 This makes a read-and-clear of the pair atomic without a 56-bit data port.
+The snapshot, its tag and its valid bit are core registers in ``core_regs``, as
+is the preset staging register, and only the core reset clears them. A register
+reset between the two words of a pair therefore leaves them, and the bytes word
+still returns the bytes that the packets word removed.
 A profile access starts one cycle after the core register file raises its
 request and is acknowledged two cycles later for a write and three for a read.
 
@@ -295,11 +299,41 @@ or dropped, and lowers it together with a delivered flag, so that the core
 knows whether a read-and-clear's result reached software. The core side holds
 its acknowledge, read data and error through a core reset. Each side's
 handshake flops are reset only while that side is idle, and the register side
-also withdraws an access in flight when it sees the core's reset. Every
-read-and-clear loads the recovery registers, and their valid bit stays set while
-the answer is undelivered. The outcome of each reset in each phase is listed in
-the *Statistics engine interface*, section Resets. The rules were settled by
-the handshake model (see `Protocol model decisions`_).
+also withdraws an access in flight when it sees the core's reset during its
+own. Every read-and-clear loads the recovery registers, and their valid bit
+stays set while the answer is undelivered. The outcome of each reset in each
+phase is listed in the *Statistics engine interface*, section Resets. The rules
+were settled by the handshake model (see `Protocol model decisions`_).
+
+Counting ``reg_clk`` edges from the fall of ``reg_rst_n``, the register side's
+own reset acts from the fifth edge, and it leaves reset at the 20th edge after
+``reg_rst_n`` rises. A request that the register side first samples high at one
+of the first four edges is taken at once if the side is idle, and it is then
+treated like any access taken before the reset. From the fifth edge on nothing
+is taken. A request that is high at the 20th edge after the rise is taken there
+as a new access, and one dropped before then never runs. Every low sample of
+``csr_req`` is recorded, in reset too, so a request raised again after a drop is
+always a new access and never gets the dropped access's answer. For example, a
+read-and-clear is taken at edge 2 and its answer arrives at edge 8, inside the
+reset. The requester drops ``csr_req`` at edge 5 and raises a profile write at
+edge 6. The answer is never shown, the result stays in the recovery registers
+with their valid bit set, and the write is taken at the 20th edge after the
+rise and runs.
+
+The register side sees the core reset through a two-stage synchronizer, and the
+core domain is in reset from about five ``core_clk`` cycles after ``core_rst_n``
+falls until 20 cycles after it rises. A withdrawal therefore needs the
+synchronized core reset to be active at an edge where the register side's own
+reset acts, the fifth edge after ``reg_rst_n`` falls or later. With both pins
+falling together at their minimum widths, the core reset ends about 22 ns after
+the fall. The register side samples it last at its third edge and acts on it at
+its fifth, so it withdraws only when its first edge comes within about 6 ns of
+the fall, which is four alignments of the two clocks in five. Otherwise the two
+resets act one after the other as resets of one domain each. An access caught
+in the core is then answered with ``csr_error`` after the sweep, one that the
+core has not yet seen runs after the sweep, and an answer already raised in the
+core is kept. Software that resets both domains together must therefore accept
+either outcome for a request that it holds through them.
 
 Protocol model decisions
 ========================
@@ -331,8 +365,11 @@ It settled these rules:
   dropped answer cannot overwrite the first.
 * A write of ``RECOVERY_INDEX`` clears the valid bit only when its own answer is
   delivered, so software always knows whether its clear took effect.
-* A reset of both domains withdraws an access in flight. A request still raised
-  afterwards is a new access.
+* A reset of both domains withdraws an access in flight when the register side
+  sees the core reset while its own reset acts. A request still raised
+  afterwards is a new access. The model treats every overlap of the two resets
+  this way, and in the RTL a short overlap can miss it (see `Register port`_),
+  in which case each domain's own rule applies.
 * The core keeps its acknowledge, read data and error through a core reset.
 * The register side samples ``csr_req`` during its own reset too. Otherwise a
   request dropped and raised again during the reset would take the old answer.

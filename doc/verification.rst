@@ -14,8 +14,8 @@ Runs
 ----
 
 Every run is one entry of the design description's plusargs. Together they simulate in
-about 12 s in Verilator (the testbench run at commit 4f2d646), and they also pass in the
-team's four-state simulator.
+about 18 s in Verilator, of which the two reset runs take 4 s and 6 s, and they also pass
+in the team's four-state simulator.
 
 ==========================  =============================================================
 Run                         What it checks
@@ -33,18 +33,35 @@ Run                         What it checks
 ``test=export``             swap and export under long back-pressure, a swap during an
                             export, and a swap straight after reset
 ``test=profile``            profile reads and writes during a hammer
-``test=reg_reset``          register-domain reset in every handshake phase
-``test=core_reset``         core reset in every handshake phase, a 4-cycle reset in mid-hammer
+``test=reg_reset``          register-domain reset in every handshake phase; a new request
+                            (profile write or read of another counter) raised around a
+                            reset that follows an answered or a cut read-and-clear, with the
+                            drop swept from 3 cycles before the reset to 6 after and the new
+                            request from inside the reset to 3 cycles after it; the bytes
+                            snapshot and a staged preset across a reset between the two
+                            words of a pair
+``test=core_reset``         core reset in every handshake phase, a 4-cycle reset in
+                            mid-hammer; both resets at minimum width over a read-and-clear,
+                            held, dropped, or with the pins up to 5 ns apart, which prints
+                            how many held accesses were caught, answered from before the
+                            resets, or run again; the snapshot and a staged preset after a
+                            core reset; a write raised while both pins are low at power-up
 ``test=registers``          every register's reset value and access, errors, interrupts, timer
 ``test=random +seed=7``     random mixed traffic, register accesses and swaps
 ==========================  =============================================================
+
+Every run also watches the register port through each reset. ``csr_ack`` must be low
+from the fifth ``reg_clk`` edge after ``reg_rst_n`` falls and must not rise in the 16
+edges after it rises, while the register side is still in reset, and no request raised
+during a core reset may be answered before the clear sweep has ended.
 
 Results
 -------
 
 The figures are from the testbench run on the RTL at commit 4f2d646 and from the
 sign-off command's function checks on both levels (``build/signoff_tb2_top`` and
-``build/signoff_tb2_slice`` at that commit).
+``build/signoff_tb2_slice`` at that commit). The count of deliberate bugs includes those
+added with the reset cases R13 to R15 of the *Design review*.
 
 ===============================  =========================  ===========================
 Item                             Figure                     Bar
@@ -56,11 +73,15 @@ Line and branch coverage, top    99.6% and 99.2%            90%
 Line and branch coverage, slice  100% and 100%              90%
 Mutants caught, top              28 of 30, 19 of 20         85% and 70%
 Mutants caught, slice            27 of 30, 19 of 20         85% and 70%
-Deliberate RTL bugs caught       14 of 14                   every one
+Deliberate RTL bugs caught       23 of 23                   every one
 ===============================  =========================  ===========================
 
 The deliberate bugs are the patches ``tests/cases/bench_*.patch``, and ``make sim-faults``
-replays them.
+replays them. Six of the nine added with the reset cases passed every run before those
+cases were written: a held answer shown again inside the register side's reset, the
+staging register cleared by a register reset, the snapshot or the staging register kept
+through a core reset, a caught access run again after the sweep, and a caught access
+whose ``csr_error`` goes to the next request.
 
 Surviving mutants
 -----------------

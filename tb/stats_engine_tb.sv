@@ -13,6 +13,9 @@ module stats_engine_tb;
   localparam int CORE_RESET_GRACE = 8;
   localparam int REG_RESET_GRACE = 5;
 
+  // The stretch holds the register side in reset at least this many reg cycles after its pin rises
+  localparam int REG_RESET_STRETCH = 16;
+
   // The clear sweep writes 256 profile entries, so ports stay closed at least that long
   localparam int SWEEP_MIN_CYCLES = 256;
   localparam int SWEEP_MAX_CYCLES = 1000;
@@ -448,7 +451,9 @@ module stats_engine_tb;
   int reset_edges;
   int closed_edges;
   int reg_reset_edges;
+  int reg_release_edges;
   realtime core_reset_fell_ns;
+  realtime core_opened_ns;
   bit check_irq_low;
   bit csr_ack_previous;
   bit csr_req_previous;
@@ -482,6 +487,7 @@ module stats_engine_tb;
         if (upd_ready === 4'hF) begin
           core_resetting = 1'b0;
           core_closed = 1'b0;
+          core_opened_ns = $realtime;
         end else if (closed_edges > SWEEP_MAX_CYCLES) begin
           fail($sformatf("update ready %b still low %0d cycles into a core reset", upd_ready, closed_edges));
           core_resetting = 1'b0;
@@ -498,17 +504,24 @@ module stats_engine_tb;
   always @(posedge reg_clk) begin
     if (reg_rst_n === 1'b0) begin
       reg_reset_edges++;
+      reg_release_edges = 0;
       if (reg_reset_edges > REG_RESET_GRACE && csr_ack !== 1'b0) begin
         fail("csr_ack high while reg reset is low");
       end
     end else begin
       reg_reset_edges = 0;
+      reg_release_edges++;
       if ($isunknown(csr_ack) || $isunknown(csr_irq)) begin
         fail($sformatf("unknown register port output: csr_ack %b csr_irq %b", csr_ack, csr_irq));
       end else begin
         if (csr_ack && !csr_ack_previous) begin
           if (!csr_req_previous && !csr_req) begin
             fail("csr_ack rose with no request");
+          end
+          // The first edge after the pin rises still shows what the last edge before it set
+          if (reg_release_edges >= 2 && reg_release_edges <= REG_RESET_STRETCH) begin
+            fail($sformatf("csr_ack rose %0d reg edges after reg_rst_n rose, while the register side is still in reset",
+                           reg_release_edges));
           end
           if (core_resetting && csr_request_ns > core_reset_fell_ns) begin
             fail("csr_ack rose for a request raised during a core reset, before the clear sweep ended");
@@ -1632,12 +1645,267 @@ module stats_engine_tb;
     endcase
   endtask
 
+  // Counter that no enabled profile word reaches, the first from start on other than avoid
+  function automatic int unreached_counter(int start, int avoid);
+    bit reached [COUNTERS];
+    logic [31:0] word;
+    int index;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      for (int id = 0; id < IDS; id++) begin
+        word = model.profile[pipe][id];
+        for (int event_class = 0; event_class < 8; event_class++) begin
+          if (word[16 + event_class]) begin
+            reached[(int'(word[10:0]) + event_class) % COUNTERS] = 1'b1;
+          end
+        end
+      end
+    end
+    for (int step = 0; step < COUNTERS; step++) begin
+      index = (start + step) % COUNTERS;
+      if (!reached[index] && index != avoid) begin
+        return index;
+      end
+    end
+    fail("every counter is reached by some profile word");
+    return start;
+  endfunction
+
+  // Read-and-clear of counter cleared, a register reset, and a new request around it. Times
+  // are in reg cycles from the fall of reg_rst_n and all fall at one phase of reg_clk, so
+  // each is sampled first at the edge numbered one above it.
+  //
+  // answered: the read-and-clear is answered before the reset and dropped at drop_at.
+  //           Otherwise it is raised at raise_at and dropped at drop_at, answered or not.
+  // The new request, raised at follow_at once csr_ack has been seen low, writes profile 250
+  // of pipeline 3 or reads counter other, which holds other_packets and other_bytes.
+  task automatic reg_reset_follow_case(bit answered, real raise_at, real drop_at, real follow_at, real width,
+                                       bit follow_write, int cleared, int other, longint unsigned other_packets,
+                                       longint unsigned other_bytes, int iteration);
+    string what;
+    longint unsigned packets;
+    longint unsigned bytes;
+    logic [31:0] profile_word;
+    realtime start_ns;
+    real earliest;
+    bit timed_out;
+    bit seen;
+    logic [31:0] seen_data;
+    bit seen_error;
+    bit dropped;
+    bit drop_sampled;
+    bit ack_low_seen;
+    bit follow_raised;
+    logic [31:0] read_data;
+    bit error;
+    longint unsigned got_packets;
+    longint unsigned got_bytes;
+    realtime requested_ns;
+    realtime acknowledged_ns;
+    logic [31:0] recovery_index;
+    bit ran;
+
+    what = $sformatf("register reset %sdrop %0.0f, new %s at %0.0f, width %0.0f)",
+                     answered ? "after an answered read-and-clear (" :
+                                $sformatf("across a read-and-clear (raise %0.0f, ", raise_at),
+                     drop_at, follow_write ? "profile write" : "counter read", follow_at, width);
+    packets = 64'h1000 + 64'(iteration);
+    bytes = 64'd9000 + 64'(13 * iteration);
+    profile_word = {8'h0, 8'(iteration * 37 + 1), 5'h0, 11'(iteration * 29 + 3)};
+    counter_preset(cleared, packets, bytes);
+    seen = 1'b0;
+    seen_data = 32'h0;
+    seen_error = 1'b0;
+    dropped = 1'b0;
+    drop_sampled = 1'b0;
+    ack_low_seen = 1'b0;
+    follow_raised = 1'b0;
+
+    // The reset pin falls start_ns after a rising edge, one cycle after the earliest event
+    if (answered) begin
+      csr_raise(1'b0, packets_address(cleared, 1'b1), 32'h0);
+      csr_wait_ack(1'b1, timed_out);
+      seen = 1'b1;
+      seen_data = csr_rdata;
+      seen_error = csr_error;
+      earliest = drop_at;
+    end else begin
+      @(posedge reg_clk);
+      earliest = raise_at;
+    end
+    start_ns = REG_PERIOD_NS * ((earliest < 0.0) ? 1.0 - earliest : 1.0) + 0.9 + 2.3 * real'(iteration % 3);
+
+    fork
+      begin
+        #(start_ns);
+        reg_rst_n = 1'b0;
+        #(width * REG_PERIOD_NS);
+        reg_rst_n = 1'b1;
+      end
+      begin
+        if (!answered) begin
+          #(start_ns + raise_at * REG_PERIOD_NS);
+          csr_set(1'b0, packets_address(cleared, 1'b1), 32'h0);
+        end
+      end
+      begin
+        #(start_ns + drop_at * REG_PERIOD_NS);
+        csr_req = 1'b0;
+        dropped = 1'b1;
+      end
+      begin
+        #(start_ns + follow_at * REG_PERIOD_NS);
+        if (!ack_low_seen) begin
+          wait (ack_low_seen);
+          @(negedge reg_clk);
+        end
+        if (follow_write) begin
+          csr_set(1'b1, profile_address(3, 250), profile_word);
+        end else begin
+          csr_set(1'b0, packets_address(other, 1'b0), 32'h0);
+        end
+        follow_raised = 1'b1;
+      end
+      // csr_ack high at an edge delivers the answer, also at the edge that first samples the drop
+      begin
+        while (!follow_raised) begin
+          @(posedge reg_clk);
+          if (!drop_sampled && csr_ack === 1'b1 && !seen) begin
+            seen = 1'b1;
+            seen_data = csr_rdata;
+            seen_error = csr_error;
+          end
+          drop_sampled = dropped;
+          if (dropped && csr_ack === 1'b0) begin
+            ack_low_seen = 1'b1;
+          end
+        end
+      end
+    join
+
+    // The new request gets its own answer
+    csr_finish(read_data, error);
+    if (follow_write) begin
+      if (error || read_data != 32'h0) begin
+        fail($sformatf("%s: profile write got data %h error %b, the answer of another access", what, read_data, error));
+      end
+      model.write_profile(3, 250, profile_word);
+      csr_expect(profile_address(3, 250), profile_word, PROFILE_MASK, {what, ": profile write took effect"});
+    end else begin
+      if (error || read_data != 32'(other_packets)) begin
+        fail($sformatf("%s: read of counter %0d got %h error %b, expected its own %h", what, other, read_data, error,
+                       32'(other_packets)));
+      end
+      csr_expect(bytes_address(other, 1'b0), 32'(other_bytes), 32'hFFFF_FFFF, {what, ": bytes word of the new read"});
+    end
+
+    // The read-and-clear ran once or not at all
+    counter_pair(cleared, 1'b0, got_packets, got_bytes, requested_ns, acknowledged_ns);
+    ran = got_packets == 0 && got_bytes == 0;
+    if (!ran && (got_packets != packets || got_bytes != bytes)) begin
+      fail($sformatf("%s: counter %0d reads %0d packets %0d bytes, neither its preset %0d %0d nor cleared", what,
+                     cleared, got_packets, got_bytes, packets, bytes));
+    end
+    if ((answered || raise_at < 4.0) && !ran) begin
+      fail($sformatf("%s: read-and-clear taken before the reset acted never ran", what));
+    end
+    if (!answered && raise_at >= 4.0 && ran) begin
+      fail($sformatf("%s: read-and-clear raised and dropped inside the reset ran", what));
+    end
+    if (seen && (seen_error || seen_data != 32'(packets))) begin
+      fail($sformatf("%s: read-and-clear answered %h error %b, expected %h", what, seen_data, seen_error, 32'(packets)));
+    end
+    if (ran) begin
+      model.set_counter(cleared, 0, 0);
+    end
+
+    // Its result stays in the recovery registers, valid while undelivered
+    csr_read_ok(RECOVERY_INDEX, recovery_index);
+    if (ran) begin
+      if (recovery_index[31] != !seen || recovery_index[10:0] != 11'(cleared)) begin
+        fail($sformatf("%s: RECOVERY_INDEX %h after a read-and-clear of counter %0d whose answer was %s", what,
+                       recovery_index, cleared, seen ? "delivered" : "dropped"));
+      end
+      csr_expect(RECOVERY_PACKETS, 32'(packets), 32'hFFFF_FFFF, {what, ": packets of the read-and-clear in recovery"});
+      csr_expect(RECOVERY_BYTES, 32'(bytes), 32'hFFFF_FFFF, {what, ": bytes of the read-and-clear in recovery"});
+    end else if (recovery_index[31]) begin
+      fail($sformatf("%s: RECOVERY_INDEX %h valid, but the read-and-clear never ran", what, recovery_index));
+    end
+    if (recovery_index[31]) begin
+      csr_write_ok(RECOVERY_INDEX, 32'h0);
+      csr_expect(RECOVERY_INDEX, 32'h0, 32'h8000_0000, {what, ": recovery cleared"});
+    end
+  endtask
+
+  // The bytes snapshot and the preset staging register are core registers, so a register
+  // reset between the two words of a pair leaves them. The pin falls at a falling edge of
+  // reg_clk and the second access is raised follow_at reg cycles later.
+  task automatic snapshot_reg_reset_case(int index, real width, real follow_at, int iteration);
+    string what;
+    logic [31:0] read_data;
+    bit error;
+    longint unsigned packets;
+    longint unsigned bytes;
+    what = $sformatf("pair across a %0.0f-cycle register reset, second word at %0.0f", width, follow_at);
+    counter_preset(index, 10, 9000);
+    csr_access(1'b0, packets_address(index, 1'b1), 32'h0, read_data, error);
+    if (error || read_data != 32'd10) begin
+      fail($sformatf("%s: read-and-clear of counter %0d got %h error %b, expected 10", what, index, read_data, error));
+    end
+    model.set_counter(index, 0, 0);
+    @(negedge reg_clk);
+    fork
+      pulse_reg_reset(width * REG_PERIOD_NS);
+      begin
+        #(follow_at * REG_PERIOD_NS);
+        csr_set(1'b0, bytes_address(index, 1'b1), 32'h0);
+      end
+    join
+    csr_finish(read_data, error);
+    if (error || read_data != 32'd9000) begin
+      fail($sformatf("%s: bytes word of counter %0d got %0d error %b, expected the snapshot's 9000", what, index,
+                     read_data, error));
+    end
+    csr_expect(bytes_address(index, 1'b0), 32'd9000, 32'hFFFF_FFFF, {what, ": snapshot through the read region"});
+
+    packets = 64'h12_3400 + 64'(iteration);
+    bytes = 64'h7000_0000 + 64'(iteration);
+    csr_write_ok(packets_address(index, 1'b0), 32'(packets));
+    @(negedge reg_clk);
+    fork
+      pulse_reg_reset(width * REG_PERIOD_NS);
+      begin
+        #(follow_at * REG_PERIOD_NS);
+        csr_set(1'b1, bytes_address(index, 1'b0), 32'(bytes));
+      end
+    join
+    csr_finish(read_data, error);
+    if (error) begin
+      fail($sformatf("%s: preset of counter %0d refused, the staging register was lost", what, index));
+    end
+    model.set_counter(index, packets, bytes);
+    counter_expect(index, packets, bytes, {what, ": preset staged before the reset"});
+  endtask
+
   task automatic run_reg_reset();
     update_t lists[PIPES][$];
     update_t stream[$];
     int watched;
     int spare;
     realtime delay_ns;
+    int cleared;
+    int other;
+    int iteration;
+    real width;
+    real drop_at;
+    real follow_at;
+    // drop of an answered read-and-clear, in cycles from the reset pin's fall
+    real answered_drops[7] = '{-3.0, -1.0, 0.0, 1.0, 3.0, 4.0, 6.0};
+    // raise of a read-and-clear cut by the reset
+    real cut_raises[7] = '{-2.0, -1.0, 0.0, 1.0, 2.0, 3.0, 6.0};
+    // new request soon after the drop, or at these cycles after the pin rises
+    real follow_points[5] = '{0.0, 1.0, 10.0, 19.0, 22.0};
+    // second word of a pair inside the reset, or at these cycles after the pin rises
+    real snapshot_follows[4] = '{1.0, 6.0, 19.0, 25.0};
     watched = counter_index(1, 1, 33);
     spare = counter_index(1, 1, 34);
     counter_preset(spare, 3, 300);
@@ -1654,6 +1922,37 @@ module stats_engine_tb;
       for (int kind = 0; kind < 5; kind++) begin
         reg_reset_case(kind, delay_ns, 4.0 * REG_PERIOD_NS + real'(step % 3) * 3.7, watched, spare, step * 5 + kind);
       end
+    end
+
+    // New requests around a reset that follows a read-and-clear
+    cleared = unreached_counter(700, watched);
+    other = unreached_counter(cleared + 1, spare);
+    counter_preset(other, 64'h00AB_CDEF, 64'h0BAD_F00D);
+    iteration = 0;
+    foreach (answered_drops[d]) begin
+      foreach (follow_points[f]) begin
+        width = (iteration % 2 == 0) ? 4.0 : 12.0;
+        follow_at = (f == 0) ? answered_drops[d] + 2.0 : width + follow_points[f];
+        reg_reset_follow_case(1'b1, 0.0, answered_drops[d], follow_at, width, (d + f) % 2 == 0, cleared, other,
+                              64'h00AB_CDEF, 64'h0BAD_F00D, iteration);
+        iteration++;
+      end
+    end
+    foreach (cut_raises[r]) begin
+      foreach (follow_points[f]) begin
+        width = (iteration % 2 == 0) ? 4.0 : 12.0;
+        drop_at = (cut_raises[r] < 4.0) ? 4.0 : cut_raises[r] + 3.0;
+        follow_at = (f == 0) ? drop_at + 1.0 : width + follow_points[f];
+        reg_reset_follow_case(1'b0, cut_raises[r], drop_at, follow_at, width, (r + f) % 2 == 0, cleared, other,
+                              64'h00AB_CDEF, 64'h0BAD_F00D, iteration);
+        iteration++;
+      end
+    end
+
+    // Snapshot and staging register across a reset between the two words
+    foreach (snapshot_follows[f]) begin
+      width = (f % 2 == 0) ? 4.0 : 12.0;
+      snapshot_reg_reset_case(cleared, width, (f < 2) ? snapshot_follows[f] : width + snapshot_follows[f], f);
     end
     quiesce();
     traced_final(watched, "stream counter after register resets");
@@ -1784,12 +2083,222 @@ module stats_engine_tb;
     csr_expect(RECOVERY_INDEX, 32'h0, 32'h8000_0000, {what, ": no undelivered read-and-clear"});
   endtask
 
+  // A core reset clears the bytes snapshot and the preset staging register
+  task automatic snapshot_core_reset_case(int index, realtime width_ns);
+    string what;
+    logic [31:0] read_data;
+    bit error;
+    what = $sformatf("pair across a %0.1f ns core reset", width_ns);
+    counter_preset(index, 10, 9000);
+    csr_access(1'b0, packets_address(index, 1'b1), 32'h0, read_data, error);
+    if (error || read_data != 32'd10) begin
+      fail($sformatf("%s: read-and-clear of counter %0d got %h error %b, expected 10", what, index, read_data, error));
+    end
+    pulse_core_reset(width_ns);
+    wait_core_open();
+    csr_access(1'b0, bytes_address(index, 1'b1), 32'h0, read_data, error);
+    if (!error || read_data != 32'h0) begin
+      fail($sformatf("%s: bytes word of counter %0d got %0d error %b, expected csr_error with no snapshot", what, index,
+                     read_data, error));
+    end
+    csr_expect_error(1'b0, bytes_address(index, 1'b0), 32'h0);
+
+    csr_write_ok(packets_address(index, 1'b0), 32'h0012_3456);
+    pulse_core_reset(width_ns);
+    wait_core_open();
+    csr_access(1'b1, bytes_address(index, 1'b0), 32'h7654_3210, read_data, error);
+    if (!error) begin
+      fail($sformatf("%s: preset of counter %0d ran with a value staged before the reset", what, index));
+    end
+    counter_expect(index, 0, 0, {what, ": counter after a refused preset"});
+  endtask
+
+  int both_caught;
+  int both_before;
+  int both_after;
+
+  // Both reset pins at their minimum widths while a read-and-clear of counter index runs,
+  // the core pin falling delay_ns after csr_req rises and the register pin offset_ns later.
+  // A held request keeps csr_req up until it is answered. Otherwise csr_req drops drop_ns
+  // after the core pin falls, and a new request (a write of SCRATCH or a read of the
+  // counter) is raised follow_at reg cycles after the register pin rises.
+  task automatic both_minimum_case(bit held, realtime delay_ns, realtime offset_ns, realtime drop_ns, real follow_at,
+                                   bit follow_write, int index, int iteration);
+    string what;
+    longint unsigned packets;
+    logic [31:0] value;
+    bit seen;
+    logic [31:0] seen_data;
+    bit seen_error;
+    bit dropped;
+    bit drop_sampled;
+    bit released;
+    logic [31:0] read_data;
+    bit error;
+    logic [31:0] recovery_index;
+
+    what = $sformatf("both resets at minimum width %0.1f ns into a read-and-clear, register pin %0.1f ns later, %s",
+                     delay_ns, offset_ns, held ? "held" : $sformatf("dropped at %0.1f ns", drop_ns));
+    packets = 64'h300 + 64'(iteration);
+    value = {8'hB0, 24'(iteration * 977 + 3)};
+    counter_preset(index, packets, 64'h4_0000 + 64'(iteration));
+    seen = 1'b0;
+    seen_data = 32'h0;
+    seen_error = 1'b0;
+    dropped = 1'b0;
+    drop_sampled = 1'b0;
+    released = 1'b0;
+    // the register side is idle again a few edges after csr_ack falls
+    repeat (4) @(posedge reg_clk);
+    csr_raise(1'b0, packets_address(index, 1'b1), 32'h0);
+    fork
+      begin
+        #(delay_ns);
+        enter_core_reset();
+        #(4.0 * core_period_ns);
+        leave_core_reset();
+      end
+      begin
+        #(delay_ns + offset_ns);
+        reg_rst_n = 1'b0;
+        #(4.0 * REG_PERIOD_NS);
+        reg_rst_n = 1'b1;
+        if (!held) begin
+          #(follow_at * REG_PERIOD_NS);
+          csr_set(follow_write, follow_write ? SCRATCH : packets_address(index, 1'b0), value);
+        end
+        released = 1'b1;
+      end
+      begin
+        if (!held) begin
+          #(delay_ns + drop_ns);
+          csr_req = 1'b0;
+          dropped = 1'b1;
+        end
+      end
+      begin
+        while (!released) begin
+          @(posedge reg_clk);
+          if (!drop_sampled && csr_ack === 1'b1 && !seen) begin
+            seen = 1'b1;
+            seen_data = csr_rdata;
+            seen_error = csr_error;
+          end
+          drop_sampled = dropped;
+        end
+      end
+    join
+    csr_finish(read_data, error);
+    wait_core_open();
+
+    if (held) begin
+      // Caught in the core and answered with an error, answered from before the resets, or
+      // withdrawn and run again as a new access after the sweep
+      csr_read_ok(RECOVERY_INDEX, recovery_index);
+      if (error && read_data == 32'h0 && !seen) begin
+        both_caught++;
+        if (recovery_index != 32'h0) begin
+          fail($sformatf("%s: answered csr_error, but RECOVERY_INDEX %h shows a run after the sweep", what,
+                         recovery_index));
+        end
+      end else if (!error && read_data == 32'(packets)) begin
+        both_before++;
+        if (recovery_index != 32'h0) begin
+          fail($sformatf("%s: answered from before the resets, but RECOVERY_INDEX %h shows a second run", what,
+                         recovery_index));
+        end
+      end else if (!error && read_data == 32'h0) begin
+        both_after++;
+        if (recovery_index != {21'h0, 11'(index)}) begin
+          fail($sformatf("%s: answered as a new run after the sweep, but RECOVERY_INDEX reads %h", what, recovery_index));
+        end
+      end else begin
+        fail($sformatf("%s: held request answered %h error %b", what, read_data, error));
+      end
+      if (seen && (seen_error || seen_data != 32'(packets))) begin
+        fail($sformatf("%s: answered %h error %b before the resets", what, seen_data, seen_error));
+      end
+    end else begin
+      // The new request gets its own answer, never the old error or data
+      if (follow_write) begin
+        if (error || read_data != 32'h0) begin
+          fail($sformatf("%s: new SCRATCH write got %h error %b", what, read_data, error));
+        end
+        csr_expect(SCRATCH, value, 32'hFFFF_FFFF, {what, ": new SCRATCH write took effect"});
+      end else if (error || read_data != 32'h0) begin
+        fail($sformatf("%s: new read of cleared counter %0d got %h error %b", what, index, read_data, error));
+      end
+      csr_read_ok(RECOVERY_INDEX, recovery_index);
+      if (recovery_index != 32'h0 && recovery_index != {1'b1, 20'h0, 11'(index)}) begin
+        fail($sformatf("%s: RECOVERY_INDEX %h after a dropped read-and-clear", what, recovery_index));
+      end
+      if (recovery_index[31]) begin
+        csr_expect(RECOVERY_PACKETS, 32'h0, 32'hFFFF_FFFF, {what, ": read-and-clear run after the sweep found zero"});
+        csr_write_ok(RECOVERY_INDEX, 32'h0);
+      end
+    end
+    counter_expect(index, 0, 0, {what, ": counter cleared by the core reset"});
+  endtask
+
+  // Power-up order with both pins low together for the minimum eight reg cycles and a write
+  // raised while both are low. The core pin rises core_lag_ns after the register pin, or
+  // before it if core_lag_ns is negative.
+  task automatic power_up_case(realtime core_lag_ns, int iteration);
+    string what;
+    logic [31:0] value;
+    logic [31:0] read_data;
+    bit error;
+    realtime released_ns;
+    what = $sformatf("write raised while both resets are low, core pin %0.1f ns after the register pin", core_lag_ns);
+    value = {8'hE1, 24'(iteration * 3343 + 11)};
+    @(negedge reg_clk);
+    enter_core_reset();
+    reg_rst_n = 1'b0;
+    #(2.0 * REG_PERIOD_NS);
+    csr_set(1'b1, SCRATCH, value);
+    #(6.0 * REG_PERIOD_NS);
+    if (core_lag_ns >= 0.0) begin
+      reg_rst_n = 1'b1;
+      released_ns = $realtime;
+      #(core_lag_ns);
+      leave_core_reset();
+    end else begin
+      leave_core_reset();
+      #(-core_lag_ns);
+      reg_rst_n = 1'b1;
+      released_ns = $realtime;
+    end
+    csr_finish(read_data, error);
+    if (error) begin
+      fail($sformatf("%s: answered with csr_error", what));
+    end
+    if (csr_ack_ns < released_ns + REG_RESET_STRETCH * REG_PERIOD_NS) begin
+      fail($sformatf("%s: answered %0.1f ns after reg_rst_n rose, inside the register side's reset", what,
+                     csr_ack_ns - released_ns));
+    end
+    if (core_opened_ns < core_reset_fell_ns || csr_ack_ns < core_opened_ns) begin
+      fail($sformatf("%s: answered before the clear sweep ended", what));
+    end
+    wait_core_open();
+    csr_expect(SCRATCH, value, 32'hFFFF_FFFF, {what, ": it ran after both domains left reset"});
+  endtask
+
   task automatic run_core_reset();
     update_t lists[PIPES][$];
     logic [31:0] read_data;
     bit error;
     int watched;
     real rate;
+    int both_counter;
+    // Drop of csr_req after the core pin falls: with it, before the register side's reset
+    // acts, and after the register pin has risen. csr_req rises at a falling edge of reg_clk,
+    // and these delays and those of the sweeps below never put a pin or csr_req on a rising
+    // edge, where the bench and the design would race.
+    realtime drop_points[3] = '{0.2, 16.2, 48.2};
+    // register pin against the core pin
+    realtime pin_offsets[4] = '{-5.0, -2.5, 2.5, 5.0};
+    // new request in the first cycle after the register side leaves reset, or two later
+    real follow_points[2] = '{19.0, 21.0};
     watched = counter_index(3, 0, 12);
     // every port keeps offering updates across the resets
     for (int pipe = 1; pipe < PIPES; pipe++) begin
@@ -1806,6 +2315,36 @@ module stats_engine_tb;
         both_reset_case(kind, 1.3 + 9.0 * step + real'(kind) * 3.1, step * 4 + kind, watched);
       end
     end
+
+    // Both resets at minimum width over a read-and-clear in flight
+    both_counter = counter_index(2, 1, 77);
+    both_caught = 0;
+    both_before = 0;
+    both_after = 0;
+    for (int step = 0; step < 30; step++) begin
+      both_minimum_case(1'b1, 2.1 + 0.5 * step, 0.0, 0.0, 0.0, 1'b0, both_counter, step);
+    end
+    $display("both resets at minimum width, held read-and-clear: %0d caught in the core, %0d answered from before, %0d run after the sweep",
+             both_caught, both_before, both_after);
+    if (both_caught == 0) begin
+      fail("both resets at minimum width: no read-and-clear of the sweep was caught in the core");
+    end
+    for (int step = 0; step < 36; step++) begin
+      both_minimum_case(1'b0, 2.1 + 0.4 * step, 0.0, drop_points[step % 3], follow_points[(step / 3) % 2], step % 4 < 2,
+                        both_counter, 30 + step);
+    end
+    foreach (pin_offsets[o]) begin
+      for (int step = 0; step < 9; step++) begin
+        both_minimum_case(1'b0, 5.3 + 1.1 * step, pin_offsets[o], drop_points[step % 3], follow_points[(step / 3) % 2],
+                          (o + step) % 2 == 0, both_counter, 66 + 9 * o + step);
+      end
+    end
+
+    // Snapshot and staging register after a core reset, and requests raised at power-up
+    snapshot_core_reset_case(both_counter, 4.0 * core_period_ns);
+    power_up_case(2.3, 0);
+    power_up_case(-3.1, 1);
+
     // a request raised in the first cycle after the core reset ends waits for the sweep
     csr_write_ok(SCRATCH, 32'h1234_5678);
     @(negedge reg_clk);
@@ -2100,11 +2639,13 @@ module stats_engine_tb;
     ready_low_seen = 4'b0;
     core_resetting = 1'b0;
     core_closed = 1'b0;
+    core_opened_ns = 0.0;
     power_up = 1'b0;
     reset_edges = 0;
     closed_edges = 0;
     csr_req_previous = 1'b0;
     reg_reset_edges = 0;
+    reg_release_edges = 0;
     check_irq_low = 1'b0;
     csr_ack_previous = 1'b0;
     ready_mode = READY_ALWAYS;
