@@ -58,10 +58,10 @@ during a core reset may be answered before the clear sweep has ended.
 Results
 -------
 
-The figures are from the testbench run on the RTL at commit 4f2d646 and from the
-sign-off command's function checks on both levels (``build/signoff_tb2_top`` and
-``build/signoff_tb2_slice`` at that commit). The count of deliberate bugs includes those
-added with the reset cases R13 to R15 of the *Design review*.
+The figures are from the testbench at commit e7f8167, which added the reset cases R13
+to R15 of the *Design review*, and from the sign-off command's function checks on both
+levels with that testbench (``build/signoff_i5_top`` and ``build/signoff_i5_slice``).
+The RTL is the same as at commit 4f2d646.
 
 ===============================  =========================  ===========================
 Item                             Figure                     Bar
@@ -82,6 +82,22 @@ cases were written: a held answer shown again inside the register side's reset, 
 staging register cleared by a register reset, the snapshot or the staging register kept
 through a core reset, a caught access run again after the sweep, and a caught access
 whose ``csr_error`` goes to the next request.
+
+Weaknesses of the reset tests
+-----------------------------
+
+- At the ports, an access caught in the core and run again after the sweep looks like
+  one withdrawn and run as a new access. The patch ``bench_caught_rerun`` is caught only
+  because the run fails when no held access of the both-resets sweep ends in
+  ``csr_error``, and that count follows the design's latencies and where the sweep
+  falls.
+- Lines 87 and 88 of ``csr_core_side.sv`` (a caught access going idle when its request
+  falls) cannot be reached, since the sweep has already cleared the core side by then.
+  They stay uncovered.
+- A reset pin or ``csr_req`` placed exactly on a rising ``reg_clk`` edge gave a false
+  failure in Verilator, not in the four-state simulator, so every event of the new
+  cases stands off the rising edges. The older reset cases were not searched for the
+  same race.
 
 Surviving mutants
 -----------------
