@@ -670,8 +670,18 @@ and no M6 straps, since an M6 strap wider than the minimum would cover reserved
 tracks. The M5 straps are the slice's supply pins. The pitch was halved from
 5.4 um after the slice's first sign-off IR analysis found 1.41% of drop at the
 counter macros, which were fed by one or two straps each. On the 2.7 um grid the
-same analysis gives 0.69%. The top's M8 and M9 mesh reaches the slice straps by
-via stacks whose M6 and M7 landing pads stand on reserved tracks.
+same analysis gave 0.69%, and 0.36% (VDD) and 0.33% (VSS) once it was fed at the
+stacks of the top's present mesh (the slice's fourth sign-off run). The top's M8
+and M9 mesh reaches the slice straps by via stacks whose M6 and M7 landing pads
+stand on reserved tracks. Each strap's supply pin is written as pieces 1.08 um
+long that tile it, so that the top's IR analysis, which loads a hard block at the
+centre of each supply pin shape, spreads the slice's current along its straps as
+the cells draw it.
+
+The top's spine has the slice's M5 pattern, and its M8 and M9 straps stand at
+5.4 um for each rail. The export FIFO macros draw the most of any spine macro, and
+over each of them the core straps give way to M5 straps of its own at 0.81 um,
+nine of VDD and ten of VSS, with their own stacks up to M8.
 
 Pins
 ----
@@ -958,8 +968,10 @@ For the IR drop analysis each 128 x 64 macro counts 2.5 mW and each 256 x 32
 macro 1.5 mW. A slice carries 8 x 2.5 = 20 mW of macros and the spine
 2 x 2.5 + 4 x 1.5 = 11 mW. Because the drops of the two levels add, the 2%
 limit per rail is split into 1% inside the slice, measured at its M5 pins, and
-1% at the top. The slice meets its share with 0.69% on the 2.7 um strap grid
-(see `Routing and power`_).
+1% at the top. The slice meets its share with 0.36% on the 2.7 um strap grid
+(see `Routing and power`_). In the sign-off's power analysis of the workload each
+export FIFO macro draws 5.8 mW, since it is written and read at every export
+cycle, and this sets the drop at the top.
 
 Budgets
 =======

@@ -1,8 +1,8 @@
 Slice sign-off runs
 ===================
 
-Both runs judged the routed slice of ``make slice-gds`` (final stage DEF, merged GDS)
-with the whole sign-off command, on 8 cores. The IR-drop run feeds the slice where
+Each run judged the routed slice of ``make slice-gds`` (final stage DEF, merged GDS)
+with the whole sign-off command, on 8 cores (the fourth on 4). The IR-drop run feeds the slice where
 the top's via stacks land on its M5 straps (``make slice-power-sources``, taken for
 ``u_slice0``).
 
@@ -86,6 +86,36 @@ Its figures equal the second run's (setup +62.9 ps at func SS, hold +6.9 ps at f
 IR drop 0.69% and 0.58%, 53.3% utilization, 73.0 mW). Mutants: 90% of all and 95% of
 the control mutants caught. The four survivors, and why none of them can be seen at the
 engine's ports, are in the verification document's section on surviving mutants.
+
+Fourth run: pin pieces and the present mesh's feed points
+---------------------------------------------------------
+
+Two inputs of the slice's sign-off changed after the top's supply mesh was rebuilt. The
+feed points of the IR run had still come from the top's first mesh (846 points on VDD,
+893 on VSS), and ``make slice-power-sources`` now writes the 2,068 and 1,974 stack
+sites of the present one. The finish stage also writes each M5 strap's supply pin as
+pieces 1.08 um long that tile the strap (3,337 a net), so that the top's IR run loads
+the slice along its straps, with the metal unchanged. The slice was rebuilt from the
+finish stage, and the testbench now holds the reset cases R13 to R15.
+
+The whole run at commit 99f34cb passed every check::
+
+   PASS  lvs          7 of 7 items passed, 144 s
+   PASS  slack        36 of 36 items passed, 337 s
+   PASS  ir           2 of 2 items passed, 1290 s
+          pass drop/VDD 0.36143 % (at most 1), 2.53 mV at clkbuf_leaf_25_core_clk (38.988, 74.25)
+          pass drop/VSS 0.33029 % (at most 1), 2.31 mV at clkbuf_leaf_21_core_clk (18.414, 74.52)
+   PASS  gatesim      24 of 24 items passed, 1587 s
+   PASS  drc          3 of 3 items passed, 1590 s
+   PASS  mutants      2 of 2 items passed, 1748 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS stats_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Timing, power and size equal the third run's (setup +62.9 ps, hold +6.9 ps, 73.0 mW).
+With the stacks of the present mesh the drop halves to 0.36% and 0.33%, and its worst
+point has moved from the counter macros to clock buffers at the north edge. Coverage
+is 100% of lines and branches, and 27 of 30 mutants (19 of 20 in control logic) are
+caught.
 
 Not checked here
 ----------------
