@@ -98,7 +98,7 @@ pieces 1.08 um long that tile the strap (3,337 a net), so that the top's IR run 
 the slice along its straps, with the metal unchanged. The slice was rebuilt from the
 finish stage, and the testbench now holds the reset cases R13 to R15.
 
-The whole run at commit 99f34cb passed every check::
+The whole run at commit e7f8167 passed every check::
 
    PASS  lvs          7 of 7 items passed, 144 s
    PASS  slack        36 of 36 items passed, 337 s
