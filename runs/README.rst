@@ -190,6 +190,24 @@ Each record named in the first column holds the cause, the fix and the report li
      - \-
      - 0
      - 75.3%
+   * - slice sign-off 4, pin pieces (slice_signoff)
+     - e7f8167
+     - sign-off, PASS
+     - +62.9
+     - 0
+     - +6.9
+     - \-
+     - 0
+     - 53.3%
+   * - top sign-off 3, FIFO straps (top_signoff)
+     - 99f34cb
+     - sign-off, FAIL (record's own pending row)
+     - +38.9
+     - 0
+     - +9.1
+     - \-
+     - 0
+     - \-
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of each level,
 which the sign-off command compares each new run with.

@@ -1,4 +1,23 @@
 name,figure,value
+stats_engine,bench_cycles,19133
+stats_engine,bench_hammer_updates_per_cycle,1
+stats_engine,bench_ready_low_pct,0
+stats_engine,bench_updates_per_cycle,4
+stats_engine,bench_workload_end_ns,17002.2
+stats_engine,bench_workload_start_ns,5578.24
+stats_engine,cell_area_um2,2320.74
+stats_engine,core_area_um2,58300.3
+stats_engine,die_area_um2,58926.1
+stats_engine,excepted_endpoints,356
+stats_engine,exceptions,14
+stats_engine,hold_slack_ns,0.009085
+stats_engine,max_delays_ns,10.952
+stats_engine,period_ns,0.952
+stats_engine,power_mw,331.795
+stats_engine,setup_slack_ns,0.038882
+stats_engine,synth_cells,11627
+stats_engine,timed_endpoints,16510
+stats_engine,wire_length_um,251007
 stats_slice,bench_cycles,19133
 stats_slice,bench_hammer_updates_per_cycle,1
 stats_slice,bench_ready_low_pct,0

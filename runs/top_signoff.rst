@@ -3,7 +3,9 @@ Top sign-off: supply mesh and the remaining IR drop
 
 The sign-off command ran whole on the routed top, with the four slices as a hardened
 block (the finished slice's abstract, its three timing views and its GDS), after the
-slice's own whole run. It was run twice. Between the runs the supply mesh was rebuilt.
+slice's own whole run. It was run three times. Between the first two runs the supply
+mesh was rebuilt, and before the third the slices' supply pins and the export FIFO's
+supply straps were changed.
 
 Run 1
 -----
@@ -68,20 +70,47 @@ most (0.63%), and the export FIFO's two macros and the four slices stood out::
 
 The slices take their current through 2,068 single-cut stacks a rail (about 28 ohm each
 from M5 to M8), which average 50 uA. In the check's current report the largest slice
-currents run in the end pieces of the slice's M5 pin straps, at its north and south
-edges, and the stacks nearest those edges carry five times the mean. On VSS the nearest
-stack of a strap end lies 2.1 um in, and that 2.1 um of 0.12 um M5 carries 0.7 mA,
-about 6 mV. The number of
-stacks is bounded by the reserved M6 tracks that they land on (86 of 400 a slice now),
-and wider M8 straps would need two-cut stacks. The FIFO macros are a single node each
-in the check, fed from their M4 bars through the M5 straps over them.
+currents ran in the end pieces of the slice's M5 pin straps, at its north and south
+edges, and the stacks nearest those edges carried five times the mean.
 
-With the slice's own 0.69% (VDD) and 0.58% (VSS), the two levels add to 2.06% and
-2.55%, against 2% per rail. The next steps we see are two-cut stacks into the slices,
-an M8 phase that puts a stack of each rail near every slice edge (by a count of the stack
-sites, the best phase shortens the longest strap end from 4.2 um to 2.9 um), and more M5 over the FIFO. The slice's
-feed points follow the top's stacks, so the slice's own run must be repeated on the new
-mesh (``make slice-power-sources``).
+Run 3
+-----
+
+The check loads a hard block at the centre of each of its supply pin shapes. Each slice
+strap was one pin shape with two short end pieces, so the slice's 104 mA entered each
+strap at its middle and its two ends and ran along the 0.12 um M5 to the stacks. The
+cells draw that current from the M2 rails all along the strap, and the slice's own run,
+fed at the stack sites, already counts the drop in its M5. The slice's finish stage now
+writes each strap's pin as pieces 1.08 um long that tile it (3,337 a net), with the
+metal unchanged, and the top's grid stage sums the pieces by centre line to find the
+straps. In a partial run the slices fell to 2.9 mV (VDD) and 4.1 mV (VSS).
+
+The export FIFO macros then set the drop. Each draws 5.8 mW in the workload, and the
+solver's currents showed about 4 mV of their drop between the M8 straps and their M4
+bars, in the single-column stacks and the M4 to M5 cuts of the core grid's three straps
+of each rail that cross a macro. A first grid of their own at half the core pitch gave
+6.27 mV and 6.99 mV (0.998% on VSS). Each FIFO macro now has M5 straps at 0.81 um,
+nine of VDD and ten of VSS, with their own stacks up to M8. The grid's halo is 0.54 um
+to the north and south, so that the cut core straps still reach the last rails beside
+the macro.
+
+The third whole run, at commit 99f34cb with the slice's fourth run beside it, passed 29
+checks and failed only on the pending row of the record, which the run itself wrote::
+
+   PASS  ir           2 of 2 items passed, 1338 s
+          pass drop/VDD: 0.759 % (at most 1), 5.31 mV at u_export_fifo.g_half[0].u_sram.u_macro (190.21, 24.816)
+          pass drop/VSS: 0.84386 % (at most 1), 5.91 mV at u_export_fifo.g_half[1].u_sram.u_macro (190.21, 60)
+   PASS  drc          3 of 3 items passed, 2732 s
+   PASS  levels       1 of 1 items passed, 0 s
+   FAIL  record       0 of 1 items passed, 0 s
+          fail pending/*: nothing fails under the pending row stats_engine:record: remove the row
+   SIGNOFF FAIL stats_engine (not signed off): 29 passed; failed: record
+
+It ran with ``--record``, which wrote the top's row of ``runs/signoff.csv``, and the
+record row was then removed from ``signoff/pending``. The slices now drop 2.8 to 2.9 mV
+(VDD) and 3.4 to 4.1 mV (VSS), and with the slice's own 0.36% and 0.33% the two levels
+add to 1.12% (VDD) and 1.17% (VSS), against 2%. Setup is +38.9 ps at func SS (from
+``exp_tready``, a port path) and hold +9.1 ps at func FF. Power is 331.8 mW at TT.
 
 Results
 -------
@@ -94,6 +123,8 @@ Run    Commit   Verdict         Setup     Hold       IR VDD       IR VSS       F
 2      5d8c77b  SIGNOFF FAIL    +47.9 ps  +4.0 ps    1.37%        1.97%        drc (two stale
                                                                                pending rows);
                                                                                open: ir, record
+3      99f34cb  SIGNOFF FAIL    +38.9 ps  +9.1 ps    0.76%        0.84%        record (its own
+                                                                               pending row)
 =====  =======  ==============  ========  =========  ===========  ===========  ================
 
 Setup is the worst of func at SS, hold of func at FF, both on sign-off's own extraction.
