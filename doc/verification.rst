@@ -130,16 +130,16 @@ scan shift          a pattern through all 21 chains of the routed    pass, 22,24
                     netlists, slices included
 reset               no control output unknown after both resets      pass
                     and the sweep, in four states
-flat timing         both levels' netlists and parasitics linked,     func SS setup +43.5 ps,
+flat timing         both levels' netlists and parasitics linked,     func SS setup +36.6 ps,
                     both modes at SS and FF                          func FF hold +6.9 ps
 slice utilization   52% target, floorplan check window 49 to 55%     51.4% at placement
 channels            12 um at most between north and south slices     9.984 um
-SLVT share          28% at most at each level                        2.9% and 2.9%
+SLVT share          28% at most at each level                        2.9% and 6.6%
 banned cells        none in any netlist of either level              none
 M6 reservation      reserved tracks free over each slice, top        314 of 400 free on each
                     wires only on them
-IR split            slice plus top drop at most 2% per rail          fails, see signoff/pending
+IR split            slice plus top drop at most 2% per rail          pass, 1.21% (0.36 + 0.84)
 ==================  ===============================================  ==========================
 
-The results in the last column are from ``make own-checks`` on the slice's third whole
-sign-off run and the top's first.
+The results in the last column are from ``make own-checks`` on the slice's fourth whole
+sign-off run and the top's third.
