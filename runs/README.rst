@@ -208,6 +208,15 @@ Each record named in the first column holds the cause, the fix and the report li
      - \-
      - 0
      - \-
+   * - make signoff from a clean checkout, both levels (top_signoff)
+     - 811842d
+     - sign-off, PASS (slice and top)
+     - +38.9 (top), +62.9 (slice)
+     - 0
+     - +9.1 (top), +6.9 (slice)
+     - \-
+     - 0
+     - \-
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of each level,
 which the sign-off command compares each new run with.

@@ -112,6 +112,21 @@ record row was then removed from ``signoff/pending``. The slices now drop 2.8 to
 add to 1.12% (VDD) and 1.17% (VSS), against 2%. Setup is +38.9 ps at func SS (from
 ``exp_tready``, a port path) and hold +9.1 ps at func FF. Power is 331.8 mW at TT.
 
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` then ran end to end in a fresh clone of commit 811842d with an empty
+build folder: synthesis and the layout of both levels to GDS, the whole sign-off of the
+slice and of the top, and the project's own checks. It took 78 minutes, and the final
+DEF of each level came out byte for byte the same as the one judged above::
+
+   stats_slice: SIGNOFF PASS stats_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   stats_engine: SIGNOFF PASS stats_engine: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   own checks on the final data: 11 passed, 0 failed
+
+The lock check had nothing to compare in the clone, which stands outside the project's
+working folder, and it passes in the runs above.
+
 Results
 -------
 
@@ -125,6 +140,7 @@ Run    Commit   Verdict         Setup     Hold       IR VDD       IR VSS       F
                                                                                open: ir, record
 3      99f34cb  SIGNOFF FAIL    +38.9 ps  +9.1 ps    0.76%        0.84%        record (its own
                                                                                pending row)
+clean  811842d  SIGNOFF PASS    +38.9 ps  +9.1 ps    0.76%        0.84%        none
 =====  =======  ==============  ========  =========  ===========  ===========  ================
 
 Setup is the worst of func at SS, hold of func at FF, both on sign-off's own extraction.
