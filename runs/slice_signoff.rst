@@ -123,4 +123,6 @@ Not checked here
 Only ``u_slice0``'s feed points were judged. The other three slices sit at other
 heights under the top's M8 straps and see the same stacks shifted. Figures that touch
 the counter macros (their timing, power and IR drop) are estimates, because the kit's
-macro view is typical only. Antenna rules do not exist in this kit.
+macro view is typical only. Antenna rules do not exist in this kit. The fourth run's DRC deck ran on 36 of the
+slice's 104 windows, the command's own sample, and 26,331 markers in 11 rules that stock
+blocks also break were not judged.

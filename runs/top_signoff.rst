@@ -152,4 +152,6 @@ Not checked here
 
 Flat timing across the levels, the scan shift and four-state simulations, and the
 targets that the command does not measure are the project's own scripts and were not
-part of these runs.
+part of these runs. The DRC deck of the third run ran on 126 of the die's 630 windows, the
+command's own sample, and 85,789 markers in 12 rules that stock blocks also break were
+not judged. Other samples (``--seed``) were not drawn.
