@@ -208,6 +208,15 @@ Each record named in the first column holds the cause, the fix and the report li
      - \-
      - 0
      - \-
+   * - top sign-off 4 (top_signoff)
+     - 83129b9
+     - sign-off, PASS
+     - +38.9
+     - 0
+     - +9.1
+     - \-
+     - 0
+     - \-
    * - make signoff from a clean checkout, both levels (top_signoff)
      - 811842d
      - sign-off, PASS (slice and top)

@@ -3,7 +3,8 @@ Top sign-off: supply mesh and the remaining IR drop
 
 The sign-off command ran whole on the routed top, with the four slices as a hardened
 block (the finished slice's abstract, its three timing views and its GDS), after the
-slice's own whole run. It was run three times. Between the first two runs the supply
+slice's own whole run. It was run four times, and once more in a rebuild from a clean
+checkout. Between the first two runs the supply
 mesh was rebuilt, and before the third the slices' supply pins and the export FIFO's
 supply straps were changed.
 
@@ -125,7 +126,13 @@ DEF of each level came out byte for byte the same as the one judged above::
    own checks on the final data: 11 passed, 0 failed
 
 The lock check had nothing to compare in the clone, which stands outside the project's
-working folder, and it passes in the runs above.
+working folder. A fourth whole run of the top in the project's folder, at commit 83129b9
+on the same data, judged it as well and signed the top off::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS stats_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Results
 -------
@@ -141,6 +148,7 @@ Run    Commit   Verdict         Setup     Hold       IR VDD       IR VSS       F
 3      99f34cb  SIGNOFF FAIL    +38.9 ps  +9.1 ps    0.76%        0.84%        record (its own
                                                                                pending row)
 clean  811842d  SIGNOFF PASS    +38.9 ps  +9.1 ps    0.76%        0.84%        none
+4      83129b9  SIGNOFF PASS    +38.9 ps  +9.1 ps    0.76%        0.84%        none
 =====  =======  ==============  ========  =========  ===========  ===========  ================
 
 Setup is the worst of func at SS, hold of func at FF, both on sign-off's own extraction.
