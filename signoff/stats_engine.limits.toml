@@ -70,3 +70,9 @@ min = 3.92
 [[goal]]
 figure = "bench_hammer_updates_per_cycle"
 min = 0.998
+
+# Outline from four slices at 52% utilization, the spine and the port strips, at
+# 2:1: about 349.4 x 174.7 um, with 1% above it.
+[[goal]]
+figure = "die_area_um2"
+max = 61660

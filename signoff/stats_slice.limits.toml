@@ -3,14 +3,14 @@
 # slice's own configuration.
 kind = "block"
 kit = "asap7"
-cells = 46000                  # ceiling: twice the planned 23,000
+cells = 27000                  # ceiling: twice the corrected 13,400 at QUEUE_DEPTH 16
 
 [limits]
 ir_drop_pct = 1.0              # half of the 2% per rail; the top's drop adds to it
 
 [routing]
 top_layer = "M6"
-top_supply_layer = "M6"
+top_supply_layer = "M5"        # the slice grid ends on M5, so no strap covers the top's M6 tracks
 
 [power]
 macro_mw.fakeregfile_128x64 = 2.5
@@ -26,3 +26,10 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at 52% utilization (cells, taps and macros over the core), frozen with
+# the RTL: 131.60 x 76.80 um, within 1%.
+[[goal]]
+figure = "die_area_um2"
+min = 10006
+max = 10208
