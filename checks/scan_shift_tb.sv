@@ -59,7 +59,7 @@ module scan_shift_tb;
   wire  rec_valid;
   wire  [123:0] rec_data;
   logic rec_credit = 1'b0;
-  wire  init_done, scan_done;
+  wire  init_done;
 
   stats_slice dut (.*);
 `endif

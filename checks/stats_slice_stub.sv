@@ -31,8 +31,7 @@ module stats_slice (
   output logic         rec_valid,
   output logic [123:0] rec_data,
   input  logic         rec_credit,
-  output logic         init_done,
-  output logic         scan_done
+  output logic         init_done
 );
 
 endmodule

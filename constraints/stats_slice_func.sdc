@@ -34,7 +34,7 @@ set_input_delay {*}$core_outside -max 380 $from_spine
 set_input_delay {*}$core_outside -min 20 $from_spine
 
 # Slice to spine, captured by registers in the spine
-set to_spine [get_ports {credit_return* rsp_* inject_done ecc_* rec_valid rec_data* init_done scan_done}]
+set to_spine [get_ports {credit_return* rsp_* inject_done ecc_* rec_valid rec_data* init_done}]
 set_output_delay {*}$core_outside -max 430 $to_spine
 set_output_delay {*}$core_outside -min 0 $to_spine
 

@@ -29,7 +29,7 @@ set core_outside [at_mean_arrival core_clk]
 set from_spine [get_ports {core_rst_n upd_* cmd_* inject_valid inject_bank inject_entry* inject_double epoch_swap rec_credit}]
 set_input_delay {*}$core_outside -max 380 $from_spine
 set_input_delay {*}$core_outside -min 20 $from_spine
-set to_spine [get_ports {credit_return* rsp_* inject_done ecc_* rec_valid rec_data* init_done scan_done}]
+set to_spine [get_ports {credit_return* rsp_* inject_done ecc_* rec_valid rec_data* init_done}]
 set_output_delay {*}$core_outside -max 430 $to_spine
 set_output_delay {*}$core_outside -min 0 $to_spine
 

@@ -11,8 +11,7 @@ module record_packer
   input  logic [NUM_BANKS-1:0]          bank_corrected,
   input  logic [NUM_BANKS-1:0]          bank_uncorrectable,
   output logic                          rec_valid,
-  output logic [SLICE_RECORD_WIDTH-1:0] rec_data,
-  output logic                          scan_done
+  output logic [SLICE_RECORD_WIDTH-1:0] rec_data
 );
 
   logic                                record_clock;
@@ -33,10 +32,8 @@ module record_packer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rec_valid <= 1'b0;
-      scan_done <= 1'b0;
     end else begin
       rec_valid <= record_valid;
-      scan_done <= record_valid && record_entry == '1;
     end
   end
 

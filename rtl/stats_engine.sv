@@ -337,11 +337,6 @@ module stats_engine
   logic [NUM_SLICES-1:0][NUM_BANKS-1:0]              slice_ecc_uncorrectable;
   logic [NUM_SLICES-1:0][NUM_BANKS*ENTRY_WIDTH-1:0]  slice_ecc_entry;
 
-  // The output stage counts the records of an epoch, and the slices' scan_done is not used.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [NUM_SLICES-1:0]                             slice_scan_done;
-  /* verilator lint_on UNUSEDSIGNAL */
-
   assign ecc_corrected = slice_ecc_corrected;
   assign ecc_uncorrectable = slice_ecc_uncorrectable;
   assign ecc_entry = slice_ecc_entry;
@@ -378,8 +373,7 @@ module stats_engine
     .rec_valid         (rec_valid[0]),
     .rec_data          (rec_data[0]),
     .rec_credit        (rec_credit[0]),
-    .init_done         (slice_init_done[0]),
-    .scan_done         (slice_scan_done[0])
+    .init_done         (slice_init_done[0])
   );
 
   stats_slice u_slice1 (
@@ -414,8 +408,7 @@ module stats_engine
     .rec_valid         (rec_valid[1]),
     .rec_data          (rec_data[1]),
     .rec_credit        (rec_credit[1]),
-    .init_done         (slice_init_done[1]),
-    .scan_done         (slice_scan_done[1])
+    .init_done         (slice_init_done[1])
   );
 
   stats_slice u_slice2 (
@@ -450,8 +443,7 @@ module stats_engine
     .rec_valid         (rec_valid[2]),
     .rec_data          (rec_data[2]),
     .rec_credit        (rec_credit[2]),
-    .init_done         (slice_init_done[2]),
-    .scan_done         (slice_scan_done[2])
+    .init_done         (slice_init_done[2])
   );
 
   stats_slice u_slice3 (
@@ -486,8 +478,7 @@ module stats_engine
     .rec_valid         (rec_valid[3]),
     .rec_data          (rec_data[3]),
     .rec_credit        (rec_credit[3]),
-    .init_done         (slice_init_done[3]),
-    .scan_done         (slice_scan_done[3])
+    .init_done         (slice_init_done[3])
   );
 
   assign scan_out[SCAN_CHAINS-1:NUM_SLICES*SLICE_CHAINS] = '0;

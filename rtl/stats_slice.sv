@@ -35,8 +35,7 @@ module stats_slice
   output logic                                  rec_valid,
   output logic [SLICE_RECORD_WIDTH-1:0]         rec_data,
   input  logic                                  rec_credit,
-  output logic                                  init_done,
-  output logic                                  scan_done
+  output logic                                  init_done
 );
 
   localparam int QUEUES = NUM_PIPES * NUM_BANKS;
@@ -298,8 +297,7 @@ module stats_slice
     .bank_corrected     (scan_corrected),
     .bank_uncorrectable (scan_uncorrectable),
     .rec_valid          (rec_valid),
-    .rec_data           (rec_data),
-    .scan_done          (scan_done)
+    .rec_data           (rec_data)
   );
 
 endmodule

@@ -40,7 +40,7 @@ modes = ["func", "shift"]
 input_ns = [0.020, 0.380]
 
 [[timing.port]]
-name = ["credit_return", "rsp_*", "inject_done", "ecc_*", "rec_valid", "rec_data", "init_done", "scan_done"]
+name = ["credit_return", "rsp_*", "inject_done", "ecc_*", "rec_valid", "rec_data", "init_done"]
 modes = ["func", "shift"]
 output_ns = [0.0, 0.430]
 
