@@ -1,4 +1,4 @@
-# Layout with laypnr, and pictures and checks with openroad
+# Layout and the floorplan checks with laypnr, and pictures with openroad
 
 LAYOUT_THREADS ?= 4
 PLACE_THREADS ?= 4
@@ -24,7 +24,7 @@ endef
 
 # $(call layout_check,SCRIPT,DATABASE_DEF,LOG)
 define layout_check
-	@CHECK_DEF=$(2) openroad -no_splash -exit $(1) > $(3) 2>&1; status=$$?; \
+	@CHECK_DEF=$(2) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit $(1) > $(3) 2>&1; status=$$?; \
 		grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^license' $(3); exit $$status
 endef
 
