@@ -52,8 +52,10 @@ step function_top function_run signoff/stats_engine.toml build/ci/function_top
 step slice_global_place make --no-print-directory global-place-slice
 step slice_equivalence make --no-print-directory eq-slice EQ_SLICE_NETLIST=build/stats_slice/global_place/stats_slice.v
 
-# Slice placement, its floorplan and scan targets, and the early sign-off run
+# Slice placement and the early sign-off run on it, then the routed slice's floorplan
+# and scan targets (its utilization is judged after the clock tree and repair)
 step slice_place make --no-print-directory place-slice
+step slice_route make --no-print-directory finish-slice
 step slice_floorplan_check make --no-print-directory floorplan-check
 step slice_floorplan_check_self_test make --no-print-directory test-floorplan-check
 step slice_layout_checks_self_test make --no-print-directory test-layout-checks

@@ -1,11 +1,13 @@
-# Floorplan and scan targets of the placed slice. Reads LEF and the DEF named by
+# Floorplan and scan targets of the routed slice. Reads LEF and the DEF named by
 # CHECK_DEF, prints one line a target and exits 1 on any miss.
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set flow_dir flow/stats_slice
 
 # Targets
-set utilization_range {49.0 55.0}
+# Utilization is 52% of the core within half a point, counted on the routed slice,
+# since the clock tree and the hold buffers add about 1.6 points after placement.
+set utilization_range {51.5 52.5}
 set macro_halo_x 1.0
 set macro_halo_y 0.54
 set reserved_offset 144
@@ -119,6 +121,21 @@ foreach bterm [$block getBTerms] {
 result pin_side [expr {[llength $off_edge] == 0}] "[llength $off_edge] signal pins off the east edge[expr {[llength $off_edge] ? ": [lrange $off_edge 0 4]" : ""}]"
 
 # Routing layers
+# Shapes of a net's routed wire, one dbShape each
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return {} }
+  set found {}
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin $wire
+  set shape [odb::dbShape]
+  while {[$iterator next $shape]} {
+    lappend found $shape
+    set shape [odb::dbShape]
+  }
+  return $found
+}
+
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
 set supply_level [[$tech findLayer $supply_top_layer] getRoutingLevel]
 set high_shapes 0
@@ -131,12 +148,9 @@ foreach net [$block getNets] {
       if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $limit} { incr high_shapes }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} continue
-      if {[[$shape getTechLayer] getRoutingLevel] > $top_level} { incr high_shapes }
-    }
+  foreach shape [wire_shapes $net] {
+    if {[$shape isVia]} continue
+    if {[[$shape getTechLayer] getRoutingLevel] > $top_level} { incr high_shapes }
   }
 }
 set flow_layers {}
@@ -176,11 +190,8 @@ foreach net [$block getNets] {
       if {![$shape isVia] && [$shape getTechLayer] eq $m6} { cover [$shape yMin] [$shape yMax] }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [$shape getTechLayer] eq $m6} { cover [$shape yMin] [$shape yMax] }
-    }
+  foreach shape [wire_shapes $net] {
+    if {![$shape isVia] && [$shape getTechLayer] eq $m6} { cover [$shape yMin] [$shape yMax] }
   }
 }
 foreach bterm [$block getBTerms] {

@@ -22,9 +22,14 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 *
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x32}]
 
 # Scan enable is held low in functional mode. The layout flow sets scan_enable_free so
-# that the enable stays open there and shift paths get hold repair too.
+# that the enable stays open there and shift paths get hold repair too. Its setup at
+# 952 ps is not a requirement, because the enable only changes in shift mode, where
+# sign-off times it at 100 MHz, so the flow drops it. With the wider slices the enable's
+# tree to the four slice pins missed 952 ps by 86 ps at global route.
 if {!([info exists ::scan_enable_free] && $::scan_enable_free)} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # Drivers and loads

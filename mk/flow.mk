@@ -56,16 +56,21 @@ $(SLICE_DIR)/place/stats_slice.png: $(SLICE_DIR)/place/stats_slice.odb flow/lib/
 global-place-slice: $(SLICE_DIR)/global_place/stats_slice.odb
 place-slice: $(SLICE_DIR)/place/stats_slice.odb $(SLICE_DIR)/place/stats_slice.png
 
-# Floorplan and scan targets on the placed slice, and the check itself on a bad input
+# Floorplan and scan targets on the routed slice, and the check itself on bad inputs
 .PHONY: floorplan-check test-floorplan-check
-floorplan-check: $(SLICE_DIR)/place/stats_slice.odb
-	$(call layout_check,checks/floorplan_check.tcl,$(SLICE_DIR)/place/stats_slice.def,$(SLICE_DIR)/place/floorplan_check.log)
+floorplan-check: $(SLICE_DIR)/finish/stats_slice.odb
+	$(call layout_check,checks/floorplan_check.tcl,$(SLICE_DIR)/finish/stats_slice.def,$(SLICE_DIR)/finish/floorplan_check.log)
 
 test-floorplan-check:
 	@mkdir -p $(SLICE_DIR)/check_test
 	@if $(MAKE) --no-print-directory floorplan-check-on CHECK_INPUT=tests/cases/floorplan_bad.def > $(SLICE_DIR)/check_test/bad.log 2>&1; \
 		then cat $(SLICE_DIR)/check_test/bad.log; echo "FAIL: the floorplan check accepted tests/cases/floorplan_bad.def"; exit 1; \
 		else grep -c '^MISS' $(SLICE_DIR)/check_test/bad.log | xargs echo "ok: the floorplan check rejected tests/cases/floorplan_bad.def, misses:"; fi
+	@if $(MAKE) --no-print-directory floorplan-check-on CHECK_INPUT=tests/cases/floorplan_util_high.def.gz > $(SLICE_DIR)/check_test/util_high.log 2>&1; \
+		then cat $(SLICE_DIR)/check_test/util_high.log; echo "FAIL: the floorplan check accepted tests/cases/floorplan_util_high.def.gz"; exit 1; \
+		elif ! grep -q '^MISS utilization' $(SLICE_DIR)/check_test/util_high.log; then \
+		cat $(SLICE_DIR)/check_test/util_high.log; echo "FAIL: tests/cases/floorplan_util_high.def.gz failed, but not on utilization"; exit 1; \
+		else grep '^MISS utilization' $(SLICE_DIR)/check_test/util_high.log | sed 's/^/ok: the floorplan check rejected tests\/cases\/floorplan_util_high.def.gz: /'; fi
 
 .PHONY: floorplan-check-on
 floorplan-check-on:

@@ -108,11 +108,11 @@ own-check-flat-timing:
 		if [ -s $$result ]; then cat $$result; else echo "$$mode $$corner: no result"; grep -h '^flat timing' $$log || tail -3 $$log; failed=1; fi; \
 	done; done; exit $$failed
 
-# Slice utilization, from the floorplan check of the placed slice (the figure at RTL freeze)
+# Slice utilization, from the floorplan check of the routed slice
 .PHONY: own-check-slice-utilization
 own-check-slice-utilization:
 	@mkdir -p $(CHECK_DATA)
-	@CHECK_DEF=$(SLICE_DIR)/place/stats_slice.def openroad -no_splash -exit checks/floorplan_check.tcl > $(CHECK_DATA)/slice_utilization.log 2>&1; \
+	@$(call check_layout_run,checks/floorplan_check.tcl,CHECK_DEF=$(SLICE_DIR)/finish/stats_slice.def,$(CHECK_DATA)/slice_utilization.log); \
 		grep -h '^\(ok\|MISS\) *utilization' $(CHECK_DATA)/slice_utilization.log \
 		|| { echo "no utilization line in $(CHECK_DATA)/slice_utilization.log"; tail -3 $(CHECK_DATA)/slice_utilization.log; exit 1; }; \
 		grep -q '^ok *utilization' $(CHECK_DATA)/slice_utilization.log

@@ -18,10 +18,10 @@ read_constraints $sdc_file
 # The spine must hold the top's logic. The placed top has 2,460 um2 of cells and 170 um2
 # of taps, and with the six macros (1,966 um2) that is 4,600 um2, which at 40% needs
 # 11,500 um2, or 68 um of width over the spine's 170 um of rows. We keep 70 um.
-# The width is then two slices of 128.52 um, the spine, two port strips of 5.4 um, four
-# macro halos of 1.08 um and the core's 0.54 um inset on each side: 343.24 um. Half of
-# that, 171.62 um, is more than two slices of 76.8 um need in height, so the width sets
-# the 2:1 die at 343.296 x 171.648 um (the height a whole number of 192 nm steps). Of
+# The width is then two slices of 131.60 um, the spine, two port strips of 5.4 um, four
+# macro halos of 1.08 um and the core's 0.54 um inset on each side: 349.40 um. Half of
+# that, 174.70 um, is more than two slices of 76.8 um need in height, so the width sets
+# the 2:1 die at 349.44 x 174.72 um (the height a whole number of 192 nm steps). Of
 # the 18 um of height left over, the channel between north and south slices takes up
 # to 10 um, under the 12 um limit, and the north and south edges share the rest.
 # Every figure is read from the slice's abstract, so the outline follows a new slice

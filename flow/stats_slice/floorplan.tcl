@@ -13,13 +13,12 @@ link_design $design
 read_constraints $sdc_file
 
 # Outline
-# With QUEUE_DEPTH at 16 the slice synthesizes to 13,401 cells (4,681 registers), about
-# 2,180 um2 of logic. Scan flops, taps, port buffers and repair bring that to about
-# 2,700 um2, and the eight macros add 2,247 um2, so 4,950 um2 at 52% needs a core of
-# about 9,520 um2. The core is 75.6 um high (280 rows), the height of two stacked macros
-# (67.2 um) and 8.4 um of rows between them, so it is 127.44 um wide. The die height,
-# 76.8 um, is a whole number of reserved M6 track periods.
-set die_width 128.52
+# The RTL-freeze outline at 52% utilization. The first routed slice had 5,131 um2 of
+# cells, taps and macros, so 52% needs a core of 9,867 um2. The core is 75.6 um of rows
+# (280 rows), the height of two stacked macros (67.2 um) and 8.4 um between them, which
+# makes it 130.52 um wide. The die height, 76.8 um, is a whole number of reserved M6
+# track periods.
+set die_width 131.60
 set die_height 76.8
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0.54 0.54 [expr {$die_width - 0.54}] [expr {$die_height - 0.54}]]
