@@ -14,10 +14,20 @@ define layout_stage
 	@grep -h '^worst slack\|^tns' $(BUILD)/$(1)/$(2)/timing.rpt 2>/dev/null || true
 endef
 
-# $(call layout_picture,DEF,PNG)
+# $(call layout_picture,DEF,PNG[,VIEW]), VIEW placement or routed, else taken from the DEF
 define layout_picture
-	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_FILE=$(2) \
+	@rm -f $(2)
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_FILE=$(2) PICTURE_VIEW=$(3) \
 		openroad -no_splash -exit flow/lib/picture.tcl > $(basename $(2)).log 2>&1 \
+		|| { tail -20 $(basename $(2)).log; exit 1; }
+	@test -s $(2) || { echo "no picture written: $(2)"; exit 1; }
+endef
+
+# $(call congestion_picture,DEF,PNG), for either level
+define congestion_picture
+	@rm -f $(2)
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_FILE=$(2) \
+		openroad -threads 4 -no_splash -exit flow/lib/congestion_picture.tcl > $(basename $(2)).log 2>&1 \
 		|| { tail -20 $(basename $(2)).log; exit 1; }
 	@test -s $(2) || { echo "no picture written: $(2)"; exit 1; }
 endef

@@ -15,9 +15,10 @@ define top_layout_run
 	@grep -h '^The run ends' $(3)
 endef
 
-# $(call top_picture,DEF,PNG)
+# $(call top_picture,DEF,PNG[,VIEW]), VIEW placement or routed, else taken from the DEF
 define top_picture
-	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_FILE=$(2) \
+	@rm -f $(2)
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_FILE=$(2) PICTURE_VIEW=$(3) \
 		openroad -no_splash -exit flow/stats_engine/picture.tcl > $(basename $(2)).log 2>&1 \
 		|| { tail -20 $(basename $(2)).log; exit 1; }
 	@test -s $(2) || { echo "no picture written: $(2)"; exit 1; }
