@@ -49,7 +49,7 @@ $(SLICE_DIR)/global_place/stats_slice.odb: $(SLICE_DIR)/global_place/inputs.sha
 $(SLICE_DIR)/place/stats_slice.odb: $(SLICE_DIR)/place/inputs.sha
 	$(call layout_stage,stats_slice,place,$(PLACE_THREADS))
 
-$(SLICE_DIR)/place/stats_slice.png: $(SLICE_DIR)/place/stats_slice.odb flow/lib/picture.tcl
+$(SLICE_DIR)/place/stats_slice.png: $(SLICE_DIR)/place/stats_slice.odb flow/lib/picture.tcl flow/lib/picture_view.tcl
 	$(call layout_picture,$(SLICE_DIR)/place/stats_slice.def,$@)
 
 .PHONY: global-place-slice place-slice
@@ -134,8 +134,12 @@ $(SLICE_DIR)/finish/stats_slice.gds: $(SLICE_DIR)/finish/stats_slice.odb flow/li
 		$(foreach flavour,R L SL,--gds $(SLICE_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
 		--allow-empty 'fake.*' --out $@
 
-$(SLICE_DIR)/finish/stats_slice.png: $(SLICE_DIR)/finish/stats_slice.odb flow/lib/picture.tcl
+$(SLICE_DIR)/finish/stats_slice.png: $(SLICE_DIR)/finish/stats_slice.odb flow/lib/picture.tcl flow/lib/picture_view.tcl
 	$(call layout_picture,$(SLICE_DIR)/finish/stats_slice.def,$@)
+
+# Global-route congestion of the slice, routed again from the database that routing starts from
+$(SLICE_DIR)/clock/congestion.png: $(SLICE_DIR)/clock/stats_slice.odb flow/lib/congestion_picture.tcl flow/lib/picture_view.tcl
+	$(call congestion_picture,$(SLICE_DIR)/clock/stats_slice.def,$@)
 
 .PHONY: slice-gds
 slice-gds: $(SLICE_DIR)/finish/stats_slice.gds $(SLICE_DIR)/finish/stats_slice.png

@@ -67,7 +67,7 @@ $(eval $(call top_stage,pins,power_grid clocked timed,$(TOP_DIR)/grid/stats_engi
 $(eval $(call top_stage,global_place,clocked timed,$(TOP_DIR)/pins/stats_engine.odb,$(TOP_PLACE_THREADS)))
 $(eval $(call top_stage,place,placement power_grid clocked timed,$(TOP_DIR)/global_place/stats_engine.odb,$(TOP_PLACE_THREADS)))
 
-$(TOP_DIR)/place/stats_engine.png: $(TOP_DIR)/place/stats_engine.odb flow/stats_engine/picture.tcl
+$(TOP_DIR)/place/stats_engine.png: $(TOP_DIR)/place/stats_engine.odb flow/stats_engine/picture.tcl flow/lib/picture_view.tcl
 	$(call top_picture,$(TOP_DIR)/place/stats_engine.def,$@)
 
 .PHONY: floorplan-top place-top
@@ -116,8 +116,16 @@ SLICE_GDS := $(BUILD)/stats_slice/finish/stats_slice.gds
 $(TOP_DIR)/final/stats_engine.gds: $(TOP_DIR)/final/stats_engine_cells.gds $(SLICE_GDS) flow/stats_engine/merge_gds.py
 	$(PYTHON_EXE) flow/stats_engine/merge_gds.py $< $(SLICE_GDS) $@
 
-$(TOP_DIR)/final/stats_engine.png: $(TOP_DIR)/final/stats_engine.odb flow/stats_engine/picture.tcl
+$(TOP_DIR)/final/stats_engine.png: $(TOP_DIR)/final/stats_engine.odb flow/stats_engine/picture.tcl flow/lib/picture_view.tcl
 	$(call top_picture,$(TOP_DIR)/final/stats_engine.def,$@)
+
+$(TOP_DIR)/global_route/congestion.png: $(TOP_DIR)/route/stats_engine.odb flow/lib/congestion_picture.tcl flow/lib/picture_view.tcl
+	$(call congestion_picture,$(TOP_DIR)/global_route/stats_engine.def,$@)
+
+# Placement, routed and congestion pictures of both levels, for the run records
+.PHONY: pictures
+pictures: $(SLICE_DIR)/place/stats_slice.png $(SLICE_DIR)/finish/stats_slice.png $(SLICE_DIR)/clock/congestion.png \
+	$(TOP_DIR)/place/stats_engine.png $(TOP_DIR)/final/stats_engine.png $(TOP_DIR)/global_route/congestion.png
 
 .PHONY: clock-top route-top finish-top gds-top
 clock-top: $(TOP_DIR)/clock/stats_engine.odb

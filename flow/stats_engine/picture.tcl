@@ -10,9 +10,18 @@ read_lef $platform_dir/lef/fakeram7_256x32.lef
 read_lef build/stats_slice/abstract/stats_slice.lef
 read_def $::env(PICTURE_DEF)
 
-# Wiring and the supply mesh would hide the cells.
-set hidden {}
-foreach layer {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9} {
-  lappend hidden -display_option [list Layers/$layer false]
+source flow/lib/picture_view.tcl
+
+# Units in the order of the data flow, with the gui colour of each
+set units {
+  "port stages"     cyan      {{^g_pipe\[\d\]\.u_port\.} {^g_pipe\[\d\]\.u_spine\.}}
+  "profile lookups" yellow    {{^g_pipe\[\d\]\.u_lookup\.} {^u_profile_access\.} {^u_profile_sweep\.}}
+  "crossbar"        orange    {{^g_pipe\[\d\]\.u_route\.}}
+  "export merge"    magenta   {{^u_export_merge\.}}
+  "export FIFO"     pink      {{^u_export_fifo\.}}
+  "export output"   green     {{^u_export_output\.}}
+  "register port"   red       {{^u_csr\.}}
+  "command, epoch"  turquoise {{^u_command\.} {^u_epoch\.} {^u_core_reset\.} {^u_reg_reset\.}}
 }
-save_image -resolution 0.2 {*}$hidden $::env(PICTURE_FILE)
+
+save_layout_picture stats_engine $units
