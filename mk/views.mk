@@ -1,0 +1,54 @@
+# Hand-off views for chip integration, written from the finished databases alone
+
+VIEW_TOP_GDS := $(BUILD)/stats_engine/final/stats_engine.gds
+VIEW_RESTRICTED_LIST := $(LIB_DIR)/restricted_dont_use.txt
+
+# Inputs
+# The databases are read and never rebuilt from here, so they are no prerequisites of
+# make's own. A stamp for each group holds the digest of its files and changes only
+# with their content.
+VIEW_INPUTS_slice := $(VIEW_SLICE_DB)
+VIEW_INPUTS_top := $(VIEW_TOP_DB) $(foreach corner,$(VIEW_CORNERS),$(VIEW_SLICE_VIEWS)/stats_slice_$(corner).lib)
+VIEW_INPUTS_gds := $(VIEW_TOP_GDS)
+VIEW_INPUTS_restricted := $(VIEW_RESTRICTED_LIST)
+
+$(VIEWS_DIR)/inputs/%.sha: FORCE
+	@for file in $(VIEW_INPUTS_$*); do test -s $$file || { \
+		echo "views: $$file is missing. The views are written from the finished databases alone, so finish the layout first."; exit 1; }; done
+	$(call content_stamp,$@,$(VIEW_INPUTS_$*),"$(TOP_LAYOUT_TOOL)")
+
+# Copies
+$(VIEWS_DIR)/stats_engine.gds: $(VIEWS_DIR)/inputs/gds.sha
+	cp $(VIEW_TOP_GDS) $@
+
+$(VIEWS_DIR)/restricted_dont_use.txt: $(VIEWS_DIR)/inputs/restricted.sha
+	cp $(VIEW_RESTRICTED_LIST) $@
+
+$(VIEWS_DIR)/restricted_cells.tcl: flow/restricted_cells.tcl
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# Views
+VIEW_FILES := stats_engine.gds stats_engine.lef \
+	$(foreach corner,$(VIEW_CORNERS),stats_engine_$(corner).lib) \
+	stats_engine.v stats_engine_supplies.v stats_slice.v stats_slice_supplies.v \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),stats_engine_$(mode)_$(corner).sdc)) \
+	stats_engine.spef stats_slice.spef \
+	restricted_cells.tcl restricted_dont_use.txt \
+	stats_engine_scan.def stats_slice_scan.def stats_engine_scan.txt stats_slice_scan.txt
+
+# The manifest is written on every call, so that it names the checkout at hand.
+$(VIEWS_DIR)/MANIFEST.txt: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) flow/views/manifest.tcl FORCE
+	@tclsh flow/views/manifest.tcl $(VIEWS_DIR) "$(VIEW_FILES)" "$(foreach group,slice top gds restricted,$(VIEW_INPUTS_$(group)))" > $@.new
+	@mv $@.new $@
+	@echo "views: $@"
+
+.PHONY: views views-readback
+views: $(VIEWS_DIR)/MANIFEST.txt
+	@cd $(VIEWS_DIR) && ls -l $(VIEW_FILES) MANIFEST.txt | awk '{ printf "  %12s  %s\n", $$5, $$9 }'
+
+# Read-back of every view by the tool that uses it, into one short log
+views-readback: views $(VIEWS_READBACK_RESULTS)
+	@cat $(VIEWS_READBACK_RESULTS) > $(VIEWS_READBACK)/readback.log
+	@cat $(VIEWS_READBACK)/readback.log
+	@! grep -q 'FAIL' $(VIEWS_READBACK)/readback.log
