@@ -112,12 +112,51 @@ if {$view eq "lef"} {
     return $kept
   }
 
+  # A pin wire that runs on past the band meets the grown shapes end to end, and the top
+  # then reads the pin's inner end as a line end with an obstruction in its keep-out (six
+  # Lef58EolKeepOut markers on M4 in sign-off at the 131.60 um outline). Each such end
+  # gets a notch in the grown shapes, 54 nm deep (the M4 keep-out reaches 48 nm) and
+  # 25 nm wider than the wire on each side. The notch stays the slice's own wire, and no
+  # other net fits into it beside the pin's end.
+  proc notched {lines notches} {
+    set kept ""
+    foreach line [split [string trimright $lines \n] \n] {
+      if {![regexp {^(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> indent x1 y1 x2 y2]} { error "unexpected OBS line: $line" }
+      set pieces [list [list $x1 $y1 $x2 $y2]]
+      foreach notch $notches {
+        lassign $notch nx1 ny1 nx2 ny2
+        set next {}
+        foreach piece $pieces {
+          lassign $piece px1 py1 px2 py2
+          if {$px1 >= $nx2 || $px2 <= $nx1 || $py1 >= $ny2 || $py2 <= $ny1} {
+            lappend next $piece
+            continue
+          }
+          if {$py1 < $ny1} { lappend next [list $px1 $py1 $px2 $ny1] }
+          if {$py2 > $ny2} { lappend next [list $px1 $ny2 $px2 $py2] }
+          set cy1 [expr {max($py1, $ny1)}]
+          set cy2 [expr {min($py2, $ny2)}]
+          if {$px1 < $nx1} { lappend next [list $px1 $cy1 $nx1 $cy2] }
+          if {$px2 > $nx2} { lappend next [list $nx2 $cy1 $px2 $cy2] }
+        }
+        set pieces $next
+      }
+      foreach piece $pieces {
+        lassign $piece px1 py1 px2 py2
+        append kept [format "%sRECT %.4f %.4f %.4f %.4f ;\n" $indent $px1 $py1 $px2 $py2]
+      }
+    }
+    return $kept
+  }
+
   set obs ""
   set pin_edge_shapes 0
   set pin_extensions {}
+  set pin_end_notches 0
   dict for {layer lines} [dict remove $grown M6] {
     set inside [clip_rects $lines inside]
     set edge ""
+    set notches {}
     if {[regexp {^[MV][1-5]$} $layer] && [dict exists $drawn $layer]} {
       foreach line [split [clip_rects [dict get $drawn $layer] edge] \n] {
         if {$line eq ""} continue
@@ -126,6 +165,9 @@ if {$view eq "lef"} {
         if {$within} continue
         if {[llength $names] == 1} {
           dict lappend pin_extensions [lindex $names 0] $layer "        RECT $x1 $y1 $x2 $y2 ;"
+          if {abs($x1 - $band_start) < 0.001 && [string match M* $layer]} {
+            lappend notches [list [expr {$band_start - 0.054}] [expr {$y1 - 0.025}] $band_start [expr {$y2 + 0.025}]]
+          }
           continue
         }
         append edge "$line\n"
@@ -133,6 +175,10 @@ if {$view eq "lef"} {
       }
     } else {
       set inside $lines
+    }
+    if {[llength $notches] > 0 && $inside ne ""} {
+      set inside [notched $inside $notches]
+      incr pin_end_notches [llength $notches]
     }
     if {"$inside$edge" ne ""} { append obs "    LAYER $layer ;\n$inside$edge" }
   }
@@ -160,7 +206,7 @@ if {$view eq "lef"} {
   puts -nonewline $channel $text
   close $channel
   file delete $out_dir/grown.lef $out_dir/drawn.lef
-  puts "abstract: [regexp -all {RECT} $m6_shapes] M6 shapes ($track_strips over the slice's own tracks), $pin_edge_shapes drawn shapes at the pin edge and [expr {[llength [concat {*}[dict values $pin_extensions]]] / 2}] pin wires joined to their pins from $source_stage"
+  puts "abstract: [regexp -all {RECT} $m6_shapes] M6 shapes ($track_strips over the slice's own tracks), $pin_edge_shapes drawn shapes at the pin edge, [expr {[llength [concat {*}[dict values $pin_extensions]]] / 2}] pin wires joined to their pins and $pin_end_notches pin ends notched from $source_stage"
 } elseif {$view in {slow typical fast}} {
   # One corner a session: with several loaded every view gets the slow clock to output.
   set corner [dict get {slow SS typical TT fast FF} $view]
