@@ -27,6 +27,8 @@ sim: $(BENCH_RTL) $(BENCH_TB) $(BENCH_MODELS)
 
 # Each deliberate bug in tests/cases is a patch on a copy of the RTL whose second line
 # names the run that must fail on it ("fails: RUN"). One thread each, for make -j.
+# Poppy ends a run with a failed RTL assertion with exit 1 after the bench has printed its
+# verdict, so the exit status counts as well as the last line.
 BENCH_FAULTS := $(sort $(wildcard tests/cases/bench_*.patch))
 
 .PHONY: sim-faults
@@ -40,7 +42,8 @@ $(SIM_DIR)/faults/%.caught: tests/cases/%.patch $(BENCH_RTL) $(BENCH_TB) $(BENCH
 	if [ -z "$$run" ]; then echo "FAIL: $< names no run"; exit 1; fi; \
 	poppy sim $(POPPY_FLAGS:--threads $(SIM_THREADS)=--threads 1) $(BENCH_MODELS) $(addprefix $(SIM_DIR)/faults/$*/,$(BENCH_RTL)) $(BENCH_TB) \
 		+test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(SIM_DIR)/faults/$*/$$run.log 2>&1; \
-	if grep -v ' warning: ' $(SIM_DIR)/faults/$*/$$run.log | tail -1 | grep -qx 'BENCH PASS'; then \
+	status=$$?; \
+	if [ $$status -eq 0 ] && grep -v ' warning: ' $(SIM_DIR)/faults/$*/$$run.log | tail -1 | grep -qx 'BENCH PASS'; then \
 		echo "FAIL: run $$run passes with $<"; exit 1; fi; \
 	echo "caught $* in $$run: $$(grep -v ' warning: ' $(SIM_DIR)/faults/$*/$$run.log | grep -m1 'ERROR: ' | sed 's/.*ERROR: [^ ]* //' | cut -c1-150)"; \
 	touch $@
