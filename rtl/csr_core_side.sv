@@ -164,4 +164,25 @@ module csr_core_side (
   assign close_valid = core_state == CORE_ACK && !req_sync;
   assign close_delivered = cross_delivered;
 
+  // Withdrawn request check
+  // core_state and the request synchronizer have no reset, so from a random start they
+  // can show CORE_BUSY with no request. The check is armed only once the core reset has
+  // been seen, because that reset moves CORE_BUSY to CORE_CAUGHT.
+  logic check_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      check_armed <= 1'b1;
+    end
+  end
+
+  // The register side withdraws a request only during a core reset, long before the sweep
+  // ends, so it can never fall while the register file is running the access.
+  always_ff @(posedge core_clk) begin
+    if (check_armed) begin
+      assert (!(core_state == CORE_BUSY && !req_sync))
+        else $error("csr_core_side: request withdrawn while the access was running");
+    end
+  end
+
 endmodule
