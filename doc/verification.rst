@@ -14,7 +14,7 @@ Runs
 ----
 
 Every run is one entry of the design description's plusargs. Together they simulate in
-about 18 s in Verilator, of which the two reset runs take 4 s and 6 s, and they also pass
+about 17 s in Verilator, of which the two reset runs take 4 s and 6 s, and they also pass
 in the team's four-state simulator.
 
 ==========================  =============================================================
@@ -24,10 +24,13 @@ Run                         What it checks
                             ``updates_per_cycle`` and ``ready_low_pct``; the power workload
 ``test=hammer``             all pipelines on one bank; ``hammer_updates_per_cycle`` over
                             2,000 cycles from the moment every queue of the bank is full
-``test=spacing``            same-counter pairs 1 to 9 slots apart with other entries between
+``test=spacing``            same-counter pairs 1 to 9 slots apart with other entries between;
+                            the exact count of every counter macro's reads
 ``test=ecc``                one counter hammered 1,000 cycles with no ECC event and
                             ``csr_irq`` low; injected errors counted once; two slices armed
-                            at once; errors in the frozen copy exported by the scanner
+                            at once; errors in the frozen copy exported by the scanner; a
+                            word with the all-ones syndrome in every bank, found by a read,
+                            an update and the scanner
 ``test=read_clear``         read and read-and-clear pairs against a same-counter stream
 ``test=saturate``           presets near both limits, saturation under concurrent reads
 ``test=export``             swap and export under long back-pressure, a swap during an
@@ -55,13 +58,57 @@ from the fifth ``reg_clk`` edge after ``reg_rst_n`` falls and must not rise in t
 edges after it rises, while the register side is still in reset, and no request raised
 during a core reset may be answered before the clear sweep has ended.
 
+The RTL holds one assertion, in ``csr_core_side``: the request must not fall while the
+core runs the access. The core side's state and its request synchronizer have no reset,
+so a random start can show a running access with no request. The assertion is therefore
+armed by a flag that starts at zero and is set by the first edge with the core reset low,
+which also moves a running access to the caught state. Synthesis removes the flag, since
+only the assertion reads it. Without the flag, every run fails from the random start of
+seed 5, one of the three that gate simulation uses, at the first ``core_clk`` edge: the
+core side starts busy with the synchronizer low. The slice's gate runs keep the register
+port as RTL, so they met it too. With the flag, every run passes on the RTL in Verilator
+from seeds 4 to 6, from all ones and from zero (gate simulation was not run again), and
+the patch ``bench_withdraw_running``, whose register side withdraws a dropped request
+before the answer, is caught by the assertion alone.
+
+Memory access
+-------------
+
+The counter macros' model (``macros/fakeregfile_128x64.v``) counts the read enables of
+every instance and can flip bits of a stored word. This lets the testbench reach the
+memories without naming anything inside the design. Each counter macro is found by the
+generate names in its instance path, which synthesis keeps.
+
+An operation reads its macro unless it is a preset or an operation on the same counter
+and copy was granted in one of the five cycles before it, in which case it takes the
+forwarded value. The scan reads every entry of the frozen copy once. Since the order of grants is
+free, the testbench counts the reads only where it can predict them exactly:
+
+- At every swap made after 200 quiet cycles with no swap or export pending, each macro
+  of the frozen copy must be read 128 times by the last record, and the active copy not
+  at all.
+- In ``test=spacing`` each bank first takes updates from one pipeline only. An update
+  then reaches S2 a fixed number of cycles after its port took it, so the forward hits
+  follow from the cycles at which the ports took the updates. Each macro's count must
+  equal the updates without a hit, and the unused banks and the frozen copy read nothing.
+- In ``test=ecc`` a preset reads no macro and a counter read exactly one.
+
+The ECC run also flips data bit 35 and check bits 5 and 6 of a stored word. Bit 35 has
+the column ``7'b0011111`` in the Hsiao matrix (``rtl/secded_pkg.sv``), so the three flips
+give the syndrome ``7'b1111111``. It has odd weight but matches no column, so the word is
+uncorrectable. In the active copy of every bank, a read of such a word must return zero,
+increment ``ECC_UNCORRECTABLE``, log the counter in ``ECC_LAST`` and set ``IRQ_STATUS``
+bit 0, and an update must restart the counter from its own increment. In the copy that
+the next swap freezes, the record must carry zero counts and the uncorrectable flag
+alone.
+
 Results
 -------
 
-The figures are from the testbench at commit e7f8167, which added the reset cases R13
-to R15 of the *Design review*, and from the sign-off command's function checks on both
-levels with that testbench (``build/signoff_i5_top`` and ``build/signoff_i5_slice``).
-The RTL is the same as at commit 4f2d646.
+The figures are from the sign-off command's function checks (design, bench, coverage
+and mutants) on both levels, run on the RTL of commit edbf577 with the withdrawn-request
+assertion restored, and with the testbench that counts macro reads and plants the
+all-ones syndrome.
 
 ===============================  =========================  ===========================
 Item                             Figure                     Bar
@@ -71,9 +118,9 @@ Worst port's ready low           0.0% of cycles             under 2%
 Updates a cycle, one bank        1.000                      at least 0.998
 Line and branch coverage, top    99.6% and 99.2%            90%
 Line and branch coverage, slice  100% and 100%              90%
-Mutants caught, top              28 of 30, 19 of 20         85% and 70%
-Mutants caught, slice            27 of 30, 19 of 20         85% and 70%
-Deliberate RTL bugs caught       23 of 23                   every one
+Mutants caught, top              29 of 30, 19 of 20         85% and 70%
+Mutants caught, slice            30 of 30, 20 of 20         85% and 70%
+Deliberate RTL bugs caught       27 of 27                   every one
 ===============================  =========================  ===========================
 
 The deliberate bugs are the patches ``tests/cases/bench_*.patch``, and ``make sim-faults``
@@ -81,7 +128,11 @@ replays them. Six of the nine added with the reset cases passed every run before
 cases were written: a held answer shown again inside the register side's reset, the
 staging register cleared by a register reset, the snapshot or the staging register kept
 through a core reset, a caught access run again after the sweep, and a caught access
-whose ``csr_error`` goes to the next request.
+whose ``csr_error`` goes to the next request. Of the four added with the memory checks,
+``bench_withdraw_running`` is caught by the RTL assertion alone, since every check of the
+testbench passes on it. The other three (``bench_read_enable_high``,
+``bench_scan_read_both_depths`` and ``bench_syndrome_full_corrected``) do to every
+instance what the surviving mutants of the earlier runs did to one.
 
 Weaknesses of the reset tests
 -----------------------------
@@ -102,20 +153,27 @@ Weaknesses of the reset tests
 Surviving mutants
 -----------------
 
-Seven mutants survive the testbench. A test was sought for each, and none of them can
-change what is seen at the engine's ports.
+Two mutants survive the testbench, both at the top and both in the reload of the credit
+counters (``queue_credits.sv`` line 39, ``!rst_n || load``). Mutant 13 drops ``load``
+(pipeline 3), so the counters reload only in reset, and mutant 102 drops ``!rst_n``
+(pipeline 0), so they reload only while ``core_ready`` is low. A test was sought for
+both, and neither can change what is seen at the engine's ports. All reset copies come
+from one register, so the route's T4 register and the slices' queues enter and leave
+reset on the same edge as the counters, and ``core_ready`` falls one edge after the
+reset and rises after the sweep. Mutant 102 misses the reload at the first reset edge
+only, and in the cycle before the next edge reloads, T4 has just been cleared, so no
+credit is spent. In the sweep that mutant 13 leaves out, the ports are closed and the
+queues are empty, so no credit is spent or returned. The counters therefore hold the
+design's values whenever a credit is next used.
 
-- Two in the credit counters' reload (``queue_credits``): every reset copy comes from one
-  register, so the counters and the slices leave reset on the same edge, and no credit can
-  be spent while the reload is active.
-- Two that only add macro reads (a read enable stuck high in the counter macro wrapper, and
-  the scan term of ``counter_memory``): only enabled reads are ever selected.
-- One in the scanner's decoder (``syndrome_full`` stuck low): it matters only for an
-  all-ones syndrome, which the injection (data bit 0, or bits 0 and 1) and the clear sweep
-  cannot produce.
-- Two in the slice's ``scan_done`` output: the top leaves that output unconnected, since it
-  counts the records at its output stage instead. Its logic therefore serves no function in
-  this engine and is a weakness of the slice's interface, kept because the RTL is frozen.
+The other five of the earlier seven are gone. The two in the slice's ``scan_done`` output
+went with the output (commit edbf577). The memory checks catch the rest: the read
+enable stuck high in the counter macro wrapper (``test=read_clear``, 1,066 reads of one
+macro in an export that needs 128), the scan term of ``counter_memory`` that lets the
+scan read both macros of a copy (``test=hammer``, 256 reads where 128 are needed), and
+``syndrome_full`` stuck low in the scanner's decoder (``test=ecc``, a planted word
+exported with the corrected flag beside the uncorrectable one). The runs named are the
+first of the sign-off command's runs that failed.
 
 The project's own checks
 ------------------------

@@ -172,6 +172,18 @@ module stats_engine_tb;
   bit [3:0] ready_low_seen;
   bit core_resetting;
   bit core_closed;
+  int accepted_index;
+  longint unsigned last_accept_cycle;
+
+  // Updates that reached a counter, with the cycle they were taken in
+  typedef struct {
+    int pipe;
+    int index;
+    longint unsigned at;
+  } accept_record_t;
+
+  bit tracing_accepts;
+  accept_record_t accept_trace[$];
 
   function automatic bit next_update(int pipe, output update_t update);
     int size;
@@ -208,9 +220,13 @@ module stats_engine_tb;
       if (upd_valid[pipe] && upd_ready[pipe] === 1'b1) begin
         // updates taken before the reset reaches the port are lost with it
         if (!core_resetting || core_closed) begin
-          void'(model.accept(pipe, current[pipe], $realtime));
+          accepted_index = model.accept(pipe, current[pipe], $realtime);
+          if (tracing_accepts && accepted_index >= 0) begin
+            accept_trace.push_back('{pipe: pipe, index: accepted_index, at: cycle});
+          end
         end
         accepted_total[pipe]++;
+        last_accept_cycle = cycle;
         holding[pipe] = 1'b0;
       end
       if (measuring && upd_ready[pipe] !== 1'b1) begin
@@ -774,6 +790,195 @@ module stats_engine_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------
+  // Counter macros
+
+  // The macro model counts every read enable and can flip bits of a stored word. Each
+  // counter macro is found by the generate names in its instance path, which synthesis keeps.
+  int counter_macro [SLICES][2][2][2];
+  longint unsigned reads_mark [SLICES][2][2][2];
+
+  // Data bit 35 has column 7'b0011111 and check bits 5 and 6 add 7'b1100000, so this triple
+  // upset gives the all-ones syndrome. It has odd weight and matches no column.
+  localparam logic [63:0] ALL_ONES_SYNDROME = 64'h6000_0008_0000_0000;
+
+  // First digit after key in an instance path, or -1
+  function automatic int name_digit(string path, string key);
+    for (int at = 0; at + key.len() <= path.len(); at++) begin
+      if (path.substr(at, at + key.len() - 1) == key) begin
+        for (int next = at + key.len(); next < path.len(); next++) begin
+          if (path[next] >= 8'h30 && path[next] <= 8'h39) begin
+            return int'(path[next]) - 48;
+          end
+        end
+        return -1;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void map_counter_macros();
+    string path;
+    int found;
+    int slice;
+    int bank;
+    int copy;
+    int deep;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int b = 0; b < 2; b++) begin
+        for (int c = 0; c < 2; c++) begin
+          for (int d = 0; d < 2; d++) begin
+            counter_macro[s][b][c][d] = -1;
+          end
+        end
+      end
+    end
+    found = 0;
+    for (int number = 0; number < fakeregfile_128x64_probe::names.size(); number++) begin
+      path = fakeregfile_128x64_probe::names[number];
+      slice = name_digit(path, "u_slice");
+      bank = name_digit(path, "g_bank");
+      copy = name_digit(path, "g_copy");
+      deep = name_digit(path, "g_deep");
+      // the export FIFO's macros are of the same kind
+      if (slice < 0 && copy < 0) begin
+        continue;
+      end
+      if (slice < 0 || slice >= SLICES || bank < 0 || bank > 1 || copy < 0 || copy > 1 || deep < 0 || deep > 1 ||
+          counter_macro[slice][bank][copy][deep] >= 0) begin
+        fail($sformatf("counter macro %s not understood", path));
+      end else begin
+        counter_macro[slice][bank][copy][deep] = number;
+        found++;
+      end
+    end
+    if (found != SLICES * 8) begin
+      fail($sformatf("%0d of %0d counter macros found by their instance paths", found, SLICES * 8));
+    end
+  endfunction
+
+  function automatic longint unsigned macro_reads(int slice, int bank, int copy, int deep);
+    int number;
+    number = counter_macro[slice][bank][copy][deep];
+    return (number < 0) ? 0 : fakeregfile_128x64_probe::reads[number];
+  endfunction
+
+  function automatic void mark_reads();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int copy = 0; copy < 2; copy++) begin
+          for (int deep = 0; deep < 2; deep++) begin
+            reads_mark[slice][bank][copy][deep] = macro_reads(slice, bank, copy, deep);
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic longint unsigned reads_since(int slice, int bank, int copy, int deep);
+    return macro_reads(slice, bank, copy, deep) - reads_mark[slice][bank][copy][deep];
+  endfunction
+
+  // Copy that counter operations use: copy A (g_copy[0]) with epoch 0 after a core reset,
+  // alternating with every swap
+  task automatic active_copy(output int copy);
+    logic [31:0] control;
+    csr_read_ok(EPOCH_CTRL, control);
+    if (control[1:0] != 2'b00) begin
+      fail($sformatf("EPOCH_CTRL %h: a swap or export is still going on", control));
+    end
+    copy = int'(control[2]);
+  endtask
+
+  // Upset of a stored counter word, applied at the next clock edge. The counter must be
+  // quiet, or a write of the same word would replace it.
+  task automatic flip_counter_word(int index, int copy, logic [63:0] mask);
+    int entry;
+    entry = index / 8;
+    fakeregfile_128x64_probe::flip_address = entry % 128;
+    fakeregfile_128x64_probe::flip_mask = mask;
+    fakeregfile_128x64_probe::flip_instance = counter_macro[index % SLICES][(index / SLICES) % 2][copy][entry / 128];
+    wait_cycles(2);
+    if (fakeregfile_128x64_probe::flip_instance != -1) begin
+      fail($sformatf("word of counter %0d in copy %0d was not flipped", index, copy));
+      fakeregfile_128x64_probe::flip_instance = -1;
+    end
+  endtask
+
+  // A quiet export reads every entry of the frozen copy exactly once, 128 from each macro,
+  // and nothing from the active copy
+  function automatic void check_scan_reads(string what, int frozen);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int deep = 0; deep < 2; deep++) begin
+          if (reads_since(slice, bank, frozen, deep) != ENTRIES / 2) begin
+            fail($sformatf("%s: macro %0d of slice %0d bank %0d copy %0d read %0d times in the export, expected %0d", what,
+                           deep, slice, bank, frozen, reads_since(slice, bank, frozen, deep), ENTRIES / 2));
+          end
+          if (reads_since(slice, bank, 1 - frozen, deep) != 0) begin
+            fail($sformatf("%s: macro %0d of slice %0d bank %0d copy %0d read %0d times with no operation", what, deep,
+                           slice, bank, 1 - frozen, reads_since(slice, bank, 1 - frozen, deep)));
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Exact while each bank takes updates from one pipeline alone, since every update then
+  // reaches S2 a fixed number of cycles after its port took it. An update reads the macro
+  // unless an update of the same counter was taken in one of the five cycles before it.
+  function automatic void check_forward_reads(string what, int copy);
+    int feeder [SLICES][2];
+    longint unsigned expected [SLICES][2][2];
+    accept_record_t update;
+    int slice;
+    int bank;
+    bit hit;
+    for (slice = 0; slice < SLICES; slice++) begin
+      for (bank = 0; bank < 2; bank++) begin
+        feeder[slice][bank] = -1;
+        expected[slice][bank][0] = 0;
+        expected[slice][bank][1] = 0;
+      end
+    end
+    for (int number = 0; number < accept_trace.size(); number++) begin
+      update = accept_trace[number];
+      slice = update.index % SLICES;
+      bank = (update.index / SLICES) % 2;
+      if (feeder[slice][bank] < 0) begin
+        feeder[slice][bank] = update.pipe;
+      end else if (feeder[slice][bank] != update.pipe) begin
+        fail($sformatf("%s: slice %0d bank %0d fed by pipelines %0d and %0d, so its reads are not known", what, slice,
+                       bank, feeder[slice][bank], update.pipe));
+        return;
+      end
+      hit = 1'b0;
+      for (int earlier = number - 1; earlier >= 0 && update.at - accept_trace[earlier].at <= 5; earlier--) begin
+        if (accept_trace[earlier].index == update.index) begin
+          hit = 1'b1;
+        end
+      end
+      if (!hit) begin
+        expected[slice][bank][update.index / 8 / 128]++;
+      end
+    end
+    for (slice = 0; slice < SLICES; slice++) begin
+      for (bank = 0; bank < 2; bank++) begin
+        for (int deep = 0; deep < 2; deep++) begin
+          if (reads_since(slice, bank, copy, deep) != expected[slice][bank][deep]) begin
+            fail($sformatf("%s: macro %0d of slice %0d bank %0d read %0d times, expected %0d for %0d updates", what, deep,
+                           slice, bank, reads_since(slice, bank, copy, deep), expected[slice][bank][deep],
+                           accept_trace.size()));
+          end
+          if (reads_since(slice, bank, 1 - copy, deep) != 0) begin
+            fail($sformatf("%s: macro %0d of slice %0d bank %0d in the frozen copy read %0d times", what, deep, slice,
+                           bank, reads_since(slice, bank, 1 - copy, deep)));
+          end
+        end
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------------------
   // Traffic set-ups
 
   // Every port gets ids mapped to random bases with all classes on, so the updates spread
@@ -804,10 +1009,22 @@ module stats_engine_tb;
 
   task automatic swap_and_check(string name);
     int target;
+    logic [31:0] control;
+    bit quiet;
+    // macro reads are counted only where nothing but the scan can read
+    quiet = sources_idle() && cycle - last_accept_cycle > QUIET_CYCLES;
+    if (quiet) begin
+      csr_read_ok(EPOCH_CTRL, control);
+      quiet = control[1:0] == 2'b00;
+      mark_reads();
+    end
     target = exports_done + 1;
     expected_exports.push_back(model.swap(name));
     csr_write_ok(EPOCH_CTRL, 32'h1);
     wait_exports(target, 40000);
+    if (quiet) begin
+      check_scan_reads(name, int'(control[2]));
+    end
   endtask
 
   function automatic void print_figure(string name, real value);
@@ -931,6 +1148,7 @@ module stats_engine_tb;
     update_t lists[PIPES][$];
     update_t order[$];
     int first;
+    int copy;
     // one port per bank, same-counter pairs at every distance
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       lists[pipe].delete();
@@ -939,6 +1157,10 @@ module stats_engine_tb;
         lists[pipe].push_back(make_update(id, 0));
       end
     end
+    active_copy(copy);
+    mark_reads();
+    accept_trace.delete();
+    tracing_accepts = 1'b1;
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       order.delete();
       for (int round = 0; round < 6; round++) begin
@@ -954,6 +1176,8 @@ module stats_engine_tb;
       start_source(pipe, order, order.size() * 4, 1'b0, 100);
     end
     quiesce();
+    tracing_accepts = 1'b0;
+    check_forward_reads("pairs at distance 1 to 9", copy);
     swap_and_check("pairs at distance 1 to 9, one port per bank");
     // all ports in one bank on three counters, random distances
     setup_bank(2, 0, 3, 200, 0, lists);
@@ -1003,6 +1227,11 @@ module stats_engine_tb;
     int single_index;
     int scanned[$];
     bit scanned_double[$];
+    int planted[$];
+    int copy;
+    int slice;
+    int bank;
+    int deep;
     epoch_snapshot snapshot;
     csr_write_ok(IRQ_ENABLE, 32'h7);
     // one counter updated in every cycle by all four pipelines
@@ -1119,6 +1348,50 @@ module stats_engine_tb;
       csr_expect(ECC_LAST, {1'b1, 1'b0, 19'h0, 11'(single_index)}, 32'hFFFF_FFFF, "single error read last");
     end
     csr_write_ok(IRQ_STATUS, 32'h7);
+    // a triple upset with the all-ones syndrome in every bank, found by a register read;
+    // the preset reads no macro and the read exactly one
+    csr_write_ok(ECC_CORRECTED, 32'h0);
+    csr_write_ok(ECC_UNCORRECTABLE, 32'h0);
+    csr_write_ok(ECC_LAST, 32'h0);
+    active_copy(copy);
+    for (int bank_id = 0; bank_id < SLICES * 2; bank_id++) begin
+      slice = bank_id % SLICES;
+      bank = bank_id / SLICES;
+      victim = counter_index(slice, bank, (bank_id % 2 == 0) ? 30 + bank_id : 160 + bank_id);
+      deep = victim / 8 / 128;
+      mark_reads();
+      counter_preset(victim, 1000 + bank_id, 64'h0001_0000 + bank_id);
+      wait_cycles(20);
+      if (reads_since(slice, bank, copy, deep) != 0) begin
+        fail($sformatf("preset of counter %0d read its macro %0d times", victim, reads_since(slice, bank, copy, deep)));
+      end
+      flip_counter_word(victim, copy, ALL_ONES_SYNDROME);
+      counter_expect(victim, 0, 0, "read of a word with the all-ones syndrome");
+      if (reads_since(slice, bank, copy, deep) != 1) begin
+        fail($sformatf("read of counter %0d read its macro %0d times", victim, reads_since(slice, bank, copy, deep)));
+      end
+      model.set_counter(victim, 0, 0);
+      csr_expect(ECC_UNCORRECTABLE, 32'(bank_id + 1), 32'hFFFF_FFFF, "all-ones syndrome counted as uncorrectable");
+      csr_expect(ECC_LAST, {1'b1, 1'b1, 19'h0, 11'(victim)}, 32'hFFFF_FFFF, "all-ones syndrome logged");
+      counter_expect(victim, 0, 0, "counter written back clean after the all-ones syndrome");
+    end
+    csr_expect(ECC_UNCORRECTABLE, 32'(SLICES * 2), 32'hFFFF_FFFF, "each all-ones syndrome counted once");
+    csr_expect(ECC_CORRECTED, 32'h0, 32'hFFFF_FFFF, "all-ones syndrome is not corrected");
+    csr_expect(IRQ_STATUS, 32'h1, 32'hFFFF_FFFF, "uncorrectable error interrupt from the all-ones syndrome");
+    // the same upset under an update restarts the counter from the update
+    victim = counter_index(0, 0, 90);
+    program_profile(0, 80, victim, 8'h01);
+    one.delete();
+    one.push_back(make_update(80, 0));
+    start_source(0, one, 2, 1'b0, 100);
+    quiesce();
+    flip_counter_word(victim, copy, ALL_ONES_SYNDROME);
+    model.set_counter(victim, 0, 0);
+    start_source(0, one, 1, 1'b0, 100);
+    quiesce();
+    counter_expect_model(victim, "update of a word with the all-ones syndrome");
+    csr_expect(ECC_UNCORRECTABLE, 32'(SLICES * 2 + 1), 32'hFFFF_FFFF, "all-ones syndrome found by an update");
+    csr_write_ok(IRQ_STATUS, 32'h7);
     // errors found by the scanner only flag the record, also in slice 0, whose scan
     // decoders the slice's own sign-off judges
     csr_write_ok(ECC_CORRECTED, 32'h0);
@@ -1137,6 +1410,17 @@ module stats_engine_tb;
       quiesce();
       csr_expect(ECC_INJECT, 32'h0, 32'h8000_0000, "injection stored before the swap");
     end
+    // and the all-ones syndrome in every bank of the copy about to be frozen
+    for (int bank_id = 0; bank_id < SLICES * 2; bank_id++) begin
+      victim = counter_index(bank_id % SLICES, bank_id / SLICES, (bank_id % 2 == 0) ? 210 + bank_id : 20 + bank_id);
+      planted.push_back(victim);
+      counter_preset(victim, 500 + bank_id, 64'h0002_0000 + bank_id);
+    end
+    wait_cycles(20);
+    active_copy(copy);
+    foreach (planted[item]) begin
+      flip_counter_word(planted[item], copy, ALL_ONES_SYNDROME);
+    end
     snapshot = model.swap("scanner finds injected errors");
     for (int item = 0; item < scanned.size(); item++) begin
       if (scanned_double[item]) begin
@@ -1146,6 +1430,11 @@ module stats_engine_tb;
       end else begin
         snapshot.corrected[scanned[item]] = 1'b1;
       end
+    end
+    foreach (planted[item]) begin
+      snapshot.uncorrectable[planted[item]] = 1'b1;
+      snapshot.packets[planted[item]] = 0;
+      snapshot.bytes[planted[item]] = 0;
     end
     expected_exports.push_back(snapshot);
     csr_write_ok(EPOCH_CTRL, 32'h1);
@@ -2660,8 +2949,11 @@ module stats_engine_tb;
     end
     random = new(seed);
     model = new();
+    tracing_accepts = 1'b0;
+    last_accept_cycle = 0;
     reset_export_tracking();
     power_on();
+    map_counter_macros();
     case (test_name)
       "workload": run_workload();
       "hammer": run_hammer();
