@@ -11,7 +11,8 @@ was changed before any RTL was written. The last column names the testbench run
 that run has no record yet, the column says so. R13 to R15 were raised later
 against the plan and worked through directed tests on the RTL, which found each
 case already handled. Their fix column gives the rule that handles it, now
-stated in the specification.
+stated in the specification. R16 to R19 come from a later review of the built
+design, its tests and its pictures.
 
 .. list-table::
    :header-rows: 1
@@ -202,6 +203,62 @@ stated in the specification.
        power-up. Bad inputs ``bench_caught_rerun``,
        ``bench_caught_keeps_error``, ``bench_req_low_in_reset`` and
        ``bench_take_in_sweep``.
+   * - R16
+     - The slice drives ``scan_done`` when its scanner packs the last entry,
+       but the top leaves the output open and counts an epoch's records at its
+       output stage. The output's register and compare serve no function, and
+       two mutants in them can never be seen at the engine's ports.
+     - low
+     - The output and its logic are removed from the slice (an RTL change after
+       freeze). The slice's port list, constraints, abstract and the top's
+       instances follow.
+     - The slice's and the top's sign-off runs at the RTL-freeze outline
+       (design, equivalence and the mutant count), *Closure at the RTL-freeze
+       outline*.
+   * - R17
+     - From a random start ``csr_core_side`` can come up in ``CORE_BUSY`` with
+       its request synchronizer low. The withdrawn-request assertion had no
+       reset term and fired at the first ``core_clk`` edge, before the reset
+       acted, so it was dropped, and a request withdrawn while the register
+       file runs the access was then checked by nothing: a bad input that
+       withdraws it passes every bench check.
+     - medium
+     - The assertion is restored and armed by a flag that is set at the first
+       edge with ``core_rst_n`` low, the edge that also moves ``CORE_BUSY`` to
+       ``CORE_CAUGHT``. Synthesis removes the flag (an RTL change after
+       freeze).
+     - Every run from random starts (seeds 4 to 6) and from all ones, and the
+       slice's gate simulation (24 of 24). Bad input
+       ``bench_withdraw_running``, caught in ``+test=reg_reset``.
+   * - R18
+     - Five mutants survived that change nothing that the bench looked at. With
+       ``syndrome_full`` stuck low an all-ones syndrome (a triple upset) is
+       taken as corrected, but the injection cannot produce one. A read enable
+       stuck high in the counter macro wrapper, or a scan read of both depths of
+       a copy, only adds unused macro reads.
+     - low
+     - None in the RTL. ``+test=ecc`` plants data bit 35 and check bits 5 and 6
+       in a word of every bank through the counter macro model, and the read,
+       the next update and the export must treat it as uncorrectable. The model
+       counts its read enables, and the bench checks them against the reads
+       the operations need (128 per frozen macro and none on the active copy at
+       a quiet swap, none for a forwarding hit or a preset).
+     - ``+test=ecc``, ``+test=spacing``, ``+test=hammer`` and
+       ``+test=read_clear``. Bad inputs ``bench_syndrome_full_corrected``,
+       ``bench_read_enable_high`` and ``bench_scan_read_both_depths``. The two
+       credit-reload mutants stay listed (Verification, Surviving mutants).
+   * - R19
+     - The layout pictures draw the supply straps and pin markers over
+       everything, so the placement cannot be seen, and a reader cannot tell
+       whether the floorplan follows the data flow.
+     - low
+     - The placement pictures hide the supply mesh and routing, outline and
+       name the macros, and colour the standard cells by unit (input queues,
+       arbiters, bank pipelines, scanner and packer in the slice, port stages,
+       profile lookups, crossbar, export and register port at the top). Each
+       level also gets a routed picture and a global-route congestion map
+       (``make pictures``).
+     - The pictures of *Closure at the RTL-freeze outline* and the README.
 
 The review also worked through these cases without finding a fault: the
 forwarding window and its read-during-write edge, the credit round trip for
