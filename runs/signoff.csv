@@ -1,24 +1,24 @@
 name,figure,value
-stats_engine,bench_cycles,19133
+stats_engine,bench_cycles,19208
 stats_engine,bench_hammer_updates_per_cycle,1
 stats_engine,bench_ready_low_pct,0
 stats_engine,bench_updates_per_cycle,4
 stats_engine,bench_workload_end_ns,17002.2
 stats_engine,bench_workload_start_ns,5578.24
-stats_engine,cell_area_um2,2301.77
+stats_engine,cell_area_um2,2334.21
 stats_engine,core_area_um2,60477.7
 stats_engine,die_area_um2,61054.2
 stats_engine,excepted_endpoints,356
 stats_engine,exceptions,14
-stats_engine,hold_slack_ns,0.005985
+stats_engine,hold_slack_ns,0.010449
 stats_engine,max_delays_ns,10.952
 stats_engine,period_ns,0.952
-stats_engine,power_mw,331.536
-stats_engine,setup_slack_ns,0.05062
+stats_engine,power_mw,331.757
+stats_engine,setup_slack_ns,0.070006
 stats_engine,synth_cells,11731
 stats_engine,timed_endpoints,16510
-stats_engine,wire_length_um,250049
-stats_slice,bench_cycles,19133
+stats_engine,wire_length_um,251272
+stats_slice,bench_cycles,19208
 stats_slice,bench_hammer_updates_per_cycle,1
 stats_slice,bench_ready_low_pct,0
 stats_slice,bench_updates_per_cycle,4
@@ -31,7 +31,7 @@ stats_slice,excepted_endpoints,0
 stats_slice,exceptions,2
 stats_slice,hold_slack_ns,0.010207
 stats_slice,period_ns,0.952
-stats_slice,power_mw,73.0206
+stats_slice,power_mw,73.0127
 stats_slice,setup_slack_ns,0.071309
 stats_slice,synth_cells,13359
 stats_slice,timed_endpoints,20694
