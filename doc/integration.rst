@@ -5,9 +5,9 @@ Statistics engine integration notes
 The statistics engine (``stats_engine``) is one of four identical engines on
 the chip, each serving one group of four packet pipelines. It is delivered as
 a hard block that contains its four hardened slices (``stats_slice``). The
-outline is 343.296 x 171.648 um, exactly 2:1, as placed in the *Trial netlist at
-placement, both levels* run record. Port behaviour is in the *Statistics engine
-interface*.
+outline is 349.44 x 174.72 um, exactly 2:1 (61,054 um2), built in the *Closure
+at the RTL-freeze outline* run record. Port behaviour is in the *Statistics
+engine interface*.
 
 Clocks
 ======
@@ -33,8 +33,33 @@ Clocks
 The two clocks are asynchronous to each other, and the block needs no phase
 relation between them. The block has no generated or divided clock. Every
 port is timed on one of these two clocks, so the chip logic on the other side
-of a port must run on the same clock, balanced to the block's clock pin. The
-block's Liberty views give its internal clock latency to the port registers.
+of a port must run on the same clock, balanced to the block's clock pin.
+
+The block's own trees add this insertion delay from the clock pin to the port
+registers (the mean arrival, which the port budgets count from). The chip's
+tree should deliver the clock to the block's pin that much earlier than to the
+registers on the other side of each port. The Liberty views carry the same
+latency in their arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (0.63 V, 100 C)
+     - TT
+     - FF
+   * - ``core_clk``
+     - 403 ps
+     - 288 ps
+     - 223 ps
+   * - ``reg_clk``
+     - 201 ps
+     - 143 ps
+     - 111 ps
+
+Inside a slice the registers are clocked about 290 ps after the slice's clock
+pin at SS. The top's tree drives the slice pins early by that much, so the
+slices' registers and the top's are clocked together.
 
 Resets
 ======
@@ -165,6 +190,46 @@ right at the clock edge, and a receiver must accept an output that changes
 right after it. The hold uncertainty is 8 ps. ``scan_en``, ``scan_in`` and
 ``scan_out`` are timed only in shift mode.
 
+The Liberty views give the same ports relative to the block's clock pin, with
+the block's insertion delay inside. These are the worst bits of each group at
+20 ps of input slew and 10 fF of load (``make views``, on the signed-off
+databases). A negative setup means that the data may arrive after the edge at
+the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS (ps)
+     - Hold at SS / FF (ps)
+     - Clock to output at SS / FF (ps)
+   * - ``upd*_valid``, ``upd*_id``, ``upd*_class``, ``upd*_length``
+     - -27.7
+     - 301.9 / 165.7
+     -
+   * - ``upd*_ready``
+     -
+     -
+     - 725.3 / 330.6
+   * - ``exp_tready``
+     - -46.4
+     - 305.5 / 153.8
+     -
+   * - ``exp_tvalid``, ``exp_tdata``, ``exp_tlast``
+     -
+     -
+     - 711.0 / 278.9
+   * - ``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata``
+     - 301.7
+     - 131.1 / 76.8
+     -
+   * - ``csr_ack``, ``csr_rdata``, ``csr_error``, ``csr_irq``
+     -
+     -
+     - 585.9 / 228.4
+
+The clock-to-output column gives the latest output at SS and the earliest at FF.
+
 Power
 =====
 
@@ -181,17 +246,51 @@ cells draw it, instead of loading the middle and the ends of each strap.
 The static IR drop limit is 2% of the supply per rail, split between the levels
 because their drops add: 1% inside each slice, measured from its M5 pins, and
 1% in the top from the block's pins to the slice pins. The chip's own drop to
-the block's pins comes on top of these 2%. For the analysis each 128 x 64
-macro counts 2.5 mW and each 256 x 32 macro 1.5 mW, 91 mW of macros in all.
+the block's pins comes on top of these 2%. Sign-off measured these drops in the
+functional workload at TT:
 
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - VDD
+     - VSS
+     - Worst point
+   * - Slice
+     - 0.37%
+     - 0.35%
+     - clock buffers between the bank channels
+   * - Top
+     - 0.68%
+     - 0.78%
+     - the export FIFO macros
+
+The top's figure assumes that the chip feeds the block through bumps over it:
+a site every 20 um along rows 42.912 um apart, the rails alternating along a row
+and staggered from row to row, each bump a 16 um pad over the block's M9 straps
+(``signoff/stats_engine_power.toml``, written by
+``flow/stats_engine/power_sources.py``). This is a requirement on the chip's
+grid. A chip that feeds the block more sparsely, or only from its edges, must
+rerun the top's analysis with its own feed points.
+
+The block draws 331.8 mW in the functional workload at TT (four updates a
+cycle, uniform indices), of which 326.5 mW is in the SRAM macros. The
+analysis takes each macro's power from its view in that workload, for example
+5.8 mW for each export FIFO macro, well above the specification's planning
+figure of 2.5 mW for a 128 x 64 macro. The macro views are typical only, so
+these figures are estimates. Power in scan shift was not measured.
 Routing over the block
 ======================
 
 The top of the block routes signals on M1 to M7, and M8 and M9 carry its
-supply mesh, so the chip routes no signal across the block. Inside, the top
-takes every third M6 track over each slice for the buses that cross it, at
-144 nm plus a multiple of 192 nm from the slice origin (400 tracks a slice). The
-slice abstract shows its real M6 shapes so that these tracks stay free. The
+supply mesh. The block's LEF covers every layer from M1 to M9 over the whole
+outline but for the pin shapes, so the chip routes no signal across the block.
+Its supply pins are the mesh straps on M8 and M9, and the chip's grid joins
+them there.
+
+Inside, the top takes every third M6 track over each slice for the buses that
+cross it, at 144 nm plus a multiple of 192 nm from the slice origin (400 tracks
+a slice), and the slice's grid ends on M5, so no strap covers them. The
 reservation matters to the chip team only if the slices are ever placed or
 repaired outside this block, for example in a chip-level ECO, which must then
 keep those tracks free and add no M6 strap over a slice.
@@ -201,60 +300,137 @@ Scan
 
 The block has full scan with 21 chains. ``scan_in[i]`` and ``scan_out[i]`` are
 the ends of chain ``i``. Chain 20 is on ``reg_clk`` and all others on
-``core_clk``. The assignment of chains to slices and the top is listed in the
-*Statistics engine specification*, section Scan and clock gating.
+``core_clk``. The lengths come from the routed netlists (``make views``, which
+also writes them as ScanDEF for a test tool):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+     - Contents
+   * - 0 to 15
+     - ``core_clk``
+     - 1,170 each
+     - chain ``i mod 4`` of slice ``i / 4``, entered from the top
+   * - 16 and 18
+     - ``core_clk``
+     - 853 each
+     - top flops, output inverted
+   * - 17 and 19
+     - ``core_clk``
+     - 854 each
+     - top flops
+   * - 20
+     - ``reg_clk``
+     - 105
+     - top flops of the register port, output inverted
+
+The kit's scan flops have only an inverted output, so a chain with an odd number of
+inversions delivers the shifted pattern inverted at ``scan_out``, as the table says.
 
 In shift mode both clocks run at 100 MHz and ``scan_en`` is high. Every clock
 gate is enabled by ``scan_en``, so every flop shifts. The reset pins have no
 effect during shift, because every reset inside is synchronous and the scan
 flops take their scan input while ``scan_en`` is high. ``scan_en`` must be low
 in functional mode. Only functional mode and scan shift are constrained, and no
-capture mode is defined. The chain lengths come from the layout.
+capture mode is defined.
 
 Hand-off views
 ==============
 
+``make views`` writes these from the signed-off databases into
+``build/views/``, with a manifest of every file and its checksum, and ``make
+views-readback`` reads each back with the tool that uses it (the *Hand-off
+views* run record).
+
 .. list-table::
    :header-rows: 1
-   :widths: 24 28 48
+   :widths: 30 22 48
 
    * - View
      - Level
      - Notes
    * - GDS
      - ``stats_engine``
-     - Merged, with the slices and macros in place
+     - Merged with the four slices and the cell layouts. The kit gives its SRAM
+       macros no layout, so they are empty cells.
    * - LEF abstract
      - ``stats_engine``
-     - Pins, supply pins on the M8 and M9 mesh, obstructions
+     - Signal pins on their edges and layers, supply pins on the M8 and M9
+       mesh, M1 to M9 covered elsewhere
    * - Liberty
      - ``stats_engine``
-     - One file per sign-off corner, SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+     - SS (0.63 V, 100 C) and FF for timing, TT for power, written from the
+       routed netlists and parasitics, functional mode only
    * - Netlists
      - ``stats_engine``, ``stats_slice``
-     - Routed, with scan, in Verilog
+     - Routed, with scan, in Verilog, with and without supply pins
    * - SDC
-     - both levels
-     - One file per mode, ``func`` and ``shift``
+     - ``stats_engine``
+     - Functional and shift mode, one file per corner, every value resolved
    * - SPEF
      - both levels
-     - One file per corner
+     - One extraction a level, which serves every corner, since the kit's
+       extraction rules hold one RC model
    * - Restricted list
      - both levels
      - The script that builds the list from the installed kit, and the list it
        wrote for this build
+   * - Scan chains
+     - both levels
+     - ScanDEF and a table of each chain's ends and length
 
 The counter, FIFO and profile macros have typical-only timing views in the kit.
-Paths through them in the block's Liberty carry a 10% derate and are
-estimates. The restricted list must be used as dont-use in any chip-level
+Paths through them carry a 10% derate, and the SS and FF Liberty views say in
+their headers that they are estimates. The Liberty arcs hold the constraints'
+5% derate in their setup and hold checks but not in their clock-to-output
+arcs, so a chip timer should derate cell delays by 5% late and early, as our
+constraints do. The restricted list must be used as dont-use in any chip-level
 repair or ECO near the block, so that no banned cell is added.
 
 Status
 ======
 
-The outline, the pin sides, the free reserved tracks and the slice's routed
-timing are measured in the run records in ``runs/``. The records of the top's
-clock tree and routing, and those of sign-off at both levels, are not written
-yet, so the block's timing, IR drop and chain lengths are not stated here. The
-README states whether the block is signed off. Until it is, the views are built
-from the best routed database.
+Both levels are signed off at the outline above, in release 1.0. The release runs
+(``signoff run --release``) of the slice and the top end SIGNOFF PASS, the
+project's own checks pass 11 of 11 on the same data, and ``make signoff`` rebuilt
+both levels from a clean checkout of the release commit (*Closure at the RTL-freeze
+outline*). The timing figures above are those of the release runs: setup +71.3 ps in
+the slice and +70.0 ps at the top at SS, hold +10.2 ps and +10.4 ps.
+
+Release 1.0
+-----------
+
+The release contains the RTL and testbench, the constraints of both modes, the
+layout scripts of both levels, the sign-off configurations, the project's own
+checks, and the documents. ``make signoff`` builds both levels from these to GDS,
+and ``make views`` writes the hand-off views listed above.
+
+Its known weaknesses:
+
+- The IR drop rests on assumed bump sites (section Power).
+- Every macro has typical-only timing and power views and no layout, so paths
+  through macros, the block's power and its IR drop are estimates, and the GDS
+  holds the macros as empty cells.
+- Two mutants survive the testbench, both in the reload of the credit counters
+  (``queue_credits``). No test can see them at the ports, since every reset copy
+  comes from one register (*Verification*, section Surviving mutants).
+- ``ECC_INJECT`` armed in two slices at once leaves both armed, which the
+  interface documents.
+- The DRC deck samples its windows, as listed below.
+- The block is about 80,300 placed standard cells and 65,136 logic cells over
+  both levels, against the requirements' estimate of about 105,000, since the
+  function needs no more at the largest queue depth allowed.
+
+What was not checked
+--------------------
+
+- The bump sites of the IR analysis are assumed (section Power), not taken from
+  a chip grid.
+- Sign-off's DRC deck runs on a sample of windows (126 of the top's 630), and
+  the markers in rules that stock blocks break too are not judged.
+- The SRAM macros have typical-only timing and power views, and no layout.
+- Scan shift power, a capture mode and test patterns were not produced.
+- No chip-level route was run against the LEF abstract.

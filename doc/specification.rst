@@ -520,6 +520,13 @@ scan outputs low apart from the slices' pass-through.
 
 A chain must not end on the first stage of a synchronizer.
 
+The functional constraints hold ``scan_en`` low by case analysis. The layout flow
+leaves it free, so that the shift paths get hold repair too, and it drops the
+enable's setup at 952 ps at the top (``set_false_path -setup -from scan_en``). The
+enable only changes in shift mode, where sign-off times its paths at 100 MHz, so the
+exception removes no check that the design needs. Sign-off reads the constraints
+with the case analysis and never sees the exception.
+
 Clock gates are instantiated only through the ``clock_gate`` wrapper
 (``ICGx2_ASAP7_75t_R``). They sit on wide registers that load rarely, such as
 queue storage. Every gate's test enable is driven by ``scan_en``, so every flop
@@ -573,7 +580,7 @@ Floorplan
 Outline
 -------
 
-The die is 343.296 x 171.648 um, exactly 2:1. Two slices stand west of a
+The die is 349.44 x 174.72 um, exactly 2:1. Two slices stand west of a
 vertical spine and two east of it, with a 9.984 um channel between the south and
 north slice of each pair. Strips 5.4 um wide along the west and east edges hold
 the port registers.
@@ -612,7 +619,7 @@ of 192 nm in y for the same reason.
 Slice
 -----
 
-The slice die is 128.52 x 76.8 um, and its core 127.44 x 75.6 um (280 rows).
+The slice die is 131.60 x 76.80 um, and its core 130.52 x 75.6 um (280 rows).
 The height is a whole number of 192 nm periods, so the slice has exactly 400
 reserved M6 tracks.
 
@@ -671,7 +678,8 @@ tracks. The M5 straps are the slice's supply pins. The pitch was halved from
 5.4 um after the slice's first sign-off IR analysis found 1.41% of drop at the
 counter macros, which were fed by one or two straps each. On the 2.7 um grid the
 same analysis gave 0.69%, and 0.36% (VDD) and 0.33% (VSS) once it was fed at the
-stacks of the top's present mesh (the slice's fourth sign-off run). The top's M8
+stacks of the top's mesh (the slice's fourth sign-off run), and 0.37% and 0.35%
+at the RTL-freeze outline (*Closure at the RTL-freeze outline*). The top's M8
 and M9 mesh reaches the slice straps by via stacks whose M6 and M7 landing pads
 stand on reserved tracks. Each strap's supply pin is written as pieces 1.08 um
 long that tile it, so that the top's IR analysis, which loads a hard block at the
@@ -709,32 +717,34 @@ that gave it, and the plan's estimate is kept beside it.
      - Run record
    * - Slice cells
      - about 23,000
-     - 13,401 synthesized, 4,681 of them registers (``QUEUE_DEPTH`` 16)
-     - *Trial netlist at placement, both levels*
+     - 13,359 synthesized, 4,680 of them registers (``QUEUE_DEPTH`` 16),
+       16,056 placed with scan, port buffers, the clock tree and repair
+     - *Closure at the RTL-freeze outline*, release runs
    * - Top cells
      - about 13,000
-     - 11,263 synthesized, 16,676 placed with scan, port buffers and repair
-     - *Trial netlist at placement, both levels*
+     - 11,731 synthesized, 16,076 placed with scan, port buffers, the clock
+       tree and repair
+     - *Closure at the RTL-freeze outline*, release runs
    * - Slice outline
      - 135 x 76 um
-     - 128.52 x 76.8 um
-     - *Trial netlist at placement, both levels*
+     - 131.60 x 76.80 um
+     - *Closure at the RTL-freeze outline*
    * - Slice utilization
      - 52%
-     - 51.4% placed, 53% routed
-     - *Trial netlist at placement, both levels*, *Slice routing: macro pin access*, run 4
+     - 50.3% placed, 51.9% routed
+     - *Closure at the RTL-freeze outline*
    * - Die
      - 332 x 166 um
-     - 343.296 x 171.648 um
-     - *Trial netlist at placement, both levels*
+     - 349.44 x 174.72 um
+     - *Closure at the RTL-freeze outline*
    * - Spine width
      - 52 um
-     - 70.056 um
-     - *Trial netlist at placement, both levels*
+     - 70.04 um
+     - *Closure at the RTL-freeze outline*
    * - Channel between slices
      - 10 um
      - 9.984 um
-     - *Trial netlist at placement, both levels*
+     - *Closure at the RTL-freeze outline*
    * - Free reserved M6 tracks a slice
      - about 370 of 396
      - 361 to 363 of 400
@@ -783,28 +793,29 @@ Slice area
      - Measured (um2)
    * - Standard cells with scan, taps, port buffers and repair
      - about 3,060
-     - 2,710
+     - 2,873 routed (2,817 of cells, 55 of taps)
    * - Eight counter macros, 8 x 8.36 x 33.6
      - 2,247
      - 2,247
    * - Total at placement
      - about 5,300
-     - 4,957
+     - 4,958
    * - Total routed
      -
-     - 5,131
+     - 5,120
 
-The measured figures come from the slice at placement and after routing
-(*Slice routing: macro pin access*, run 4). The plan priced 23,000 cells at about
-0.13 um2. The real slice has 13,401 synthesized cells, which take about 0.20 um2
-each once scan flops, taps, buffers and repair are added at placement.
+The measured figures come from the routed slice at the RTL-freeze outline
+(*Closure at the RTL-freeze outline*). The plan priced 23,000 cells at about
+0.13 um2. The real slice has 13,359 synthesized cells, which take about 0.21 um2
+each once scan flops, taps, buffers, the clock tree and repair are added.
 
-At 52% utilization the core needs 4,957 / 0.52, about 9,530 um2. Two macros
-stacked are 67.2 um high, and the core is 75.6 um high (280 rows of 0.27 um),
-so it must be at least 126 um wide. We took a core of 127.44 um, which gives
-51.4% at placement and 53% routed. With a 0.54 um margin on each side the slice
-die is 128.52 x 76.8 um. The slice was 110.16 um wide before ``QUEUE_DEPTH``
-went to 16.
+The first layout took a core of 127.44 um from the placed area (4,957 um2 at
+52% needs about 9,530 um2), which gave 51.4% at placement and 53.3% once the
+clock tree and hold repair were in. The outline frozen with the RTL counts the
+routed area instead (section RTL freeze). Two macros stacked are 67.2 um high
+and the core is 75.6 um high (280 rows of 0.27 um), so the core is 130.52 um
+wide, and with a 0.54 um margin on each side the slice die is 131.60 x 76.80 um.
+The routed slice there is 51.9% utilized, 50.3% at placement.
 
 Die and spine
 -------------
@@ -823,8 +834,8 @@ The width is then the sum of these:
 
    * - Item
      - Width (um)
-   * - Two slices, 2 x 128.52
-     - 257.04
+   * - Two slices, 2 x 131.60
+     - 263.20
    * - Spine
      - 70.0
    * - Two port strips, 2 x 5.4
@@ -834,18 +845,18 @@ The width is then the sum of these:
    * - Core inset, 2 x 0.54
      - 1.08
    * - Total
-     - 343.24
+     - 349.40
 
-Half of that, 171.62 um, is more than the 159.36 um that two slices need in
+Half of that, 174.70 um, is more than the 159.36 um that two slices need in
 height (2 x 76.8 um, a least channel of 1.92 um and 1.92 um at each edge). So
 the width sets the 2:1 die, and rounded up to whole 192 nm steps it is
-343.296 x 171.648 um. The spine comes out at 70.056 um. Of the 12.288 um of
+349.44 x 174.72 um (61,054 um2). The spine comes out at 70.04 um. Of the 15.36 um of
 spare height the channel between slices takes 9.984 um, the most that stays
 within 10 um on the 192 nm grid and well under the 12 um limit, and the north
 and south edges share the rest. The floorplan script reads every figure from
 the slice abstract, so the outline follows a new slice size.
 
-The spine holds the top's 16,676 placed cells (*Trial netlist at placement, both levels*).
+The spine holds the top's 16,076 routed cells and 6,044 taps (*Closure at the RTL-freeze outline*).
 
 S5 loop
 -------
@@ -856,8 +867,9 @@ the 5% late derate on cells and nets the loop's own delay may be up to about
 worst path arrived at 842.4 ps against 922 ps required (+38.1 ps), and the S5
 loop (``s5_select`` to ``s6_sum``) followed within a few picoseconds (*Trial
 netlist at placement*). The loop therefore uses nearly all of the period rather
-than two thirds of it. Routed and extracted, the slice meets setup with
-+53.6 ps at SS (*Slice routing: macro pin access*, run 4).
+than two thirds of it. Routed and extracted at the RTL-freeze outline, the
+slice meets setup with +71.3 ps at SS, on an S5 loop path (``s5_select`` to
+``s6_sum``) of bank 0 (*Closure at the RTL-freeze outline*, release runs).
 
 Macro read paths
 ----------------
@@ -968,8 +980,9 @@ For the IR drop analysis each 128 x 64 macro counts 2.5 mW and each 256 x 32
 macro 1.5 mW. A slice carries 8 x 2.5 = 20 mW of macros and the spine
 2 x 2.5 + 4 x 1.5 = 11 mW. Because the drops of the two levels add, the 2%
 limit per rail is split into 1% inside the slice, measured at its M5 pins, and
-1% at the top. The slice meets its share with 0.36% on the 2.7 um strap grid
-(see `Routing and power`_). In the sign-off's power analysis of the workload each
+1% at the top. The slice meets its share with 0.37% on the 2.7 um strap grid
+(see `Routing and power`_) and the top with 0.78% (*Closure at the RTL-freeze
+outline*, release runs). In the sign-off's power analysis of the workload each
 export FIFO macro draws 5.8 mW, since it is written and read at every export
 cycle, and this sets the drop at the top.
 
@@ -1072,6 +1085,13 @@ and the rows between them) that is 130.52 um of core width, so the slice die is
 5.4 um and the halos, so its width becomes 2 x 131.60 + 70 + 2 x 5.4 + 4 x 1.08 +
 2 x 0.54 = 349.4 um, and at 2:1 the top die is about 349.4 x 174.7 um (61,040 um2).
 
-The layout in this release is still the one built at 128.52 x 76.80 um for the slice
-(53.3%, inside the floorplan check's window of 49 to 55%) and 343.296 x 171.648 um for
-the top (58,926 um2). Moving to the derived outline is a floorplan change only.
+The layout is built at this outline. The routed slice is 51.9% utilized, and the
+floorplan check holds it to 52% within half a point. The top comes out at
+349.44 x 174.72 um (61,054 um2), under the limit of 61,660 um2 (*Closure at the
+RTL-freeze outline*).
+
+Two RTL changes were made after freeze, each for a finding of the design review. The
+slice's ``scan_done`` output and its register were removed, since the top never used
+them (R16, commit edbf577), and the register port's withdrawn-request assertion was
+restored with an arming flag that synthesis removes (R17, commit ca43794). Neither
+changes the function at the ports.

@@ -184,20 +184,20 @@ These measure what the sign-off command does not. Each is seen to fail on a bad 
 ==================  ===============================================  ==========================
 Check               What it holds                                    Result (final data)
 ==================  ===============================================  ==========================
-scan shift          a pattern through all 21 chains of the routed    pass, 22,243 scan flops
+scan shift          a pattern through all 21 chains of the routed    pass, 22,239 scan flops
                     netlists, slices included
 reset               no control output unknown after both resets      pass
                     and the sweep, in four states
-flat timing         both levels' netlists and parasitics linked,     func SS setup +36.6 ps,
-                    both modes at SS and FF                          func FF hold +6.9 ps
-slice utilization   52% target, floorplan check window 49 to 55%     51.4% at placement
+flat timing         both levels' netlists and parasitics linked,     func SS setup +56.7 ps,
+                    both modes at SS and FF                          func FF hold +10.5 ps
+slice utilization   52% within half a point, on the routed slice     51.9%
 channels            12 um at most between north and south slices     9.984 um
-SLVT share          28% at most at each level                        2.9% and 6.6%
+SLVT share          28% at most at each level                        2.9% and 2.2%
 banned cells        none in any netlist of either level              none
-M6 reservation      reserved tracks free over each slice, top        314 of 400 free on each
-                    wires only on them
-IR split            slice plus top drop at most 2% per rail          pass, 1.21% (0.36 + 0.84)
+M6 reservation      reserved tracks free over each slice, top        315 or 316 of 400 free on
+                    wires only on them                               each
+IR split            slice plus top drop at most 2% per rail          pass, 1.16% (0.37 + 0.78)
 ==================  ===============================================  ==========================
 
-The results in the last column are from ``make own-checks`` on the slice's fourth whole
-sign-off run and the top's third.
+The results in the last column are from ``make own-checks`` on the release runs of both
+levels at the RTL-freeze outline (commit 260c823).
