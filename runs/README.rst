@@ -226,6 +226,78 @@ Each record named in the first column holds the cause, the fix and the report li
      - \-
      - 0
      - \-
+   * - slice at 131.60 um, flow (outline_closure)
+     - 1aec8f5
+     - GDS
+     - +65.8
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 51.9%
+   * - top at 349.44 um, first global route (outline_closure)
+     - 1aec8f5, before the scan enable change
+     - global route, stopped
+     - -85.6
+     - -233
+     - +14.2
+     - 0
+     - \-
+     - \-
+   * - slice sign-off at 131.60 um, first run (outline_closure)
+     - 1aec8f5
+     - sign-off, FAIL (record)
+     - +71.3
+     - 0
+     - +10.2
+     - \-
+     - 0
+     - 51.9%
+   * - top sign-off at 349.44 um, first run (outline_closure)
+     - 1aec8f5
+     - sign-off, FAIL (routing, levels, record)
+     - +50.6
+     - 0
+     - +6.0
+     - \-
+     - 6 (sign-off's routing check)
+     - 61,054 um2 die
+   * - slice release run (outline_closure)
+     - 3ae7d26
+     - sign-off --release, PASS
+     - +71.3
+     - 0
+     - +10.2
+     - \-
+     - 0
+     - 51.9%
+   * - top release run 1 (outline_closure)
+     - 3ae7d26
+     - sign-off --release, FAIL (record)
+     - +70.0
+     - 0
+     - +10.4
+     - \-
+     - 0
+     - 61,054 um2 die
+   * - top release run 2 (outline_closure)
+     - 260c823
+     - sign-off --release, PASS
+     - +70.0
+     - 0
+     - +10.4
+     - \-
+     - 0
+     - 61,054 um2 die
+   * - make signoff from a clean checkout, both levels (outline_closure)
+     - 260c823
+     - sign-off, PASS (slice and top)
+     - +70.0 (top), +71.3 (slice)
+     - 0
+     - +10.4 (top), +10.2 (slice)
+     - \-
+     - 0
+     - \-
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of each level,
 which the sign-off command compares each new run with.
