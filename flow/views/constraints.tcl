@@ -1,5 +1,6 @@
 # Constraints of one mode at one corner as the timer holds them, with the port budgets'
-# reference registers resolved, so that they can be read without the sign-off helper
+# reference registers resolved, so that they read without the sign-off command's SDC
+# procedures
 
 source flow/views/corner.tcl
 set mode $::env(VIEW_MODE)
