@@ -11,6 +11,10 @@ on its own clock. This document gives what is seen at those ports, which is
 what the testbench checks. The reasons behind the design are in the *Statistics
 engine specification*.
 
+It describes release 1.1. Release 1.1 adds one interrupt cause, a dropped update
+(``IRQ_STATUS`` bit 3 and ``IRQ_ENABLE`` bit 3), and changes nothing else. In
+release 1.0 both bits read as zero and writes to them are ignored.
+
 Ports
 =====
 
@@ -447,11 +451,11 @@ zero and are ignored on writes.
      - ``IRQ_STATUS``
      - R/W1C
      - Bit 0 uncorrectable ECC error, bit 1 corrected ECC error, bit 2 epoch
-       export done. Writing 1 clears a bit.
+       export done, bit 3 update dropped. Writing 1 clears a bit.
    * - 0x3
      - ``IRQ_ENABLE``
      - R/W
-     - Bits [2:0] enable the matching status bits onto ``csr_irq``.
+     - Bits [3:0] enable the matching status bits onto ``csr_irq``.
    * - 0x4-0x7
      - ``DROP_COUNT0``-``DROP_COUNT3``
      - R, W clears
@@ -541,6 +545,18 @@ Interrupt
 sticky until written with 1. The level is formed in the core domain and reaches
 ``csr_irq`` within eight ``reg_clk`` cycles of the event or of the register
 write that changes it. ``csr_irq`` is low while the register domain is in reset.
+The core reset clears ``IRQ_STATUS`` and ``IRQ_ENABLE``, and a register domain
+reset leaves them.
+
+``IRQ_STATUS`` bit 3 is set by every dropped update of any pipeline, so that
+software learns of drops without polling the four drop counts. It is set in the
+same ``core_clk`` cycle in which the drop count of that pipeline counts the
+drop, and also when that count is already saturated. A write that clears a drop
+count leaves the bit. As for the other bits, a drop in the cycle of a
+write-1-to-clear wins, and the bit stays set. For example, after a core reset
+every profile word is zero, so the first update on any port is dropped and sets
+bit 3. Software that writes the profiles first and then writes ``0x8`` to
+``IRQ_STATUS`` sees the bit again only for a later drop.
 
 Export stream
 =============

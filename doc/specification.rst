@@ -1095,3 +1095,78 @@ slice's ``scan_done`` output and its register were removed, since the top never 
 them (R16, commit edbf577), and the register port's withdrawn-request assertion was
 restored with an arming flag that synthesis removes (R17, commit ca43794). Neither
 changes the function at the ports.
+
+Release 1.1
+===========
+
+Release 1.1 adds a dropped update to the interrupt (``IRQ_STATUS`` bit 3 and
+``IRQ_ENABLE`` bit 3, *Statistics engine interface*, section Interrupt). The change is
+made as a functional ECO on the signed-off top, so that the released RTL, testbench,
+constraints and layout scripts stay as they are and ``make`` still rebuilds release 1.0
+exactly.
+
+RTL change
+----------
+
+In ``core_regs`` the status, enable and set vectors of the interrupt grow from three
+bits to four, and bit 3 of the set vector is the OR of the four registered drop pulses
+(``drop_seen``), the same pulses that increment the drop counts. The status and enable
+reads return four bits. No port, no other register and nothing in the slice changes.
+The change is one patch in ``eco/``, with the testbench's directed tests, and ``make
+eco-source`` applies it to a copy of ``rtl/`` and ``tb/`` under ``build/eco/source``.
+
+Four registers get a new next-state function. Two are new and two take a wider cone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Change
+   * - ``u_csr.u_core_regs.irq_status[3]``
+     - New, set by any drop, cleared by a write of 1 to bit 3
+   * - ``u_csr.u_core_regs.irq_enable[3]``
+     - New, loaded by a write of ``IRQ_ENABLE``
+   * - ``u_csr.u_core_regs.irq``
+     - ORs in bit 3 of status and enable
+   * - ``u_csr.u_core_side.cross_rdata[3]``
+     - Takes the new bits on a read of ``IRQ_STATUS`` or ``IRQ_ENABLE``
+
+ECO plan
+--------
+
+No tool computes a functional patch, so we make it in steps on the released routed
+database of the top (``build/stats_engine/final``), in one layout session
+(``flow/stats_engine/eco_1_1.tcl``):
+
+1. Synthesize the patched RTL with the release's script and settings.
+2. In the new netlist, take the fan-in cone of each register in the table above, back
+   to register outputs, ports, slice pins and macro outputs
+   (``flow/stats_engine/eco_cones.py``). Registers keep their names between the
+   netlists, and gates and nets do not, so the cone's inputs are found in the database
+   by register, port or pin, and its gates come in under new names (``eco_cell_N``).
+3. Remove the fillers and start incremental global routing.
+4. Make the two new registers scan flops of the same cell as their bit-2 neighbours,
+   and take clock and scan enable from those neighbours, so that they sit on the same
+   leaf of the clock tree and the same branch of the scan enable tree.
+5. Connect each changed register's data input to its new cone and remove every gate
+   that then drives nothing.
+6. Place each new cell at the mean place of the cells it connects to, and legalize
+   with every other cell locked, so that nothing released moves.
+7. Link each new flop into the core chain of its nearest scan flop, just ahead of
+   it. The chain stays in place order and grows by one flop, and its inversion count
+   changes, so the chain tables are written again from the database.
+8. Remove the wires of every net whose pins changed, route those nets incrementally,
+   put the fillers back and connect their supplies.
+9. Report setup and hold at every pin of the four registers, and stop on a miss. The
+   new cones carry no repair, since the run gives them 296 ps of setup slack or more
+   and 10 ps of hold or more.
+
+The block has no spare cells, so the ECO changes the base layers as well as the metal.
+The slices are not touched. The ECO has its own sign-off configuration
+(``signoff/stats_engine_eco.toml``), with the top's locked limits and its own goals.
+Its frozen table compares the result with the released database and keeps ports, pin
+shapes and order, outline, placement, clock tree, logic and the supply layers M8 and
+M9. It excepts exactly the cells that the ECO changes, each with its reason: the two new
+registers and their clock tree sinks, the two registers with new cones, the two scan
+flops whose scan input now comes from a new flop, and the 13 gates of the old cones.
+Release 1.0 keeps its configurations.
