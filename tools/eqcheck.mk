@@ -7,14 +7,14 @@ EQ_SLICE_NETLIST ?= $(BUILD)/synth/stats_slice/synth.v
 
 # eqcheck refuses paths through a link and inputs in its own folder, so it runs in
 # the real folder with its inputs in in/. Only exit 0, a proof, passes.
-# $(call eq_run,DIR,TOP,RTL,NETLIST,HINTS,CLOCK)
+# $(call eq_run,DIR,TOP,RTL,NETLIST,HINTS,CLOCKS[,BLACKBOXES])
 define eq_run
 	@rm -rf $(1) && mkdir -p $(1)/in
-	@gatesyn ref --top $(2) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+	@gatesyn ref --top $(2) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) $(addprefix --blackbox ,$(7)) --remove-port scan_out \
 		--findings $(1)/in/ref.findings -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1 || { cat $(1)/ref.log; exit 1; }
 	@! grep -E '^(x|undriven|full_case|parallel_case|z) ' $(1)/in/ref.findings || echo "note: the reference holds values that the RTL leaves open"
 	@tclsh tools/eqcheck_job.tcl -template tools/eqcheck_job.yaml.in -netlist $(4) -out $(1) -top $(2) \
-		-budget $(EQ_BUDGET_S) -threads $(EQ_THREADS) -clock $(6) $(addprefix -hints ,$(5)) \
+		-budget $(EQ_BUDGET_S) -threads $(EQ_THREADS) $(addprefix -clock ,$(6)) $(addprefix -hints ,$(5)) \
 		$(addprefix -lib ,$(SS_LIBS) $(MACRO_LIBS)) -drop scan_out
 	@cd $$(realpath $(1)) && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 		grep -h 'Verdict' run.log || tail -5 run.log; echo "eqcheck exit $$status"; exit $$status; }
@@ -37,3 +37,10 @@ test-eq: eq-case-good
 	@$(MAKE) --no-print-directory eq-case-bad > $(EQ_DIR)/case_bad.log 2>&1; \
 	if grep -q '^eqcheck exit 1$$' $(EQ_DIR)/case_bad.log; then echo "ok: equivalence rejected tests/cases/eq_case_bad.v"; \
 	else cat $(EQ_DIR)/case_bad.log; echo "FAIL: no verdict of not equivalent on tests/cases/eq_case_bad.v"; exit 1; fi
+
+# The release 1.1 top after its ECO against the patched RTL, with the slices as black boxes
+EQ_ECO_NETLIST ?= $(BUILD)/eco/stats_engine/final/stats_engine.v
+
+.PHONY: eq-eco
+eq-eco: $(EQ_ECO_NETLIST) $(BUILD)/eco/source/applied
+	$(call eq_run,$(EQ_DIR)/stats_engine_eco,stats_engine,$(ECO_RTL),$(EQ_ECO_NETLIST),$(BUILD)/eco/synth/stats_engine/stages,core_clk reg_clk,stats_slice)

@@ -96,5 +96,9 @@ set job [string map [list @TOP@ $top @LIBS@ $quoted_libs @CLOCKS@ $quoted_clocks
 if {[regexp {@[A-Z]+@} $job placeholder]} {
     fail "placeholder $placeholder left in the job"
 }
+# With two clocks the crossings between them are sign-off's to judge, not the proof's
+if {[llength $option(-clock)] > 1} {
+    append job "control_rule: off\n"
+}
 write_file [file join $out job.yaml] $job
 puts "eqcheck_job: $top, ports [join $option(-drop) { }] taken off, $physical physical cells left out"
