@@ -48,6 +48,14 @@ step equivalence_self_test make --no-print-directory test-eq
 step function_slice function_run signoff/stats_slice.toml build/ci/function_slice
 step function_top function_run signoff/stats_engine.toml build/ci/function_top
 
+# Release 1.1: its testbench on the patched copy of the RTL
+eco_function_run() {
+  local FUNCTION_CHECKS=lock,design,bench
+  function_run signoff/stats_engine_eco.toml build/ci/function_eco
+}
+step eco_source make --no-print-directory eco-source
+step function_eco eco_function_run
+
 # Slice: synthesis through global placement, then equivalence of that netlist with the RTL
 step slice_global_place make --no-print-directory global-place-slice
 step slice_equivalence make --no-print-directory eq-slice EQ_SLICE_NETLIST=build/stats_slice/global_place/stats_slice.v

@@ -9,16 +9,30 @@ IR_TOTAL_MAX_PCT := 2.0
 # Data of the checks
 # By default the checks read the routed views that sign-off writes for each level.
 # CHECK_STAGE=place points them at the placed databases while the layout is brought up.
+# CHECK_TOP=eco points the top's checks at the release 1.1 ECO, beside the released slices.
 CHECK_STAGE ?= final
+CHECK_TOP ?= release
 PLACED_VIEWS := $(OWN_DIR)/place
 SLICE_CHECK_LEF = $(SLICE_VIEW_DIR)/stats_slice.lef
+ifeq ($(CHECK_TOP),release)
+TOP_REPORT := stats_engine
+TOP_FINAL_DEF = $(TOP_DIR)/final/stats_engine.def
+else ifeq ($(CHECK_TOP),eco)
+TOP_REPORT := stats_engine_eco
+TOP_FINAL_DEF = $(ECO_TOP)/final/stats_engine.def
+ifneq ($(CHECK_STAGE),final)
+$(error CHECK_TOP=eco needs CHECK_STAGE=final)
+endif
+else
+$(error CHECK_TOP must be release or eco)
+endif
 ifeq ($(CHECK_STAGE),final)
-CHECK_DATA ?= $(OWN_DIR)/final
+CHECK_DATA ?= $(OWN_DIR)/$(if $(filter eco,$(CHECK_TOP)),eco,final)
 SLICE_CHECK_NETLIST ?= $(SIGNOFF_DIR)/stats_slice/layout/final.v
-TOP_CHECK_NETLIST ?= $(SIGNOFF_DIR)/stats_engine/layout/final.v
-TOP_CHECK_DEF ?= $(TOP_DIR)/final/stats_engine.def
+TOP_CHECK_NETLIST ?= $(SIGNOFF_DIR)/$(TOP_REPORT)/layout/final.v
+TOP_CHECK_DEF ?= $(TOP_FINAL_DEF)
 slice_check_spef = $(SIGNOFF_DIR)/stats_slice/parasitics/$(1).spef
-top_check_spef = $(SIGNOFF_DIR)/stats_engine/parasitics/$(1).spef
+top_check_spef = $(SIGNOFF_DIR)/$(TOP_REPORT)/parasitics/$(1).spef
 else ifeq ($(CHECK_STAGE),place)
 CHECK_DATA ?= $(OWN_DIR)/place
 SLICE_CHECK_NETLIST ?= $(PLACED_VIEWS)/stats_slice.v
@@ -143,7 +157,7 @@ own-check-banned:
 # IR drop shared between the levels
 .PHONY: own-check-ir-split
 own-check-ir-split:
-	@tclsh checks/ir_split.tcl -max $(IR_TOTAL_MAX_PCT) $(SIGNOFF_DIR)/stats_slice/report.json $(SIGNOFF_DIR)/stats_engine/report.json
+	@tclsh checks/ir_split.tcl -max $(IR_TOTAL_MAX_PCT) $(SIGNOFF_DIR)/stats_slice/report.json $(SIGNOFF_DIR)/$(TOP_REPORT)/report.json
 
 # All own checks
 # Each runs on its own, into its own log, and every one is run whatever the others gave.
@@ -163,7 +177,7 @@ own-checks:
 		fi; \
 		grep -v '^make\|^$$' $(CHECK_DATA)/$$check.result | tail -n 24 | sed 's/^/      /'; \
 	done; \
-	echo "own checks on the $(CHECK_STAGE) data: $$passed passed, $$failed failed"; \
+	echo "own checks on the $(CHECK_STAGE) data$(if $(filter eco,$(CHECK_TOP)), of the release 1.1 top): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # The own checks on bad inputs
@@ -201,7 +215,7 @@ test-own-checks: $(SIM_CELL_MODELS)
 # The layout of each level to its GDS, and its ECOs. The top is built on the views of
 # the finished slice.
 SIGNOFF_BUILD_TARGETS ?= finish-slice slice-gds slice-abstract finish-top gds-top
-SIGNOFF_ECO_TARGETS ?=
+SIGNOFF_ECO_TARGETS ?= eco-top eco-gds
 SIGNOFF_BUILD_SETTINGS ?= SLICE_ABSTRACT_SOURCE=finish
 
 .PHONY: signoff
@@ -218,4 +232,5 @@ signoff:
 		case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1 ;; esac; \
 	done; \
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final || failed=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final CHECK_TOP=eco || failed=1; \
 	test $$failed -eq 0

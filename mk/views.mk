@@ -43,12 +43,38 @@ $(VIEWS_DIR)/MANIFEST.txt: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) flow/views/m
 	@mv $@.new $@
 	@echo "views: $@"
 
+# Release 1.1: the same set again from the ECO'd top, beside release 1.0's. Its slice
+# views equal release 1.0's, and so must its LEF, since the ECO moves no pin.
+VIEWS_WITH_ECO ?= 1
+VIEWS_ECO_SETTINGS = VIEWS_WITH_ECO=0 VIEWS_DIR=$(VIEWS_DIR)/release_1_1 \
+	VIEW_TOP_DB=$(ECO_TOP)/final/stats_engine.odb VIEW_TOP_GDS=$(ECO_TOP)/final/stats_engine.gds
+
+# $(call views_same_lef,LOG)
+define views_same_lef
+	@if cmp -s $(VIEWS_DIR)/stats_engine.lef $(VIEWS_DIR)/release_1_1/stats_engine.lef; then \
+		echo "pass  lef: release 1.1's stats_engine.lef equals release 1.0's, sha256 $$(sha256sum < $(VIEWS_DIR)/stats_engine.lef | cut -c1-16)"; \
+	else echo "FAIL  lef: release 1.1's stats_engine.lef differs from release 1.0's"; fi | tee $(1)
+endef
+
 .PHONY: views views-readback
 views: $(VIEWS_DIR)/MANIFEST.txt
 	@cd $(VIEWS_DIR) && ls -l $(VIEW_FILES) MANIFEST.txt | awk '{ printf "  %12s  %s\n", $$5, $$9 }'
+ifeq ($(VIEWS_WITH_ECO),1)
+	@echo "views of release 1.1 in $(VIEWS_DIR)/release_1_1"
+	@$(MAKE) --no-print-directory views $(VIEWS_ECO_SETTINGS)
+	@mkdir -p $(VIEWS_READBACK)
+	$(call views_same_lef,$(VIEWS_READBACK)/lef_release_1_1.txt)
+	@grep -q '^pass' $(VIEWS_READBACK)/lef_release_1_1.txt
+endif
 
 # Read-back of every view by the tool that uses it, into one short log
 views-readback: views $(VIEWS_READBACK_RESULTS)
 	@cat $(VIEWS_READBACK_RESULTS) > $(VIEWS_READBACK)/readback.log
 	@cat $(VIEWS_READBACK)/readback.log
 	@! grep -q 'FAIL' $(VIEWS_READBACK)/readback.log
+ifeq ($(VIEWS_WITH_ECO),1)
+	@echo "read-back of release 1.1"
+	@$(MAKE) --no-print-directory views-readback $(VIEWS_ECO_SETTINGS)
+	$(call views_same_lef,$(VIEWS_READBACK)/lef_release_1_1.txt)
+	@grep -q '^pass' $(VIEWS_READBACK)/lef_release_1_1.txt
+endif
