@@ -211,11 +211,17 @@ test-own-checks: $(SIM_CELL_MODELS)
 	$(call expect_miss,tclsh checks/ir_split.tcl -max $(IR_TOTAL_MAX_PCT) tests/cases/ir_report_slice.json tests/cases/ir_report_top_high.json,FAIL: every rail,IR drops that add to 2.3%)
 	$(call expect_miss,tclsh checks/ir_split.tcl -max $(IR_TOTAL_MAX_PCT) tests/cases/ir_report_slice.json tests/cases/ir_report_top_not_run.json,did not run,a report whose ir check did not run)
 
+# Release 1.0 rebuilt: its final databases must equal those of its release runs, whose
+# digests runs/release_1_0.sha256 keeps
+.PHONY: release-1-0-digests
+release-1-0-digests:
+	@sha256sum --check --strict runs/release_1_0.sha256
+
 # Every level from its sources to sign-off
 # The layout of each level to its GDS, and its ECOs. The top is built on the views of
 # the finished slice.
 SIGNOFF_BUILD_TARGETS ?= finish-slice slice-gds slice-abstract finish-top gds-top
-SIGNOFF_ECO_TARGETS ?= eco-top eco-gds
+SIGNOFF_ECO_TARGETS ?= release-1-0-digests eco-top eco-gds eq-eco
 SIGNOFF_BUILD_SETTINGS ?= SLICE_ABSTRACT_SOURCE=finish
 
 .PHONY: signoff
