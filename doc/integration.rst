@@ -320,7 +320,7 @@ also writes them as ScanDEF for a test tool):
      - top flops, output inverted
    * - 17 and 19
      - ``core_clk``
-     - 854 each
+     - 854 each (chain 19 856 in release 1.1)
      - top flops
    * - 20
      - ``reg_clk``
@@ -423,6 +423,29 @@ Its known weaknesses:
 - The block is about 80,300 placed standard cells and 65,136 logic cells over
   both levels, against the requirements' estimate of about 105,000, since the
   function needs no more at the largest queue depth allowed.
+
+Release 1.1
+-----------
+
+Release 1.1 adds a dropped update to the interrupt: ``IRQ_STATUS`` bit 3 is set
+by every dropped update, and ``IRQ_ENABLE`` bit 3 enables it onto ``csr_irq``
+(*Statistics engine interface*, section Interrupt). No port, pin, other register
+or field changes, and the slices are those of release 1.0. Software written for
+release 1.0 that writes ones to the unused bits of ``IRQ_ENABLE`` gets drop
+interrupts in release 1.1.
+
+The change was made as a functional ECO on the signed-off top, and the block has
+no spare cells, so it changes the base layers as well as the metal. It adds 92
+cells and removes 13 in the register block of the spine, and reroutes the nets
+whose pins changed. The two new flops are scan flops on chain 19, which grows
+from 854 to 856 flops and keeps its polarity.
+
+The chip must take these views of the top again from ``build/views/release_1_1``:
+GDS, netlists, SPEF, Liberty at each corner, SDC of each mode and corner, and
+the top's ScanDEF and chain table. The LEF abstract equals release 1.0's byte
+for byte, since the ECO moved no pin and the outline is unchanged, so the
+chip's floorplan and routing over the block stand. The slice's views are
+unchanged.
 
 What was not checked
 --------------------

@@ -553,10 +553,24 @@ software learns of drops without polling the four drop counts. It is set in the
 same ``core_clk`` cycle in which the drop count of that pipeline counts the
 drop, and also when that count is already saturated. A write that clears a drop
 count leaves the bit. As for the other bits, a drop in the cycle of a
-write-1-to-clear wins, and the bit stays set. For example, after a core reset
-every profile word is zero, so the first update on any port is dropped and sets
-bit 3. Software that writes the profiles first and then writes ``0x8`` to
+write-1-to-clear wins, and the bit stays set. Seen at the ports, a drop reaches
+its count a few cycles after its update is taken, and an update may wait in its
+pipeline behind others, so a drop of an update sent shortly before the clearing
+write may land before or after it. That order is free. Software that clears bit
+3 and must know of every drop reads the drop counts after the write's
+``csr_ack``.
+
+For example, after a core reset every profile word is zero, so the first update
+on any port is dropped and sets bit 3. Software that writes the profiles, waits
+until no update of the old profiles can be in flight, and then writes ``0x8`` to
 ``IRQ_STATUS`` sees the bit again only for a later drop.
+
+After a write that clears the last enabled cause, ``csr_irq`` can stay high for
+up to two ``reg_clk`` cycles after that write's ``csr_ack``, since the level and
+the acknowledge cross on separate synchronizers. Software that writes
+``0xFFFF_FFFF`` to ``IRQ_ENABLE`` also enables drop interrupts in release 1.1.
+It tells the releases apart by writing ``0x8`` to ``IRQ_ENABLE`` and reading it
+back (``0x8`` in release 1.1, zero in release 1.0).
 
 Export stream
 =============

@@ -63,3 +63,16 @@ $(ECO_TOP)/final/stats_engine.gds: $(ECO_TOP)/final/stats_engine_cells.gds $(SLI
 
 .PHONY: eco-gds
 eco-gds: $(ECO_TOP)/final/stats_engine.gds
+
+# Placement picture of the ECO'd top and a close view of its new cells
+$(ECO_TOP)/final/eco_place.png $(ECO_TOP)/final/eco_close.png &: $(ECO_TOP)/final/stats_engine.odb flow/stats_engine/eco_picture.tcl flow/lib/picture_view.tcl
+	@rm -f $(ECO_TOP)/final/eco_place.png $(ECO_TOP)/final/eco_close.png
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_TOP)/final/stats_engine.def PICTURE_VIEW=placement \
+		PICTURE_FILE=$(ECO_TOP)/final/eco_place.png PICTURE_CLOSE_FILE=$(ECO_TOP)/final/eco_close.png \
+		openroad -no_splash -exit flow/stats_engine/eco_picture.tcl > $(ECO_TOP)/final/eco_picture.log 2>&1 \
+		|| { tail -20 $(ECO_TOP)/final/eco_picture.log; exit 1; }
+	@test -s $(ECO_TOP)/final/eco_close.png || { echo "no picture written"; exit 1; }
+	@grep -h '^picture' $(ECO_TOP)/final/eco_picture.log
+
+.PHONY: eco-pictures
+eco-pictures: $(ECO_TOP)/final/eco_place.png $(ECO_TOP)/final/eco_close.png
