@@ -47,3 +47,27 @@ $(SIM_DIR)/faults/%.caught: tests/cases/%.patch $(BENCH_RTL) $(BENCH_TB) $(BENCH
 		echo "FAIL: run $$run passes with $<"; exit 1; fi; \
 	echo "caught $* in $$run: $$(grep -v ' warning: ' $(SIM_DIR)/faults/$*/$$run.log | grep -m1 'ERROR: ' | sed 's/.*ERROR: [^ ]* //' | cut -c1-150)"; \
 	touch $@
+
+# The release 1.1 bench on the patched copy, against each deliberate bug in the lines
+# that the ECO patch changes (tests/cases/eco_bench_*.patch, on the patched RTL)
+ECO_BENCH_JSON := designs/stats_engine_eco.json
+ECO_BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_BENCH_JSON)"))["files"]))')
+ECO_BENCH_TB := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_BENCH_JSON)"))["bench"]["files"]))')
+ECO_BENCH_FAULTS := $(sort $(wildcard tests/cases/eco_bench_*.patch))
+
+.PHONY: eco-sim-faults
+eco-sim-faults: $(ECO_BENCH_FAULTS:tests/cases/%.patch=$(SIM_DIR)/eco_faults/%.caught)
+
+$(SIM_DIR)/eco_faults/%.caught: tests/cases/%.patch $(BUILD)/eco/source/applied $(BENCH_MODELS)
+	@rm -rf $(SIM_DIR)/eco_faults/$* && mkdir -p $(SIM_DIR)/eco_faults/$*/build/eco/source
+	@cp -r $(BUILD)/eco/source/rtl $(SIM_DIR)/eco_faults/$*/build/eco/source/rtl
+	@patch -s -p1 -d $(SIM_DIR)/eco_faults/$*/build/eco/source < $<
+	@run=$$(sed -n 's/^fails: //p' $< | head -1); \
+	if [ -z "$$run" ]; then echo "FAIL: $< names no run"; exit 1; fi; \
+	poppy sim $(POPPY_FLAGS:--threads $(SIM_THREADS)=--threads 1) $(BENCH_MODELS) $(addprefix $(SIM_DIR)/eco_faults/$*/,$(ECO_BENCH_RTL)) $(ECO_BENCH_TB) \
+		+test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(SIM_DIR)/eco_faults/$*/$$run.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] && grep -v ' warning: ' $(SIM_DIR)/eco_faults/$*/$$run.log | tail -1 | grep -qx 'BENCH PASS'; then \
+		echo "FAIL: run $$run passes with $<"; exit 1; fi; \
+	echo "caught $* in $$run: $$(grep -v ' warning: ' $(SIM_DIR)/eco_faults/$*/$$run.log | grep -m1 'ERROR: ' | sed 's/.*ERROR: [^ ]* //' | cut -c1-150)"; \
+	touch $@
