@@ -12,7 +12,9 @@ that run has no record yet, the column says so. R13 to R15 were raised later
 against the plan and worked through directed tests on the RTL, which found each
 case already handled. Their fix column gives the rule that handles it, now
 stated in the specification. R16 to R19 come from a later review of the built
-design, its tests and its pictures.
+design, its tests and its pictures. R20 to R30 come from the review of release
+1.1, its interface text, its RTL patch and its ECO plan, before the ECO script was
+written.
 
 .. list-table::
    :header-rows: 1
@@ -259,6 +261,102 @@ design, its tests and its pictures.
        level also gets a routed picture and a global-route congestion map
        (``make pictures``).
      - The pictures of *Closure at the RTL-freeze outline* and the README.
+   * - R20
+     - The release 1.1 patch changed only the RTL. The release 1.0 bench on the
+       patched RTL reads ``IRQ_ENABLE`` as ``0xF`` where it expects ``0x7``, and
+       ``IRQ_STATUS`` with bit 3 set where it expects it clear, and nothing tests
+       bit 3, so every mutant of it would survive.
+     - high
+     - The patch carries the bench. The reference model keeps the update-dropped
+       bit, and every full read of ``IRQ_STATUS`` expects it. Directed tests for
+       bit 3 were added.
+     - ``+test=registers``, ``+test=core_reset``, ``+test=reg_reset`` and
+       ``+test=random +seed=7`` on the patched copy. Nine deliberate bugs in the
+       patch's lines (``tests/cases/eco_bench_*.patch``), all caught by
+       ``+test=registers`` (``make eco-sim-faults``).
+   * - R21
+     - "A drop in the cycle of a write-1-to-clear wins" names an inner cycle. At
+       the ports a dropped update can wait in its pipeline, so a drop sent just
+       before the clearing write may land on either side of it, and the text gave
+       the bench no rule to check.
+     - medium
+     - The interface states that order as free at the ports and tells software
+       to read the drop counts after the clearing write's ``csr_ack``. The bench
+       plans the drop against the write from the clocks it drives, at -2 to +2
+       core cycles, and checks the same timing against a ``DROP_COUNT`` clear,
+       whose rule is unchanged since release 1.0.
+     - ``+test=registers`` (15 timed cases); bad input
+       ``eco_bench_drop_clear_wins``.
+   * - R22
+     - The plan repairs slew, capacitance and hold, not setup, while
+       ``cross_rdata`` is one of the top's tightest functional paths.
+     - medium
+     - The ECO stage reports setup and hold at every pin of the four changed
+       registers and stops on a miss. The new cones left 296 ps of setup slack or
+       more, so no repair was needed.
+     - ``eco_registers.rpt`` of the ECO stage and the ECO's sign-off run (*Release
+       1.1 ECO*).
+   * - R23
+     - The plan ends at the routed database. ``make views`` and the project's
+       own checks still read release 1.0, so the chip would get release 1.0's
+       netlist, timing views and chain tables, and a chain whose length changes
+       would not match its ScanDEF.
+     - medium
+     - ``make views`` also writes release 1.1's views from the ECO'd top, and
+       ``make signoff`` runs the own checks again on it (``CHECK_TOP=eco``),
+       scan shift included. The integration notes give chain 19 at 856 flops.
+     - The ECO's own checks and views (*Release 1.1 ECO*).
+   * - R24
+     - The plan did not say where the new flops take their clock and scan
+       enable. Found as other cone inputs, the clock would be the root of
+       ``core_clk``, some 400 ps ahead of the leaves, and hold into ``irq`` and
+       ``cross_rdata[3]`` would miss by about that much.
+     - low
+     - Each new flop takes clock and scan enable from its bit-2 neighbour, on
+       the same clock leaf.
+     - ``eco_registers.rpt`` (hold 10.2 ps or more) and the sign-off run's
+       clocks check.
+   * - R25
+     - The plan placed the new cells before removing the fillers, while every
+       row of the released top is full.
+     - low
+     - The fillers go first, and come back after routing.
+     - The ECO stage.
+   * - R26
+     - The frozen table was not given. The comparison reports every removed
+       gate and the two new clock sinks, and logic and netlist cannot be kept.
+     - low
+     - The specification lists the kept kinds and the excepted cells, each with
+       its reason.
+     - The ECO's sign-off run, frozen check.
+   * - R27
+     - A drop-count clear and a drop in the same cycle: the outcome seemed
+       unstated.
+     - low
+     - None. The interface already gives it for every count (the count of that
+       cycle's events stays).
+     - ``+test=registers`` (the timed ``DROP_COUNT`` cases of R21).
+   * - R28
+     - After a clearing write, ``csr_irq`` can fall one or two ``reg_clk``
+       edges after ``csr_ack``, and the text did not say when to read it.
+     - low
+     - The interface gives the lag of up to two ``reg_clk`` cycles after
+       ``csr_ack``.
+     - ``+test=registers`` (``csr_irq`` within eight ``reg_clk`` cycles of each
+       write).
+   * - R29
+     - Release 1.0 software that writes ``0xFFFF_FFFF`` to ``IRQ_ENABLE`` gets
+       drop interrupts in release 1.1, from the first update after a core reset.
+     - low
+     - The interface and the integration notes say so, and tell how software
+       reads the release from ``IRQ_ENABLE`` bit 3.
+     - Document only.
+   * - R30
+     - That bit 3 is set also when the drop count is saturated cannot be
+       reached by the bench, which would need 2\ :sup:`32` drops.
+     - low
+     - None. The set term does not read the counts. The case stays untested.
+     - Not covered (*Verification*, release 1.1).
 
 The review also worked through these cases without finding a fault: the
 forwarding window and its read-during-write edge, the credit round trip for

@@ -656,7 +656,10 @@ when the register access starts may fall on either side, and the testbench
 must accept both. An update accepted at its port at least 200 ``core_clk``
 cycles before ``csr_req`` rises is always included. Once the ports are idle,
 every accepted update has reached its counter within 200 ``core_clk`` cycles.
-No increment is ever lost.
+No increment is ever lost. Updates of one port reach a counter in the order in
+which the port took them, while updates of different ports may reach it in
+either order, so a read-and-clear returns a prefix of each port's updates to
+that counter.
 
 .. list-table::
    :header-rows: 1

@@ -300,7 +300,16 @@ diff -ruN a/tb/stats_engine_tb.sv b/tb/stats_engine_tb.sv
      swap_and_check("copy written back clean by the scanner");
    endtask
  
-@@ -2246,6 +2420,15 @@
+@@ -2199,6 +2373,8 @@
+     spare = counter_index(1, 1, 34);
+     counter_preset(spare, 3, 300);
+     setup_uniform(8, lists);
++    // no uniform profile may reach the traced counter
++    watched = unreached_counter(watched, spare);
+     program_profile(0, 30, watched, 8'h01);
+     void'(model.trace(watched));
+     stream.push_back(make_update(30, 0));
+@@ -2246,6 +2422,15 @@
      quiesce();
      traced_final(watched, "stream counter after register resets");
      counter_expect_model(spare, "counter whose read-and-clear was refused");
@@ -316,7 +325,7 @@ diff -ruN a/tb/stats_engine_tb.sv b/tb/stats_engine_tb.sv
      swap_and_check("after register resets");
    endtask
  
-@@ -2651,6 +2834,20 @@
+@@ -2651,6 +2836,20 @@
      for (int pipe = 0; pipe < PIPES; pipe++) begin
        csr_expect(DROP_COUNT0 + 16'(pipe), 32'(model.drop_count[pipe]), 32'hFFFF_FFFF, "drops after a core reset");
      end
@@ -337,7 +346,7 @@ diff -ruN a/tb/stats_engine_tb.sv b/tb/stats_engine_tb.sv
      // counts from before a core reset never come back
      setup_uniform(8, lists);
      for (int pipe = 0; pipe < PIPES; pipe++) begin
-@@ -2698,6 +2895,7 @@
+@@ -2698,6 +2897,7 @@
      update_t list[$];
      int counter;
      int epoch;
@@ -345,7 +354,7 @@ diff -ruN a/tb/stats_engine_tb.sv b/tb/stats_engine_tb.sv
      // no snapshot since reset
      csr_expect_error(1'b0, bytes_address(5, 1'b0), 32'h0);
      csr_expect_error(1'b0, bytes_address(5, 1'b1), 32'h0);
-@@ -2711,7 +2909,7 @@
+@@ -2711,7 +2911,7 @@
      csr_write_ok(SCRATCH, 32'hFFFF_FFFF);
      csr_expect(SCRATCH, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "SCRATCH");
      csr_write_ok(IRQ_ENABLE, 32'hFFFF_FFFF);
@@ -354,7 +363,7 @@ diff -ruN a/tb/stats_engine_tb.sv b/tb/stats_engine_tb.sv
      csr_write_ok(IRQ_ENABLE, 32'h0);
      csr_write_ok(ECC_INJECT, 32'h0000_15A5);
      csr_expect(ECC_INJECT, 32'h0000_15A5, 32'h8000_17FF, "ECC_INJECT fields");
-@@ -2778,13 +2976,13 @@
+@@ -2778,13 +2978,13 @@
      // interrupts
      csr_write_ok(IRQ_ENABLE, 32'h4);
      swap_and_check("register run, first swap");
@@ -370,7 +379,7 @@ diff -ruN a/tb/stats_engine_tb.sv b/tb/stats_engine_tb.sv
      csr_write_ok(IRQ_ENABLE, 32'h3);
      repeat (8) @(posedge reg_clk);
      if (csr_irq !== 1'b0) begin
-@@ -2792,11 +2990,52 @@
+@@ -2792,11 +2992,52 @@
      end
      csr_write_ok(IRQ_ENABLE, 32'h4);
      csr_write_ok(IRQ_STATUS, 32'h4);
@@ -424,7 +433,7 @@ diff -ruN a/tb/stats_engine_tb.sv b/tb/stats_engine_tb.sv
      // ECC event registers clear on write
      csr_write_ok(ECC_INJECT, {1'b1, 20'h0, 11'(64 + 3)});
      list.delete();
-@@ -2882,6 +3121,8 @@
+@@ -2882,6 +3123,8 @@
          csr_expect(DROP_COUNT0 + 16'(pipe), 32'(model.drop_count[pipe]), 32'hFFFF_FFFF, "drops in the random run");
          traced_final(hot[pipe], "own counter of a port in the random run");
        end
@@ -436,7 +445,23 @@ diff -ruN a/tb/stats_engine_tb.sv b/tb/stats_engine_tb.sv
 diff -ruN a/tb/stats_ref_pkg.sv b/tb/stats_ref_pkg.sv
 --- a/tb/stats_ref_pkg.sv
 +++ b/tb/stats_ref_pkg.sv
-@@ -227,6 +227,7 @@
+@@ -109,6 +109,7 @@
+     realtime accepted_at[$];
+     int cut;
+     int settled;
++    int pipe;
+     longint unsigned base_packets;
+     longint unsigned base_bytes;
+ 
+@@ -117,6 +118,7 @@
+       prefix_bytes.push_back(0);
+       cut = 0;
+       settled = 0;
++      pipe = -1;
+       base_packets = 0;
+       base_bytes = 0;
+     endfunction
+@@ -227,6 +229,7 @@
      longint unsigned exported_bytes[COUNTERS];
      longint unsigned drop_count[PIPES];
      longint unsigned accepted[PIPES];
@@ -444,7 +469,7 @@ diff -ruN a/tb/stats_ref_pkg.sv b/tb/stats_ref_pkg.sv
      counter_trace traces[int];
  
      function new();
-@@ -241,6 +242,7 @@
+@@ -241,6 +244,7 @@
          drop_count[pipe] = 0;
          accepted[pipe] = 0;
        end
@@ -452,7 +477,7 @@ diff -ruN a/tb/stats_ref_pkg.sv b/tb/stats_ref_pkg.sv
        for (int index = 0; index < COUNTERS; index++) begin
          packets[index] = 0;
          bytes[index] = 0;
-@@ -272,6 +274,7 @@
+@@ -272,6 +276,7 @@
        index = lookup(pipe, update);
        if (index < 0) begin
          drop_count[pipe] = saturate(drop_count[pipe] + 1, EVENTS_MAX);
@@ -460,7 +485,22 @@ diff -ruN a/tb/stats_ref_pkg.sv b/tb/stats_ref_pkg.sv
          return index;
        end
        packets[index] = saturate(packets[index] + 1, PACKETS_MAX);
-@@ -293,6 +296,17 @@
+@@ -279,6 +284,14 @@
+       offered_packets[index] += 1;
+       offered_bytes[index] += longint'(update.length);
+       if (traces.exists(index)) begin
++        // Updates of two ports may reach the bank in either order, so the prefix check
++        // holds only for a counter fed by one port.
++        if (traces[index].pipe < 0) begin
++          traces[index].pipe = pipe;
++        end else if (traces[index].pipe != pipe && traces[index].pipe < PIPES) begin
++          fail($sformatf("traced counter %0d is fed by pipelines %0d and %0d", index, traces[index].pipe, pipe));
++          traces[index].pipe = PIPES;
++        end
+         traces[index].add(int'(update.length), now);
+       end
+       return index;
+@@ -293,6 +306,17 @@
        return traces[index];
      endfunction
  
