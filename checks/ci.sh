@@ -55,6 +55,7 @@ eco_function_run() {
 }
 step eco_source make --no-print-directory eco-source
 step function_eco eco_function_run
+step eco_faults make --no-print-directory eco-sim-faults
 
 # Slice: synthesis through global placement, then equivalence of that netlist with the RTL
 step slice_global_place make --no-print-directory global-place-slice

@@ -219,7 +219,8 @@ release-1-0-digests:
 
 # Every level from its sources to sign-off
 # The layout of each level to its GDS, and its ECOs. The top is built on the views of
-# the finished slice.
+# the finished slice. The slice is signed off first, since the others read its
+# report, and then the top and each ECO side by side.
 SIGNOFF_BUILD_TARGETS ?= finish-slice slice-gds slice-abstract finish-top gds-top
 SIGNOFF_ECO_TARGETS ?= release-1-0-digests eco-top eco-gds eq-eco
 SIGNOFF_BUILD_SETTINGS ?= SLICE_ABSTRACT_SOURCE=finish
@@ -231,9 +232,15 @@ signoff:
 		if [ -n "$$missing" ]; then echo "make signoff: no rule yet for:$$missing, so no level is built (SIGNOFF_BUILD_TARGETS)"; exit 1; fi
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_SETTINGS) $(SIGNOFF_BUILD_TARGETS) $(SIGNOFF_ECO_TARGETS)
 	@mkdir -p $(OWN_DIR)
-	@failed=0; for config in signoff/stats_slice.toml signoff/stats_engine.toml $(ECO_CONFIGS); do \
+	@failed=0; \
+	signoff run signoff/stats_slice.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)/stats_slice > $(OWN_DIR)/signoff_stats_slice.log 2>&1; \
+	for config in signoff/stats_engine.toml $(ECO_CONFIGS); do \
 		name=$$(basename $$config .toml); \
-		signoff run $$config -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)/$$name > $(OWN_DIR)/signoff_$$name.log 2>&1; \
+		signoff run $$config -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)/$$name > $(OWN_DIR)/signoff_$$name.log 2>&1 & \
+	done; \
+	wait; \
+	for config in signoff/stats_slice.toml signoff/stats_engine.toml $(ECO_CONFIGS); do \
+		name=$$(basename $$config .toml); \
 		verdict=$$(tail -n 1 $(OWN_DIR)/signoff_$$name.log); echo "$$name: $$verdict"; \
 		case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1 ;; esac; \
 	done; \

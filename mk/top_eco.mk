@@ -76,3 +76,6 @@ $(ECO_TOP)/final/eco_place.png $(ECO_TOP)/final/eco_close.png &: $(ECO_TOP)/fina
 
 .PHONY: eco-pictures
 eco-pictures: $(ECO_TOP)/final/eco_place.png $(ECO_TOP)/final/eco_close.png
+
+# The ECO stage writes its netlist beside the database.
+$(ECO_TOP)/final/stats_engine.v: $(ECO_TOP)/final/stats_engine.odb ;

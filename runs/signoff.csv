@@ -18,6 +18,25 @@ stats_engine,setup_slack_ns,0.070006
 stats_engine,synth_cells,11731
 stats_engine,timed_endpoints,16510
 stats_engine,wire_length_um,251272
+stats_engine_eco,bench_cycles,19208
+stats_engine_eco,bench_hammer_updates_per_cycle,1
+stats_engine_eco,bench_ready_low_pct,0
+stats_engine_eco,bench_updates_per_cycle,4
+stats_engine_eco,bench_workload_end_ns,17002.2
+stats_engine_eco,bench_workload_start_ns,5578.24
+stats_engine_eco,cell_area_um2,2340.41
+stats_engine_eco,core_area_um2,60477.7
+stats_engine_eco,die_area_um2,61054.2
+stats_engine_eco,excepted_endpoints,356
+stats_engine_eco,exceptions,14
+stats_engine_eco,hold_slack_ns,0.009052
+stats_engine_eco,max_delays_ns,10.952
+stats_engine_eco,period_ns,0.952
+stats_engine_eco,power_mw,331.761
+stats_engine_eco,setup_slack_ns,0.068823
+stats_engine_eco,synth_cells,11745
+stats_engine_eco,timed_endpoints,16518
+stats_engine_eco,wire_length_um,251726
 stats_slice,bench_cycles,19208
 stats_slice,bench_hammer_updates_per_cycle,1
 stats_slice,bench_ready_low_pct,0
