@@ -201,3 +201,59 @@ IR split            slice plus top drop at most 2% per rail          pass, 1.16%
 
 The results in the last column are from ``make own-checks`` on the release runs of both
 levels at the RTL-freeze outline (commit 260c823).
+
+Release 1.1
+-----------
+
+Release 1.1 keeps the released testbench and changes it only through the ECO patch
+(``eco/release_1_1.patch``), which ``make eco-source`` applies to a copy with the RTL.
+The reference model keeps the update-dropped bit, set on every drop it counts, and every
+full read of ``IRQ_STATUS`` expects it. The patched bench adds these checks:
+
+=======================  ================================================================
+Run                      Release 1.1 checks
+=======================  ================================================================
+``test=registers``       a drop on each pipeline sets bit 3 and increments only that
+                         pipeline's count; writes of 1 to other bits and a drop-count clear
+                         leave it, a write of 1 clears it; ``csr_irq`` within eight
+                         ``reg_clk`` cycles as the enable and status change and after a
+                         drop; a drop planned at -2 to +2 core cycles from a clearing write,
+                         15 cases, each checked against a ``DROP_COUNT`` clear at the same
+                         timing
+``test=core_reset``      bit 3 set by the drops after a reset, then status and enable both
+                         zero and ``csr_irq`` low after a core reset
+``test=reg_reset``       ``csr_irq`` low from the fifth ``reg_clk`` edge of a register
+                         reset until the domain leaves it, high again after, with status
+                         and enable kept
+``test=random +seed=7``  the full ``IRQ_STATUS`` after every phase
+=======================  ================================================================
+
+The timed cases take their latencies from the RTL, since the order at the ports is free
+(*Statistics engine interface*, section Interrupt). The bench drives both clocks, so it
+plans the drop's port cycle against the write and skips ``reg_clk`` edges within 0.1 ns of
+a ``core_clk`` edge. The same timing against a ``DROP_COUNT`` clear, whose rule has not
+changed since release 1.0, shows that the plan holds. The twelve runs take about 20 s in
+Verilator and pass in the four-state simulator too. On the release 1.0 RTL the runs
+``registers``, ``core_reset``, ``reg_reset`` and ``random`` fail, as they must.
+
+Nine deliberate bugs in the patch's lines of ``core_regs`` (``tests/cases/eco_bench_*.patch``,
+``make eco-sim-faults``) are all caught by ``test=registers``: bit 3 never set, set by one
+pipeline only, set a cycle early from the raw drop pulse, not cleared by a write of 1,
+cleared over a drop in the same cycle, its enable not stored, status or enable bit 3
+read as zero, and ``irq`` blind to bit 3. The checks of ``core_reset`` and ``reg_reset``
+pass on release 1.0, where bit 3 never sets, so they were seen to fail on throwaway RTL
+edits outside the patch's lines instead (bit 3 kept through a core reset, the
+interrupt synchronizer without its reset).
+
+A sweep of ``test=reg_reset`` over seeds 1 to 40 in the four-state simulator found 6
+failing seeds (11, 14, 21, 29, 36 and 38) with the release 1.0 bench and RTL. In each, a
+uniform profile of another pipeline also reached the counter that the test traces, and
+the model's prefix check holds only for one port, since updates of two ports may reach a
+counter in either order (*Statistics engine interface*, section Ordering and
+collisions). The design counted every update once in all six. The release 1.1 bench
+picks a traced counter that no uniform profile reaches, and its model fails a traced
+counter fed by two ports; all 40 seeds pass with it. The release 1.0 bench keeps the
+weakness, and sign-off's run with the default seed never met it.
+
+Not tested: that bit 3 is set when the drop count is already saturated, which would take
+2\ :sup:`32` drops. The set term does not read the counts.
