@@ -400,6 +400,13 @@ both levels from a clean checkout of the release commit (*Closure at the RTL-fre
 outline*). The timing figures above are those of the release runs: setup +71.3 ps in
 the slice and +70.0 ps at the top at SS, hold +10.2 ps and +10.4 ps.
 
+Release 1.1 changes only the top, by an ECO (*Release 1.1 ECO*). Its release run ends
+SIGNOFF PASS (31 checks), with setup +68.8 ps at SS and hold +9.1 ps at FF, and ``make
+signoff`` from a clean checkout of commit acfed7d gave the same verdicts. Power on the
+workload (331.8 mW) and the static IR drop (0.68% and 0.78%) are those of release 1.0 to
+the figures given. Port timing and insertion delays were
+not compared figure by figure, so the chip takes them from release 1.1's Liberty views.
+
 Release 1.0
 -----------
 

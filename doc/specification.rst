@@ -1158,8 +1158,8 @@ database of the top (``build/stats_engine/final``), in one layout session
 8. Remove the wires of every net whose pins changed, route those nets incrementally,
    put the fillers back and connect their supplies.
 9. Report setup and hold at every pin of the four registers, and stop on a miss. The
-   new cones carry no repair, since the run gives them 296 ps of setup slack or more
-   and 10 ps of hold or more.
+   new cones carry no repair, since the ECO's run gives them 296 ps of setup slack or
+   more and 10 ps of hold or more (*Release 1.1 ECO*).
 
 The block has no spare cells, so the ECO changes the base layers as well as the metal.
 The slices are not touched. The ECO has its own sign-off configuration

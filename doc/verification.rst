@@ -236,6 +236,10 @@ changed since release 1.0, shows that the plan holds. The twelve runs take about
 Verilator and pass in the four-state simulator too. On the release 1.0 RTL the runs
 ``registers``, ``core_reset``, ``reg_reset`` and ``random`` fail, as they must.
 
+The ECO's release run measured on the patched copy 99.6% of lines and 99.2% of branches
+covered, and caught 29 of 30 mutants and 19 of 20 in control logic. The survivors are
+release 1.0's two credit-reload mutants (section Surviving mutants).
+
 Nine deliberate bugs in the patch's lines of ``core_regs`` (``tests/cases/eco_bench_*.patch``,
 ``make eco-sim-faults``) are all caught by ``test=registers``: bit 3 never set, set by one
 pipeline only, set a cycle early from the raw drop pulse, not cleared by a write of 1,

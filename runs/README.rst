@@ -298,6 +298,69 @@ Each record named in the first column holds the cause, the fix and the report li
      - \-
      - 0
      - \-
+   * - slice and top release runs again, with the locked list of open items (release_1_1_eco)
+     - adbcf9b
+     - sign-off --release, PASS (slice 29, top 30 checks)
+     - +71.3 (slice), +70.0 (top)
+     - 0
+     - +10.2 (slice), +10.4 (top)
+     - \-
+     - 0
+     - \-
+   * - release 1.1 ECO stage (release_1_1_eco)
+     - ae0c62b
+     - ECO, routed and filled
+     - +54.3 (flow's report)
+     - 0
+     - +10.2 (flow's report)
+     - \-
+     - 0 (65 in the router's first pass)
+     - 92 cells added, 13 removed
+   * - release 1.1 ECO, first whole sign-off run (release_1_1_eco)
+     - d0333cb
+     - sign-off, FAIL (record)
+     - +68.8
+     - 0
+     - +9.1
+     - \-
+     - 0
+     - 2,340.4 um2 cells
+   * - slice release run once more, after a dry run of make signoff emptied its folder (release_1_1_eco)
+     - acfed7d
+     - sign-off --release, PASS (29 checks)
+     - +71.3
+     - 0
+     - +10.2
+     - \-
+     - 0
+     - 51.9%
+   * - release 1.1 ECO release run 1 (release_1_1_eco)
+     - 0dd87c4
+     - sign-off --release, FAIL (levels, record: started without the slice's report)
+     - +68.8
+     - 0
+     - +9.1
+     - \-
+     - 0
+     - \-
+   * - release 1.1 ECO release run 2 (release_1_1_eco)
+     - 0dd87c4
+     - sign-off --release, PASS (31 checks)
+     - +68.8
+     - 0
+     - +9.1
+     - \-
+     - 0
+     - 2,340.4 um2 cells
+   * - make signoff from a clean checkout, three configurations (release_1_1_eco)
+     - acfed7d
+     - sign-off, PASS (slice, top and ECO)
+     - +68.8 (ECO), +70.0 (top), +71.3 (slice)
+     - 0
+     - +9.1 (ECO), +10.4 (top), +10.2 (slice)
+     - \-
+     - 0
+     - \-
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of each level,
 which the sign-off command compares each new run with.

@@ -80,11 +80,59 @@ configuration: the two new registers and their clock sinks, ``irq`` and
 13 removed gates. ``nets_rerouted`` counts 207 against the stage's 156, since the router
 also moved 51 neighbours aside.
 
+Release runs
+------------
+
+The ECO's release run (``signoff run --release``), on commit 0dd87c4 with edits to three
+documents uncommitted, began after the slice's own release run had ended and passed::
+
+   PASS  frozen       11 of 11 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        8 of 8 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS stats_engine_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Release 1.0's configurations passed their release runs again in this session, the slice
+with 29 checks (twice, at commits adbcf9b and acfed7d) and the top with 30 (at adbcf9b),
+with the locked list of open items in place. ``make own-checks CHECK_STAGE=final
+CHECK_TOP=eco`` then passed 11 of 11 on the ECO'd top with the released slices, the IR
+split at 1.157% per rail (0.373% in the slice and 0.784% at the top).
+
+Clean checkout
+--------------
+
+``make signoff`` ran in a clean clone of commit acfed7d, outside the project folder,
+while the ECO's release runs shared the machine. It took 110.7 minutes:
+
+.. code-block:: text
+
+   build/stats_slice/finish/stats_slice.def: OK
+   build/stats_slice/finish/stats_slice.odb: OK
+   build/stats_engine/final/stats_engine.def: OK
+   build/stats_engine/final/stats_engine.odb: OK
+   eqcheck exit 0
+   stats_slice: SIGNOFF PASS stats_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   stats_engine: SIGNOFF PASS stats_engine: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   stats_engine_eco: SIGNOFF PASS stats_engine_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   own checks on the final data: 11 passed, 0 failed
+   own checks on the final data of the release 1.1 top: 11 passed, 0 failed
+
+The four ``OK`` lines are ``make release-1-0-digests``: the rebuilt release 1.0
+databases equal the released ones byte for byte. The ECO's DEF and database equal the
+project's. The lock check has nothing to compare outside the project folder.
+``make views-readback``, which makes the views first, then ran in the same clone in 5.6
+minutes. Every view of both releases equals the project's but the merged GDS files,
+which have the same sizes. The read-back found no fault in either release, release
+1.1's timing models lie within 3.9 ps of flat timing on the port paths, and::
+
+   pass  lef: release 1.1's stats_engine.lef equals release 1.0's, sha256 bc94f2f4f6609434
+
 Before and after
 ----------------
 
 Release 1.0 figures are from its release run at commit 260c823, release 1.1's from the
-ECO's first whole run (commit d0333cb). Both are at SS for setup and FF for hold, with
+ECO's release run, whose figures equal those of its first whole run. Both are at SS for setup and FF for hold, with
 extracted parasitics and 5% OCV.
 
 .. list-table::
@@ -119,12 +167,24 @@ extracted parasitics and 5% OCV.
      - 22,241, 856
 
 The own checks on the ECO'd top with the released slices (``make own-checks
-CHECK_STAGE=final CHECK_TOP=eco``) passed 10 of 11 on that data. The IR split could
-not read the ECO's report, which the run was still writing, and that check counts as
-failed until the release runs below.
+CHECK_STAGE=final CHECK_TOP=eco``) first passed 10 of 11 on that data. The IR split could
+not read the ECO's report, which the run was still writing. They passed 11 of 11 after
+the release run (above).
 
 What failed on the way
 ----------------------
+
+- The ECO's first release run (commit 0dd87c4) started while the slice's release run
+  was writing its report again, and it failed two checks::
+
+     FAIL  levels       0 of 1 items passed
+           fail stats_slice: no run of its own has judged this GDS; see 'signoff help levels'
+     FAIL  record       20 of 21 items passed
+           fail power_mw: 39.71, recorded as 331.76 (within 6.64)
+
+  With no slice report to read, the power check counted the four slices as nothing,
+  and the levels check found no run of the slice's own. The run was made again once
+  the slice's run had ended.
 
 - The new flops were first made under plain names (``irq_status[3]``) while the database
   escapes the brackets of its register names (``irq_status\[3\]``). The stage now takes
