@@ -13,8 +13,9 @@ against the plan and worked through directed tests on the RTL, which found each
 case already handled. Their fix column gives the rule that handles it, now
 stated in the specification. R16 to R19 come from a later review of the built
 design, its tests and its pictures. R20 to R30 come from the review of release
-1.1, its interface text, its RTL patch and its ECO plan, before the ECO script was
-written.
+1.1: its interface text, its RTL patch and its ECO plan. The review ran while the first
+draft of the ECO script was being written, and read that draft too, so R24 and R25 were
+already handled in it.
 
 .. list-table::
    :header-rows: 1
