@@ -1170,3 +1170,188 @@ M9. It excepts exactly the cells that the ECO changes, each with its reason: the
 registers and their clock tree sinks, the two registers with new cones, the two scan
 flops whose scan input now comes from a new flop, and the 13 gates of the old cones.
 Release 1.0 keeps its configurations.
+
+Release 2.0
+===========
+
+Release 2.0 is a faster speed grade of the engine: ``core_clk`` at 833 ps (1.2 GHz
+at SS, 0.63 V, 100 C) with release 1.1's function. Both levels are laid out again
+as a new base, in release 1.0's outline and with its pins and pin order, so that the
+chip takes the grade into its floorplan unchanged. ``reg_clk``, scan shift, the
+uncertainties, OCV, the restricted list and every other budget stand as for release
+1.0. The sign-off configurations are ``stats_slice_1200`` and ``stats_engine_1200``.
+Modules, instances, clocks, modes and ports keep their names.
+
+The RTL and testbench are release 1.0's with release 1.1's patch and then the
+grade's own patches, applied in that order to a copy by ``make grade-source``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Patch
+     - Change
+   * - ``eco/release_1_1.patch``
+     - Release 1.1 (section Release 1.1)
+   * - ``eco/release_2_0_bench.patch``
+     - Testbench only: ``IRQ_STATUS`` bit 3 while a drop count is saturated
+       (finding R30 of the release 1.1 review)
+
+A timing change in the RTL goes into a further patch, ``eco/release_2_0_rtl.patch``,
+only where a report of this release shows that the layout cannot close a path. It
+must pass the testbench, the mutants and the equivalence proof as the released RTL
+does, and it is then listed in the table above.
+
+Release 1.0 at the new period
+-----------------------------
+
+Before the grade was laid out, release 1.0's signed-off netlists and SS parasitics
+were timed against the grade's constraints, the slice alone and the top flat with
+its four slices (``make grade-released-paths``, whose output is
+``runs/release_2_0_released_paths.txt``). Both levels miss by about 48 ps, and each
+level's 50 worst endpoints fall in one class:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 10 10 10 16 18
+
+   * - Level
+     - Class
+     - Of the 50 worst
+     - Worst slack
+     - Cells a path
+     - RVT/LVT/SLVT
+     - Worst path
+   * - Slice
+     - Bank forwarding loop
+     - 50
+     - -47.7 ps
+     - 24.3
+     - 7/14/79%
+     - ``s5_select`` to ``s6_sum``
+   * - Top
+     - Export merge into the FIFO macros' write data
+     - 50
+     - -49.0 ps
+     - 15.6
+     - 74/17/8%
+     - ``read_slot`` to ``wdata_in``
+
+Further from the top of the list the other classes appear. In the slice's 400
+worst endpoints there are 112 of the forwarding loop (82 missing), 287 of other
+logic, mainly the input queues' credit counts (31 missing, worst -18.7 ps, half of
+their cells RVT), and one macro read (+78.4 ps). No port or scan path of the slice is
+among them, so each has more than 81 ps at the grade's budgets. At the top, of the
+515 endpoints of its own level among the worst of each clock group, 120 are the
+export merge (99 missing), 349 lie in the register block's core side (11 missing,
+worst -7.6 ps into the ECC counts), 16 are ports (2 missing, worst -3.3 ps from
+``exp_tready`` to the FIFO count), two are profile macro reads (+26.0 ps) and 11
+other spine logic (+32.6 ps). The crossbar and the spine-to-slice paths are not
+among them. Hold does not depend on the period and is not part of this list.
+
+What we expect to close each class, in order of cost:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Class
+     - Expected to close it
+     - Cost
+   * - Bank forwarding loop
+     - Synthesis at 833 ps and repair in the layout. Release 1.0's netlist was
+       mapped for 952 ps, and the loop is already 79% SLVT, so threshold voltage
+       alone has little left. If the layout falls short, the RTL patch takes the
+       five forward sources other than ``s6_sum`` one stage earlier, into a new S5
+       register, which leaves a 2:1 select ahead of the adders.
+     - About 2% more slice cells from synthesis. The patch would add 56 flops a
+       bank (112 a slice, under 1% of its cells)
+   * - Other slice logic
+     - Threshold voltage and sizing in the layout repair
+     - A few hundred LVT and SLVT cells
+   * - Export merge
+     - Threshold voltage and sizing (the paths are three quarters RVT), the merge
+       placed beside the FIFO macros' write pins, and last useful skew at the FIFO
+       macros' clock pins, paid for by their read paths
+     - Under 1% of the top's cells. The SLVT share stays under 10% of each level
+   * - Register block, ports
+     - Sizing and threshold voltage
+     - A few dozen cells
+
+Power grows with the clock: release 1.0's 331.8 mW at TT on the workload, scaled by
+1.2/1.05, is about 380 mW, and the extra LVT and SLVT cells add leakage on top. The
+sign-off's macro power for the IR analysis scales the same way (2.86 mW per 128x64
+counter macro and 1.72 mW per 256x32 macro).
+
+Budgets of the grade
+--------------------
+
+The grade's constraints are new files beside release 1.0's
+(``constraints/stats_*_1200_func.sdc`` and ``_shift.sdc``). Each names the released
+file that it follows and what differs. Only these budgets change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 38 26
+
+   * - Budget
+     - Target
+     - Checked by
+   * - Core period
+     - 833 ps at SS, uncertainty and OCV as for release 1.0
+     - sign-off
+   * - Update ports
+     - 375 ps input and output delay (45% of the period)
+     - sign-off
+   * - Export stream
+     - 416 ps input and output delay (50%)
+     - sign-off
+   * - Slice ports
+     - 333 ps input delay (40%) with a 20 ps minimum, 375 ps output delay (45%),
+       in both modes
+     - sign-off of the slice
+   * - Scan ports in functional mode
+     - 167 ps (a fifth of the period)
+     - sign-off
+   * - Resets and clock crossings
+     - bounded to one core period, 833 ps
+     - sign-off
+   * - Slice utilization
+     - reported, in the fixed outline
+     - project script
+
+The slice keeps release 1.0's reasoning for its port budgets: the spine register's
+clock to output and up to 100 um of buffered spine wiring take 40% of the period
+ahead of a slice input, and the spine register's setup and one arbiter decision take
+45% after an output. That leaves the slice 470 ps and 428 ps for its side. The
+spine's share in absolute terms is what it was at 952 ps less about 50 ps, which
+the released spine paths have, since none of them is among the top's worst.
+
+Spare cells
+-----------
+
+The grade is a new base, so both levels carry spare cells for later metal-only
+changes, about 1% of each level's standard cells. They stand in clusters of ten,
+one each of ``INVx2``, ``BUFx4``, ``NAND2x1``, ``NOR2x1``, ``AO21x2``, ``OA21x2``,
+``XOR2x1`` and ``MUX2x1`` and two ``SDFHx2`` scan flops, all RVT from the restricted
+list, with a ``TIELOx1`` that ties every input low. Outputs are left open. The
+clusters are spread over the rows on a regular grid, and a cluster that would fall
+in a macro's halo, or at the top in a channel between slices or over a slice, moves
+to the nearest free point. Every spare is named ``spare_<cluster>_<cell>`` (for
+example ``spare_07_nand2``), and its tie cell ``spare_<cluster>_tie``, so that an ECO
+script can find them by name. The spare flops take the core clock, so that an ECO
+can use them without a new clock branch, and sit on no scan chain. The spare gates
+are marked dont-touch so that repair leaves them alone.
+
+Attempts
+--------
+
+A baseline comes first: the grade laid out with release 1.0's scripts and only the
+clock changed (the released scripts run unchanged on the grade's netlist and
+constraints). Each later attempt changes what the baseline's worst paths call for,
+and is judged at placement or global route: threshold voltage and sizing first,
+then placement of the bank pipelines and the export stage and useful skew at the
+macro clock pins, and last the RTL patch. The period is not relaxed. If 1.2 GHz is
+missed after three such attempts, the miss stays open with the best slack, the
+limiting paths and what would close them, and the spare cells, views and notes go
+on.
