@@ -1,0 +1,5 @@
+# stats_engine layout, 1.2 GHz speed grade: grid
+# Runs flow/stats_engine/grid.tcl of release 1.0 unchanged, with the grade's folders,
+# netlist, constraints and slice views (flow/lib/grade.tcl).
+source flow/lib/grade.tcl
+grade_source flow/stats_engine/grid.tcl
