@@ -71,3 +71,41 @@ $(SIM_DIR)/eco_faults/%.caught: tests/cases/%.patch $(BUILD)/eco/source/applied 
 		echo "FAIL: run $$run passes with $<"; exit 1; fi; \
 	echo "caught $* in $$run: $$(grep -v ' warning: ' $(SIM_DIR)/eco_faults/$*/$$run.log | grep -m1 'ERROR: ' | sed 's/.*ERROR: [^ ]* //' | cut -c1-150)"; \
 	touch $@
+
+# Release 2.0: the bench presets (BENCH_PRESETS) reach inside the design, which sign-off's
+# bench may not, so they run here only: the registers run with the saturated drop
+# counts on the grade's RTL, and against each deliberate bug in tests/cases/grade_bench_*.patch
+GRADE_BENCH_JSON := designs/stats_engine_1200.json
+GRADE_BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_BENCH_JSON)"))["files"]))')
+GRADE_BENCH_TB := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_BENCH_JSON)"))["bench"]["files"]))')
+GRADE_BENCH_PERIOD_NS := 0.833
+GRADE_BENCH_FAULTS := $(sort $(wildcard tests/cases/grade_bench_*.patch))
+
+.PHONY: grade-sim-presets grade-sim-faults
+grade-sim-presets: $(BUILD)/grade/source/applied $(BENCH_MODELS)
+	@mkdir -p $(SIM_DIR)/grade
+	@poppy sim $(POPPY_FLAGS) +define+BENCH_PRESETS $(BENCH_MODELS) $(GRADE_BENCH_RTL) $(GRADE_BENCH_TB) \
+		+test=registers +period_ns=$(GRADE_BENCH_PERIOD_NS) > $(SIM_DIR)/grade/registers_presets.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] && grep -v ' warning: ' $(SIM_DIR)/grade/registers_presets.log | tail -1 | grep -qx 'BENCH PASS'; then \
+		echo "pass: registers with the bench presets ($(SIM_DIR)/grade/registers_presets.log)"; \
+	else \
+		echo "FAIL: registers with the bench presets (exit $$status, $(SIM_DIR)/grade/registers_presets.log)"; \
+		grep -m3 -i 'error\|fail' $(SIM_DIR)/grade/registers_presets.log; exit 1; fi
+
+grade-sim-faults: $(GRADE_BENCH_FAULTS:tests/cases/%.patch=$(SIM_DIR)/grade_faults/%.caught)
+
+$(SIM_DIR)/grade_faults/%.caught: tests/cases/%.patch $(BUILD)/grade/source/applied $(BENCH_MODELS)
+	@rm -rf $(SIM_DIR)/grade_faults/$* && mkdir -p $(SIM_DIR)/grade_faults/$*/build/grade/source
+	@cp -r $(BUILD)/grade/source/rtl $(SIM_DIR)/grade_faults/$*/build/grade/source/rtl
+	@patch -s -p1 -d $(SIM_DIR)/grade_faults/$*/build/grade/source < $<
+	@run=$$(sed -n 's/^fails: //p' $< | head -1); \
+	if [ -z "$$run" ]; then echo "FAIL: $< names no run"; exit 1; fi; \
+	poppy sim $(POPPY_FLAGS:--threads $(SIM_THREADS)=--threads 1) +define+BENCH_PRESETS $(BENCH_MODELS) \
+		$(addprefix $(SIM_DIR)/grade_faults/$*/,$(GRADE_BENCH_RTL)) $(GRADE_BENCH_TB) \
+		+test=$$run +period_ns=$(GRADE_BENCH_PERIOD_NS) > $(SIM_DIR)/grade_faults/$*/$$run.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] && grep -v ' warning: ' $(SIM_DIR)/grade_faults/$*/$$run.log | tail -1 | grep -qx 'BENCH PASS'; then \
+		echo "FAIL: run $$run passes with $<"; exit 1; fi; \
+	echo "caught $* in $$run: $$(grep -v ' warning: ' $(SIM_DIR)/grade_faults/$*/$$run.log | grep -m1 'ERROR: ' | sed 's/.*ERROR: [^ ]* //' | cut -c1-150)"; \
+	touch $@

@@ -9,6 +9,8 @@ VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 VIEWS_LOG := $(VIEWS_DIR)/logs
 VIEW_RUNNER := tools/views_stage.tcl
+# The constraints that the views are written from, up to the mode (release 2.0 has its own)
+VIEW_CONSTRAINTS ?= constraints/stats_engine
 
 # $(call views_run,SCRIPT,CHECKS,LOG,SETTINGS)
 # SETTINGS are the script's own variables. A failed run leaves no target behind.
@@ -39,6 +41,13 @@ $(VIEWS_DIR)/stats_engine_scan.def $(VIEWS_DIR)/stats_engine_scan.txt &: $(VIEWS
 		flow/views/scan_chains.tcl $(VIEWS_DIR)/stats_slice_scan.txt $(VIEW_RUNNER)
 	$(call views_run,flow/views/scan_chains.tcl,,$(VIEWS_LOG)/scan_top.log,$(VIEW_TOP))
 
+# Spare cells of each level, where the release has them
+$(VIEWS_DIR)/stats_slice_spares.txt: $(VIEWS_DIR)/inputs/slice.sha flow/views/spares.tcl $(VIEW_RUNNER)
+	$(call views_run,flow/views/spares.tcl,,$(VIEWS_LOG)/spares_slice.log,$(VIEW_SLICE))
+
+$(VIEWS_DIR)/stats_engine_spares.txt: $(VIEWS_DIR)/inputs/top.sha flow/views/spares.tcl $(VIEW_RUNNER)
+	$(call views_run,flow/views/spares.tcl,,$(VIEWS_LOG)/spares_top.log,$(VIEW_TOP))
+
 # Abstract
 $(VIEWS_DIR)/stats_engine.lef: $(VIEWS_DIR)/inputs/top.sha flow/views/abstract.tcl $(VIEW_RUNNER)
 	$(call views_run,flow/views/abstract.tcl,,$(VIEWS_LOG)/abstract.log,$(VIEW_TOP))
@@ -54,8 +63,8 @@ $(VIEWS_DIR)/stats_engine.spef: $(VIEWS_DIR)/inputs/top.sha flow/views/parasitic
 # $(call view_constraints,MODE,CORNER)
 define view_constraints
 $(VIEWS_DIR)/stats_engine_$(1)_$(2).sdc: $(VIEWS_DIR)/inputs/top.sha $(VIEWS_DIR)/stats_engine.spef \
-		flow/views/constraints.tcl flow/views/corner.tcl constraints/stats_engine_$(1).sdc /opt/signoff/sdc.tcl $(VIEW_RUNNER)
-	$$(call views_run,flow/views/constraints.tcl,clocked timed,$(VIEWS_LOG)/constraints_$(1)_$(2).log,$(VIEW_TOP) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SLICE_VIEWS=$(VIEW_SLICE_VIEWS))
+		flow/views/constraints.tcl flow/views/corner.tcl $(VIEW_CONSTRAINTS)_$(1).sdc /opt/signoff/sdc.tcl $(VIEW_RUNNER)
+	$$(call views_run,flow/views/constraints.tcl,clocked timed,$(VIEWS_LOG)/constraints_$(1)_$(2).log,$(VIEW_TOP) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SLICE_VIEWS=$(VIEW_SLICE_VIEWS) VIEW_CONSTRAINTS=$(VIEW_CONSTRAINTS))
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_constraints,$(mode),$(corner)))))
 
@@ -99,8 +108,8 @@ $(VIEWS_READBACK)/scan_stats_engine.txt: $(VIEWS_DIR)/stats_engine_scan.def $(VI
 # $(call view_constraints_readback,MODE,CORNER)
 define view_constraints_readback
 $(VIEWS_READBACK)/constraints_signed_$(1)_$(2)_project.txt: $(VIEWS_DIR)/inputs/top.sha $(VIEWS_DIR)/stats_engine.spef \
-		constraints/stats_engine_$(1).sdc flow/views/readback_constraints.tcl $(VIEW_RUNNER)
-	$$(call views_run,flow/views/readback_constraints.tcl,,$(VIEWS_LOG)/readback_signed_$(1)_$(2)_project.log,$(VIEW_TOP) VIEW_SLICE_VIEWS=$(VIEW_SLICE_VIEWS) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_FORM=signed VIEW_SDC=project)
+		$(VIEW_CONSTRAINTS)_$(1).sdc flow/views/readback_constraints.tcl $(VIEW_RUNNER)
+	$$(call views_run,flow/views/readback_constraints.tcl,,$(VIEWS_LOG)/readback_signed_$(1)_$(2)_project.log,$(VIEW_TOP) VIEW_SLICE_VIEWS=$(VIEW_SLICE_VIEWS) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_FORM=signed VIEW_SDC=project VIEW_CONSTRAINTS=$(VIEW_CONSTRAINTS))
 
 $(VIEWS_READBACK)/signed_$(1)_$(2)_written.log: $(VIEWS_READBACK)/constraints_signed_$(1)_$(2)_project.txt $(VIEWS_DIR)/stats_engine_$(1)_$(2).sdc
 	$$(call views_run,flow/views/readback_constraints.tcl,,$(VIEWS_LOG)/readback_signed_$(1)_$(2)_written.log,$(VIEW_TOP) VIEW_SLICE_VIEWS=$(VIEW_SLICE_VIEWS) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_FORM=signed VIEW_SDC=written)
