@@ -15,7 +15,11 @@ stated in the specification. R16 to R19 come from a later review of the built
 design, its tests and its pictures. R20 to R30 come from the review of release
 1.1: its interface text, its RTL patch and its ECO plan. The review ran while the first
 draft of the ECO script was being written, and read that draft too, so R24 and R25 were
-already handled in it.
+already handled in it. R31 to R34 come from the review of release 2.0, the 1.2 GHz
+grade: its plan in the specification, its limits, constraints and sign-off
+configurations. That review ran after the grade's baseline layout (release 1.0's
+scripts, only the clock changed, and the pins copied from release 1.0) and before the
+grade's own layout scripts were written.
 
 .. list-table::
    :header-rows: 1
@@ -358,6 +362,53 @@ already handled in it.
      - low
      - None. The set term does not read the counts. The case stays untested.
      - Not covered (*Verification*, release 1.1).
+   * - R31
+     - The spare-cell plan names ``MUX2x1``, which the kit does not have, leaves
+       the spare flops off the scan chains while the scan shift check counts every
+       scan flop in the netlist, gives both flops of a cluster the same name, and
+       lets the grid drop clusters into the slice's bank channels, where the
+       forwarding loops and the macro-hold delay cells sit.
+     - medium
+     - ``AO22x2`` with the cluster's inverter stands in for a multiplexer. The
+       spare flops take the core clock and the scan enable and are stitched into
+       the chains like any flop, with their data input tied low. They are named
+       ``spare_NN_sdfh0`` and ``spare_NN_sdfh1``. The slice's clusters keep out of
+       the bank islands (macro columns, channels and the rows between the macros),
+       the top's keep out of the slices, the channels and 10 um round the export
+       FIFO macros.
+     - The scan shift checks on the grade's slice, top and flat netlists (own
+       checks, ``CHECK_TOP=grade``), and the grade's sign-off runs (structure,
+       equiv and rtl with the spares in place).
+   * - R32
+     - Useful skew at the FIFO macros' clock pins gives the merge's write data
+       setup, but takes the same amount from hold at the same pins, where the
+       macros ask for 50 ps and the top has about 10 ps to spare at FF.
+     - medium
+     - Dropped as a planned step. The export merge is closed by threshold voltage,
+       sizing and placement.
+     - Setup at SS and hold at FF on the FIFO macros' write pins in the grade
+       top's sign-off run.
+   * - R33
+     - The top's static drop was 0.784% on VSS in release 1.0, set by the export
+       FIFO macros. Scaled to 1.2 GHz that is about 0.90% of the 1% a level allows,
+       before the grade's extra cells.
+     - medium
+     - The grade's budget table gives the scaled figure, and the top's drop is
+       read from its first sign-off run before the grade is released.
+     - The ir check of the grade top's sign-off run, and the own IR-split check
+       on the grade's two reports.
+   * - R34
+     - The hand-off views were written from release 1.0's constraints and read
+       back at 952 ps, the documents gave release 1.0's clock and reset figures,
+       and the grade's slice utilization had no bar of its own.
+     - medium
+     - ``make views`` writes release 2.0's views from the grade's databases and
+       constraints, the read-back takes its periods from the written constraints,
+       and the grade's LEF is compared with release 1.0's outline and pins. The
+       interface and integration notes give release 2.0's figures. The
+       specification sets the grade's utilization bar.
+     - ``make views-readback`` (release 2.0 part), and ``make own-checks
+       CHECK_TOP=grade`` (slice utilization).
 
 The review also worked through these cases without finding a fault: the
 forwarding window and its read-during-write edge, the credit round trip for
@@ -366,4 +417,9 @@ and the 128-bit record, the S5 loop at the slow corner (about 650 ps against
 922 ps), the macro read into S3, the port budgets, the slice pin count on the
 spine edge, slice area at 52% and the spine at about 46%, forwarding across a
 swap, a swap during an export, long export back-pressure, and entry into and
-exit from scan shift.
+exit from scan shift. For release 2.0 it found these sound: the period,
+uncertainties and derates in both levels' constraints, the top's and the slice's
+port budgets in both modes, the scan and reset bounds and the crossings at 833 ps,
+hold (which does not depend on the period), the slice views built from the grade's
+own constraints, the scaled macro power, the SLVT share, the frozen tables, and the
+forwarding-loop RTL change as a last step.
