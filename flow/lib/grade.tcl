@@ -31,7 +31,9 @@ proc grade_map_text {text} {
   return $text
 }
 
-proc grade_source {file} {
+# With -after PATTERN COMMAND, COMMAND runs right after the one line of the released
+# script that PATTERN matches, as the grade's own step inside a released stage.
+proc grade_source {file args} {
   if {![string match flow/stats_slice/* $file] && ![string match flow/stats_engine/* $file]} {
     error "grade_source maps release 1.0's layout scripts only, not $file"
   }
@@ -39,10 +41,19 @@ proc grade_source {file} {
   set text [read $channel]
   close $channel
   set mapped [grade_map_text $text]
+  if {[llength $args] > 0} {
+    if {[llength $args] != 3 || [lindex $args 0] ne "-after"} { error "usage: grade_source FILE ?-after PATTERN COMMAND?" }
+    lassign $args - pattern command
+    set lines [split $mapped \n]
+    set matches [lsearch -all -regexp $lines $pattern]
+    if {[llength $matches] != 1} { error "$file has [llength $matches] lines matching '$pattern', not one" }
+    set mapped [join [linsert $lines [expr {[lindex $matches 0] + 1}] $command] \n]
+    puts "grade: $file runs '$command' after its line '[string trim [lindex $lines [lindex $matches 0]]]'"
+  }
   if {![info exists ::grade_map_shown]} {
     set ::grade_map_shown 1
     puts "grade: release 1.0 scripts run with the paths mapped: [join [lmap {a b} $::grade_path_map { string cat $a " -> " $b }] {, }]"
   }
-  puts "grade: $file (released) with [expr {[string length $mapped] == [string length $text] && $mapped eq $text ? {no path changed} : {its paths mapped}}]"
+  puts "grade: $file (released) with [expr {$mapped eq $text ? {no path changed} : {its paths mapped}}]"
   uplevel #0 $mapped
 }

@@ -45,10 +45,12 @@ def classify_slice(start, end, cells):
 def classify_top(start, end, cells):
     if is_port(start) and start.startswith("scan_") or is_port(end) and end.startswith("scan_"):
         return "scan"
-    if start.startswith("csr_") or end.startswith("csr_") or "u_csr" in start or "u_csr" in end:
-        return "register block"
+    if is_port(start) and start.startswith("csr_") or is_port(end) and end.startswith("csr_"):
+        return "register port"
     if is_port(start) or is_port(end):
         return "ports"
+    if "u_csr" in start or "u_csr" in end:
+        return "register block"
     if start.startswith("u_export_merge") and end.startswith("u_export_fifo"):
         return "export merge"
     if any(cell.startswith("fakeram") or cell.startswith("fakeregfile") for cell in (cells[0], cells[-1])):
