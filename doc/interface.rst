@@ -11,9 +11,12 @@ on its own clock. This document gives what is seen at those ports, which is
 what the testbench checks. The reasons behind the design are in the *Statistics
 engine specification*.
 
-It describes release 1.1. Release 1.1 adds one interrupt cause, a dropped update
-(``IRQ_STATUS`` bit 3 and ``IRQ_ENABLE`` bit 3), and changes nothing else. In
-release 1.0 both bits read as zero and writes to them are ignored.
+It describes releases 1.1 and 2.0. Release 1.1 adds one interrupt cause, a dropped
+update (``IRQ_STATUS`` bit 3 and ``IRQ_ENABLE`` bit 3), and changes nothing else. In
+release 1.0 both bits read as zero and writes to them are ignored. Release 2.0 is a
+faster speed grade with release 1.1's function: ``core_clk`` runs at up to 1.2 GHz
+(833 ps) in place of 1.05 GHz, and every rule below that counts ``core_clk`` cycles
+stands as it is. Nothing else changes at the ports.
 
 Ports
 =====
@@ -36,7 +39,7 @@ rising edge of its clock, and every output changes only after a rising edge.
      - in
      - 1
      -
-     - Core clock, 1.05 GHz
+     - Core clock, 1.05 GHz (1.2 GHz in release 2.0)
    * - ``reg_clk``
      - in
      - 1
@@ -570,7 +573,8 @@ up to two ``reg_clk`` cycles after that write's ``csr_ack``, since the level and
 the acknowledge cross on separate synchronizers. Software that writes
 ``0xFFFF_FFFF`` to ``IRQ_ENABLE`` also enables drop interrupts in release 1.1.
 It tells the releases apart by writing ``0x8`` to ``IRQ_ENABLE`` and reading it
-back (``0x8`` in release 1.1, zero in release 1.0).
+back (``0x8`` in releases 1.1 and 2.0, zero in release 1.0). Release 2.0 reads the
+same as release 1.1, and no register tells the speed grade.
 
 Export stream
 =============

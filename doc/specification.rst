@@ -1196,11 +1196,23 @@ grade's own patches, applied in that order to a copy by ``make grade-source``:
    * - ``eco/release_2_0_bench.patch``
      - Testbench only: ``IRQ_STATUS`` bit 3 while a drop count is saturated
        (finding R30 of the release 1.1 review)
+   * - ``eco/release_2_0_rtl.patch``
+     - ``export_output``: the two data clock gates open while data is at hand,
+       and the loads, which depend on ``exp_tready``, select the data (section
+       Export output clock gates)
 
 A timing change in the RTL goes into a further patch, ``eco/release_2_0_rtl.patch``,
 only where a report of this release shows that the layout cannot close a path. It
 must pass the testbench, the mutants and the equivalence proof as the released RTL
 does, and it is then listed in the table above.
+
+The saturated drop count cannot be reached from the ports (it takes 2\ :sup:`32`
+drops), so the test presets the count by a force on ``drop_count`` inside
+``core_regs``. Sign-off's testbench may not reach inside the design, so the preset
+and the test stand under ```ifdef BENCH_PRESETS``. Sign-off's runs leave them out,
+and ``make grade-sim-presets`` runs ``+test=registers`` with them, in the simulator.
+``make grade-sim-faults`` shows that this run fails on a design that does not set
+bit 3 while the count is saturated.
 
 Release 1.0 at the new period
 -----------------------------
@@ -1270,9 +1282,9 @@ What we expect to close each class, in order of cost:
      - Threshold voltage and sizing in the layout repair
      - A few hundred LVT and SLVT cells
    * - Export merge
-     - Threshold voltage and sizing (the paths are three quarters RVT), the merge
-       placed beside the FIFO macros' write pins, and last useful skew at the FIFO
-       macros' clock pins, paid for by their read paths
+     - Threshold voltage and sizing (the paths are three quarters RVT), and the
+       merge placed beside the FIFO macros' write pins. Useful skew at the FIFO
+       macros' clock pins would take hold from the same pins (R32)
      - Under 1% of the top's cells. The SLVT share stays under 10% of each level
    * - Register block, ports
      - Sizing and threshold voltage
@@ -1317,8 +1329,14 @@ file that it follows and what differs. Only these budgets change:
      - bounded to one core period, 833 ps
      - sign-off
    * - Slice utilization
-     - reported, in the fixed outline
+     - 51.9 to 52.9% of the core, spare cells included (the first grade layout
+       with spares came to 52.4%), in the fixed outline
      - project script
+   * - Static IR drop at the top
+     - 1.0% a level as before. Release 1.0's top read 0.784% on VSS, which
+       scales to about 0.90% at 1.2 GHz before the grade's extra cells, so the
+       top's margin is about 0.1 point
+     - sign-off of the top
 
 The slice keeps release 1.0's reasoning for its port budgets: the spine register's
 clock to output and up to 100 um of buffered spine wiring take 40% of the period
@@ -1331,17 +1349,26 @@ Spare cells
 -----------
 
 The grade is a new base, so both levels carry spare cells for later metal-only
-changes, about 1% of each level's standard cells. They stand in clusters of ten,
-one each of ``INVx2``, ``BUFx4``, ``NAND2x1``, ``NOR2x1``, ``AO21x2``, ``OA21x2``,
-``XOR2x1`` and ``MUX2x1`` and two ``SDFHx2`` scan flops, all RVT from the restricted
-list, with a ``TIELOx1`` that ties every input low. Outputs are left open. The
-clusters are spread over the rows on a regular grid, and a cluster that would fall
-in a macro's halo, or at the top in a channel between slices or over a slice, moves
-to the nearest free point. Every spare is named ``spare_<cluster>_<cell>`` (for
-example ``spare_07_nand2``), and its tie cell ``spare_<cluster>_tie``, so that an ECO
-script can find them by name. The spare flops take the core clock, so that an ECO
-can use them without a new clock branch, and sit on no scan chain. The spare gates
-are marked dont-touch so that repair leaves them alone.
+changes, about 1% of each level's standard cells: 16 clusters of ten at each
+level. A cluster holds one each of ``INVx2``, ``BUFx4``, ``NAND2x1``, ``NOR2x1``,
+``AO21x2``, ``OA21x2``, ``XOR2x1`` and ``AO22x2`` and two ``SDFHx2`` scan flops, all
+RVT from the restricted list, with a ``TIELOx1`` that ties every input low. The kit
+has no multiplexer, so ``AO22x2`` with the cluster's inverter stands in for one.
+Gate outputs are left open. The spare flops take the core clock and the scan enable
+and are stitched into the scan chains like every other flop, with their data input
+tied low, so that they are tested and an ECO can use them without a new clock
+branch. Each spare is named ``spare_<cluster>_<kind>`` (for example
+``spare_07_nand2``, and ``spare_07_sdfh0`` and ``spare_07_sdfh1`` for the flops), and
+the tie cell ``spare_<cluster>_tie``, so that an ECO script can find them by name.
+The spare gates are marked dont-touch so that repair leaves them alone.
+
+The clusters are created right after global placement, on a 4 x 4 grid, and legalized
+with the other cells. In the slice the grid covers the logic east of the bank islands,
+so that none falls in the macro columns, in the channels that hold the forwarding
+loops or in the rows between the upper and lower macros. At the top the grid covers
+the spine between the slices, so that none falls over a slice or in a channel between
+slices, and a grid point that falls within 4 um of a macro, or 10 um of an export FIFO
+macro, moves to the nearest free point.
 
 Attempts
 --------
@@ -1350,8 +1377,30 @@ A baseline comes first: the grade laid out with release 1.0's scripts and only t
 clock changed (the released scripts run unchanged on the grade's netlist and
 constraints). Each later attempt changes what the baseline's worst paths call for,
 and is judged at placement or global route: threshold voltage and sizing first,
-then placement of the bank pipelines and the export stage and useful skew at the
-macro clock pins, and last the RTL patch. The period is not relaxed. If 1.2 GHz is
+then placement of the bank pipelines and the export stage and clock skew, and last the
+RTL patch. Useful skew at the FIFO macros' clock pins is not used, since it takes from
+the hold at those pins what it gives the write data (R32). The period is not relaxed. If 1.2 GHz is
 missed after three such attempts, the miss stays open with the best slack, the
 limiting paths and what would close them, and the spare cells, views and notes go
 on.
+
+Export output clock gates
+-------------------------
+
+The export output's two data registers (``exp_tdata`` and the holding register,
+128 bits each) are clock gated. In release 1.0 each gate's enable was the register's
+load, which depends on ``exp_tready``. The tree clocks a gate about 200 ps ahead of
+the mean arrival that the port budgets count from, since the gate drives a subtree of
+its own, so the enable path from ``exp_tready`` has the period less the port's budget
+less those 200 ps. At 952 ps that left enough. At 833 ps, with the grade's spare cells
+in place, the top's routed timing ended 10.9 ps short on the enable of the output gate
+(``u_export_output.u_output_gate.u_icg/ENA``, the route and final reports of the
+grade's top), and copies of the gates made it worse (-59.7 ps after the clock stage).
+
+The patch opens each gate while data is at hand (``hold_valid || read_valid`` for
+the output register, ``read_valid`` for the holding register) and lets the loads
+select the data: each register keeps its value unless its load is set. The registers
+take the same values in the same cycles as before, so nothing changes at the ports.
+``exp_tready`` now reaches 256 data selects, which are clocked at the mean arrival,
+in place of two gate enables. The registers are clocked in the cycles of a stalled
+export too, which costs a little clock power during back-pressure.
