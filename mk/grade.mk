@@ -48,6 +48,17 @@ $(GRADE_SYNTH)/stats_engine/synth.v: $(GRADE_SYNTH)/stats_engine/inputs.sha
 .PHONY: grade-synth
 grade-synth: $(GRADE_SYNTH)/stats_slice/synth.v $(GRADE_SYNTH)/stats_engine/synth.v
 
+# Release 1.0's pins, shape for shape: the grade keeps them. They are taken from release
+# 1.0's pins stage, since no later stage moves a pin (the tables of the finished
+# databases are the same), so that the grade needs only release 1.0's early stages.
+$(GRADE_DIR)/pins/stats_slice.tsv: $(SLICE_DIR)/pins/stats_slice.odb flow/lib/pin_table.tcl
+	@mkdir -p $(@D)
+	@$(call check_layout_run,flow/lib/pin_table.tcl,PIN_DB=$< PIN_TABLE=$@,$(@D)/stats_slice.log) || { rm -f $@; tail -5 $(@D)/stats_slice.log; exit 1; }
+
+$(GRADE_DIR)/pins/stats_engine.tsv: $(TOP_DIR)/pins/stats_engine.odb flow/lib/pin_table.tcl
+	@mkdir -p $(@D)
+	@$(call check_layout_run,flow/lib/pin_table.tcl,PIN_DB=$< PIN_TABLE=$@,$(@D)/stats_engine.log) || { rm -f $@; tail -5 $(@D)/stats_engine.log; exit 1; }
+
 # Slice stages. Each stage's inputs are the grade's script, the released script that it
 # runs, the shared settings, the grade's constraints and the database before it.
 GRADE_SLICE_COMMON := flow/lib/grade.tcl flow/stats_slice/setup.tcl flow/lib/stage.tcl flow/lib/scan.tcl \
@@ -66,7 +77,8 @@ endef
 $(GRADE_SLICE_DIR)/floorplan/stats_slice.odb: export SLICE_NETLIST := $(GRADE_SYNTH)/stats_slice/synth.v
 $(eval $(call grade_slice_stage,floorplan,$(GRADE_SYNTH)/stats_slice/synth.v,$(LAYOUT_THREADS)))
 $(eval $(call grade_slice_stage,grid,$(GRADE_SLICE_DIR)/floorplan/stats_slice.odb,$(LAYOUT_THREADS)))
-$(eval $(call grade_slice_stage,pins,$(GRADE_SLICE_DIR)/grid/stats_slice.odb,$(LAYOUT_THREADS)))
+$(GRADE_SLICE_DIR)/pins/stats_slice.odb: export RELEASED_PINS := $(GRADE_DIR)/pins/stats_slice.tsv
+$(eval $(call grade_slice_stage,pins,$(GRADE_SLICE_DIR)/grid/stats_slice.odb $(GRADE_DIR)/pins/stats_slice.tsv flow/lib/copy_pins.tcl,$(LAYOUT_THREADS)))
 $(eval $(call grade_slice_stage,global_place,$(GRADE_SLICE_DIR)/pins/stats_slice.odb,$(PLACE_THREADS)))
 $(eval $(call grade_slice_stage,place,$(GRADE_SLICE_DIR)/global_place/stats_slice.odb,$(PLACE_THREADS)))
 $(eval $(call grade_slice_stage,clock,$(GRADE_SLICE_DIR)/place/stats_slice.odb,$(ROUTE_THREADS)))
@@ -129,7 +141,8 @@ GRADE_TOP_TIMED := $(GRADE_SLICE_VIEWS)/stats_slice_fast.lib
 $(GRADE_TOP_DIR)/floorplan/stats_engine.odb: export TOP_NETLIST := $(GRADE_TOP_NETLIST)
 $(eval $(call grade_top_stage,floorplan,clocked timed,$(GRADE_TOP_NETLIST) $(GRADE_SLICE_VIEWS)/stats_slice.lef,4))
 $(eval $(call grade_top_stage,grid,power_grid clocked timed,$(GRADE_TOP_DIR)/floorplan/stats_engine.odb,4))
-$(eval $(call grade_top_stage,pins,power_grid clocked timed,$(GRADE_TOP_DIR)/grid/stats_engine.odb,4))
+$(GRADE_TOP_DIR)/pins/stats_engine.odb: export RELEASED_PINS := $(GRADE_DIR)/pins/stats_engine.tsv
+$(eval $(call grade_top_stage,pins,power_grid clocked timed,$(GRADE_TOP_DIR)/grid/stats_engine.odb $(GRADE_DIR)/pins/stats_engine.tsv flow/lib/copy_pins.tcl,4))
 $(eval $(call grade_top_stage,global_place,clocked timed,$(GRADE_TOP_DIR)/pins/stats_engine.odb,$(TOP_PLACE_THREADS)))
 $(eval $(call grade_top_stage,place,placement power_grid clocked timed,$(GRADE_TOP_DIR)/global_place/stats_engine.odb,$(TOP_PLACE_THREADS)))
 $(eval $(call grade_top_stage,clock,placement power_grid clocked timed,$(GRADE_TOP_DIR)/place/stats_engine.odb $(GRADE_TOP_TIMED),$(TOP_LAYOUT_THREADS)))
@@ -190,3 +203,70 @@ $(GRADE_TOP_DIR)/final/stats_engine.gds: $(GRADE_TOP_DIR)/final/stats_engine_cel
 
 .PHONY: grade-top-gds
 grade-top-gds: $(GRADE_TOP_DIR)/final/stats_engine.gds
+
+# The grade's own worst endpoints and their classes, from the finished databases of both
+# levels with the router's parasitics, for the attempt records: make grade-paths TAG=name
+TAG ?= latest
+GRADE_RUN_PATHS := $(GRADE_DIR)/paths/$(TAG)
+
+.PHONY: grade-paths
+grade-paths:
+	@mkdir -p $(GRADE_RUN_PATHS)
+	@$(call check_layout_run,flow/lib/worst_paths.tcl,PATHS_LEVEL=slice PATHS_SDC=$(GRADE_SLICE_SDC) PATHS_COUNT=200 \
+		PATHS_SLICE_NETLIST=$(GRADE_SLICE_DIR)/finish/stats_slice.v PATHS_SLICE_SPEF=$(GRADE_SLICE_DIR)/finish/stats_slice.spef \
+		PATHS_OUT=$(GRADE_RUN_PATHS)/slice.tsv,$(GRADE_RUN_PATHS)/slice.log) || { tail -5 $(GRADE_RUN_PATHS)/slice.log; exit 1; }
+	@$(call check_layout_run,flow/lib/worst_paths.tcl,PATHS_LEVEL=top PATHS_SDC=$(GRADE_TOP_SDC) PATHS_COUNT=300 \
+		PATHS_SLICE_NETLIST=$(GRADE_SLICE_DIR)/finish/stats_slice.v PATHS_SLICE_SPEF=$(GRADE_SLICE_DIR)/finish/stats_slice.spef \
+		PATHS_TOP_NETLIST=$(GRADE_TOP_DIR)/final/stats_engine.v PATHS_TOP_SPEF=$(GRADE_TOP_DIR)/final/stats_engine.spef \
+		PATHS_OUT=$(GRADE_RUN_PATHS)/top.tsv,$(GRADE_RUN_PATHS)/top.log) || { tail -5 $(GRADE_RUN_PATHS)/top.log; exit 1; }
+	@python3 flow/lib/path_classes.py --level slice --count 50 $(GRADE_RUN_PATHS)/slice.tsv | tee $(GRADE_RUN_PATHS)/classes.txt
+	@python3 flow/lib/path_classes.py --level top --count 50 $(GRADE_RUN_PATHS)/top.tsv | tee -a $(GRADE_RUN_PATHS)/classes.txt
+
+# Constraints and taps of the grade's placed levels, before routing
+.PHONY: grade-early-slice grade-early-top
+grade-early-slice: $(GRADE_SLICE_DIR)/place/stats_slice.odb
+	signoff run signoff/stats_slice_1200.toml --early $(GRADE_SLICE_DIR)/place/stats_slice.def --out $(GRADE_SLICE_DIR)/early
+
+grade-early-top: $(GRADE_TOP_DIR)/place/stats_engine.odb $(GRADE_SLICE_VIEWS)/stats_slice.lef $(GRADE_SLICE_TIMING_VIEWS)
+	signoff run signoff/stats_engine_1200.toml --early $(GRADE_TOP_DIR)/place/stats_engine.def --out $(GRADE_TOP_DIR)/early
+
+# The grade's slice utilization bar (the specification, section Release 2.0), read by
+# make own-checks CHECK_TOP=grade
+GRADE_SLICE_UTILIZATION := 51.9 52.9
+
+# The LEF comparison on a pair that differs in one pin and in the outline
+.PHONY: test-compare-lef
+test-compare-lef:
+	@python3 flow/views/compare_lef.py tests/cases/lef_reference.lef tests/cases/lef_reference.lef --macro block_a
+	@if python3 flow/views/compare_lef.py tests/cases/lef_reference.lef tests/cases/lef_pin_moved.lef --macro block_a; then \
+		echo "FAIL: the LEF comparison accepted a moved pin and a wider outline"; exit 1; \
+	else echo "ok: the LEF comparison refused tests/cases/lef_pin_moved.lef"; fi
+
+# Pictures of both levels: placement, routed, congestion and the spare cell map
+$(GRADE_TOP_DIR)/%/stats_engine.png: $(GRADE_TOP_DIR)/%/stats_engine.odb flow/stats_engine_1200/picture.tcl flow/stats_engine/picture.tcl flow/lib/picture_view.tcl
+	@rm -f $@
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(GRADE_TOP_DIR)/$*/stats_engine.def PICTURE_FILE=$@ \
+		openroad -no_splash -exit flow/stats_engine_1200/picture.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+	@test -s $@ || { echo "no picture written: $@"; exit 1; }
+
+$(GRADE_TOP_DIR)/global_route/congestion.png: $(GRADE_TOP_DIR)/route/stats_engine.odb flow/lib/congestion_picture.tcl flow/lib/picture_view.tcl
+	$(call congestion_picture,$(GRADE_TOP_DIR)/global_route/stats_engine.def,$@)
+
+# $(call spare_picture,DESIGN,DEF,PNG,SLICE_LEF)
+define spare_picture
+	@rm -f $(3)
+	@QT_QPA_PLATFORM=offscreen PICTURE_DESIGN=$(1) PICTURE_DEF=$(2) PICTURE_FILE=$(3) PICTURE_SLICE_LEF=$(4) PICTURE_VIEW=placement \
+		openroad -no_splash -exit flow/lib/spare_picture.tcl > $(basename $(3)).log 2>&1 || { tail -20 $(basename $(3)).log; exit 1; }
+	@test -s $(3) || { echo "no picture written: $(3)"; exit 1; }
+endef
+
+$(GRADE_SLICE_DIR)/finish/spares.png: $(GRADE_SLICE_DIR)/finish/stats_slice.odb flow/lib/spare_picture.tcl flow/lib/picture_view.tcl
+	$(call spare_picture,stats_slice,$(GRADE_SLICE_DIR)/finish/stats_slice.def,$@,)
+
+$(GRADE_TOP_DIR)/final/spares.png: $(GRADE_TOP_DIR)/final/stats_engine.odb flow/lib/spare_picture.tcl flow/lib/picture_view.tcl
+	$(call spare_picture,stats_engine,$(GRADE_TOP_DIR)/final/stats_engine.def,$@,$(GRADE_SLICE_VIEWS)/stats_slice.lef)
+
+.PHONY: grade-pictures
+grade-pictures: $(GRADE_SLICE_DIR)/place/stats_slice.png $(GRADE_SLICE_DIR)/finish/stats_slice.png $(GRADE_SLICE_DIR)/clock/congestion.png \
+	$(GRADE_TOP_DIR)/place/stats_engine.png $(GRADE_TOP_DIR)/final/stats_engine.png $(GRADE_TOP_DIR)/global_route/congestion.png \
+	$(GRADE_SLICE_DIR)/finish/spares.png $(GRADE_TOP_DIR)/final/spares.png

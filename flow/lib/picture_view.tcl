@@ -82,6 +82,8 @@ proc assign_units {units} {
     }
   }
 
+  # A map of named cells alone (the spare cells) sets picture_by_name_only.
+  if {[info exists ::picture_by_name_only] && $::picture_by_name_only} { set loose {} }
   set fanout_limit 16
   set neighbours [dict create]
   foreach inst $loose {
