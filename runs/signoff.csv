@@ -55,3 +55,21 @@ stats_slice,setup_slack_ns,0.071309
 stats_slice,synth_cells,13359
 stats_slice,timed_endpoints,20694
 stats_slice,wire_length_um,136385
+stats_slice_1200,bench_cycles,19950
+stats_slice_1200,bench_hammer_updates_per_cycle,1
+stats_slice_1200,bench_ready_low_pct,0
+stats_slice_1200,bench_updates_per_cycle,4
+stats_slice_1200,bench_workload_end_ns,15494.5
+stats_slice_1200,bench_workload_start_ns,5486.47
+stats_slice_1200,cell_area_um2,2864.55
+stats_slice_1200,core_area_um2,9867.16
+stats_slice_1200,die_area_um2,10106.9
+stats_slice_1200,excepted_endpoints,0
+stats_slice_1200,exceptions,2
+stats_slice_1200,hold_slack_ns,0.009751
+stats_slice_1200,period_ns,0.833
+stats_slice_1200,power_mw,83.3523
+stats_slice_1200,setup_slack_ns,0.05272
+stats_slice_1200,synth_cells,13668
+stats_slice_1200,timed_endpoints,20758
+stats_slice_1200,wire_length_um,139495
