@@ -35,7 +35,8 @@ VIEW_FILES := stats_engine.gds stats_engine.lef \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),stats_engine_$(mode)_$(corner).sdc)) \
 	stats_engine.spef stats_slice.spef \
 	restricted_cells.tcl restricted_dont_use.txt \
-	stats_engine_scan.def stats_slice_scan.def stats_engine_scan.txt stats_slice_scan.txt
+	stats_engine_scan.def stats_slice_scan.def stats_engine_scan.txt stats_slice_scan.txt $(VIEW_EXTRA_FILES)
+VIEW_EXTRA_FILES ?=
 
 # The manifest is written on every call, so that it names the checkout at hand.
 $(VIEWS_DIR)/MANIFEST.txt: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) flow/views/manifest.tcl FORCE
@@ -43,10 +44,24 @@ $(VIEWS_DIR)/MANIFEST.txt: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) flow/views/m
 	@mv $@.new $@
 	@echo "views: $@"
 
+# Release 2.0: the same set from the grade's own databases and constraints, with the
+# spare cell lists. Its LEF must keep release 1.0's outline and pins.
+VIEWS_WITH_GRADE ?= 1
+VIEWS_GRADE_SETTINGS = VIEWS_WITH_ECO=0 VIEWS_WITH_GRADE=0 VIEWS_DIR=$(VIEWS_DIR)/release_2_0 \
+	VIEW_TOP_DB=$(GRADE_TOP_DIR)/final/stats_engine.odb VIEW_TOP_GDS=$(GRADE_TOP_DIR)/final/stats_engine.gds \
+	VIEW_SLICE_DB=$(GRADE_SLICE_DIR)/finish/stats_slice.odb VIEW_SLICE_VIEWS=$(GRADE_SLICE_VIEWS) \
+	VIEW_CONSTRAINTS=constraints/stats_engine_1200 VIEW_EXTRA_FILES="stats_engine_spares.txt stats_slice_spares.txt"
+
+# $(call views_grade_lef,LOG)
+define views_grade_lef
+	@python3 flow/views/compare_lef.py $(VIEWS_DIR)/stats_engine.lef $(VIEWS_DIR)/release_2_0/stats_engine.lef \
+		--macro stats_engine > $(1) 2>&1; cat $(1)
+endef
+
 # Release 1.1: the same set again from the ECO'd top, beside release 1.0's. Its slice
 # views equal release 1.0's, and so must its LEF, since the ECO moves no pin.
 VIEWS_WITH_ECO ?= 1
-VIEWS_ECO_SETTINGS = VIEWS_WITH_ECO=0 VIEWS_DIR=$(VIEWS_DIR)/release_1_1 \
+VIEWS_ECO_SETTINGS = VIEWS_WITH_ECO=0 VIEWS_WITH_GRADE=0 VIEWS_DIR=$(VIEWS_DIR)/release_1_1 \
 	VIEW_TOP_DB=$(ECO_TOP)/final/stats_engine.odb VIEW_TOP_GDS=$(ECO_TOP)/final/stats_engine.gds
 
 # $(call views_same_lef,LOG)
@@ -66,6 +81,13 @@ ifeq ($(VIEWS_WITH_ECO),1)
 	$(call views_same_lef,$(VIEWS_READBACK)/lef_release_1_1.txt)
 	@grep -q '^pass' $(VIEWS_READBACK)/lef_release_1_1.txt
 endif
+ifeq ($(VIEWS_WITH_GRADE),1)
+	@echo "views of release 2.0 in $(VIEWS_DIR)/release_2_0"
+	@$(MAKE) --no-print-directory views $(VIEWS_GRADE_SETTINGS)
+	@mkdir -p $(VIEWS_READBACK)
+	$(call views_grade_lef,$(VIEWS_READBACK)/lef_release_2_0.txt)
+	@grep -q '^pass' $(VIEWS_READBACK)/lef_release_2_0.txt
+endif
 
 # Read-back of every view by the tool that uses it, into one short log
 views-readback: views $(VIEWS_READBACK_RESULTS)
@@ -77,4 +99,10 @@ ifeq ($(VIEWS_WITH_ECO),1)
 	@$(MAKE) --no-print-directory views-readback $(VIEWS_ECO_SETTINGS)
 	$(call views_same_lef,$(VIEWS_READBACK)/lef_release_1_1.txt)
 	@grep -q '^pass' $(VIEWS_READBACK)/lef_release_1_1.txt
+endif
+ifeq ($(VIEWS_WITH_GRADE),1)
+	@echo "read-back of release 2.0"
+	@$(MAKE) --no-print-directory views-readback $(VIEWS_GRADE_SETTINGS)
+	$(call views_grade_lef,$(VIEWS_READBACK)/lef_release_2_0.txt)
+	@grep -q '^pass' $(VIEWS_READBACK)/lef_release_2_0.txt
 endif

@@ -16,7 +16,10 @@ read_spef $::env(VIEWS_DIR)/stats_engine.spef
 # enable low. The port budgets are taken from the register nearest the mean arrival
 # of the built clock tree, which differs from corner to corner.
 set ::clock_tree_built 1
-read_sdc constraints/stats_engine_$mode.sdc
+# A release's own constraints come in by VIEW_CONSTRAINTS (the name up to the mode).
+set sdc_file constraints/stats_engine_$mode.sdc
+if {[info exists ::env(VIEW_CONSTRAINTS)] && $::env(VIEW_CONSTRAINTS) ne ""} { set sdc_file $::env(VIEW_CONSTRAINTS)_$mode.sdc }
+read_sdc $sdc_file
 write_sdc -digits 4 $out_file
 
 # The written file must stand alone and keep the sign-off form of the scan enable.
@@ -43,7 +46,7 @@ set header [list "# stats_engine, $mode mode, resolved at the $corner corner ($c
   "# Port delays count from the clock's arrival at one register, the one nearest the mean" \
   "# arrival of the built tree at this corner, as sign-off chooses it:"]
 dict for {clock pin} $references { lappend header [format "#   %-9s %s" $clock $pin] }
-lappend header "# The other values are those of constraints/stats_engine_$mode.sdc."
+lappend header "# The other values are those of $sdc_file."
 set channel [open $out_file w]
 puts $channel [join [concat [lrange $lines 0 0] $header [lrange $lines 1 end]] \n]
 close $channel

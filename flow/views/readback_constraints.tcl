@@ -27,7 +27,11 @@ if {$design_form eq "signed"} {
 
 if {$source_form eq "project"} {
   set ::clock_tree_built 1
-  read_sdc constraints/stats_engine_$mode.sdc
+  if {[info exists ::env(VIEW_CONSTRAINTS)] && $::env(VIEW_CONSTRAINTS) ne ""} {
+    read_sdc $::env(VIEW_CONSTRAINTS)_$mode.sdc
+  } else {
+    read_sdc constraints/stats_engine_$mode.sdc
+  }
 } else {
   read_sdc $views/stats_engine_${mode}_$corner.sdc
 }

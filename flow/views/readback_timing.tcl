@@ -25,8 +25,17 @@ if {$side eq "model"} {
 # with no budget, behind the project's driver and load, with the clocks propagated so
 # that the model's clock tree arcs count. The project's derates are set on both sides,
 # since the model's setup and hold arcs hold them already but its delay arcs do not.
-create_clock -name core_clk -period 952 [get_ports core_clk]
-create_clock -name reg_clk -period 8000 [get_ports reg_clk]
+# The periods are those of the release's written functional constraints.
+set channel [open $views/stats_engine_func_$corner.sdc]
+set sdc_text [read $channel]
+close $channel
+foreach clock {core_clk reg_clk} {
+  if {![regexp "create_clock -name $clock -period (\\S+)" $sdc_text -> period_$clock]} {
+    error "$views/stats_engine_func_$corner.sdc gives no period of $clock"
+  }
+}
+create_clock -name core_clk -period $period_core_clk [get_ports core_clk]
+create_clock -name reg_clk -period $period_reg_clk [get_ports reg_clk]
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -113,10 +113,13 @@ for {set index 0} {[set port [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} 
       set net [[$inst findITerm "scan_out\[$inner\]"] getNet]
     }
   }
-  if {[llength $end] != 1 || [lindex $end 0 1] ne "scan_out\[$index\]"} {
+  # The last flop may also drive a functional output port of its own, beside the scan
+  # output that its buffer feeds.
+  set scan_end [lsearch -exact -inline -index 1 $end "scan_out\[$index\]"]
+  if {$scan_end eq ""} {
     error "chain $index stops after $length flops, at [expr {[llength $end] ? [lmap item $end { lindex $item 1 }] : {no port}}]"
   }
-  incr inversions [lindex $end 0 2]
+  incr inversions [lindex $scan_end 2]
   set clocks [lsort -unique $clocks]
   if {[llength $clocks] != 1 || $clocks eq ""} { error "chain $index is clocked from '$clocks'" }
   lappend chains [list $index [lindex $clocks 0] $length [expr {$inversions % 2}] $elements]

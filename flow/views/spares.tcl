@@ -1,0 +1,25 @@
+# Spare cells of one level as placed in its final database: name, cell, location and
+# orientation, for the metal-only changes that may use them
+
+set design $::env(VIEW_DESIGN)
+read_db $::env(VIEW_DB)
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set spares {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  lappend spares [list [$inst getName] [[$inst getMaster] getName] [expr {$x / double($units)}] [expr {$y / double($units)}] [$inst getOrient]]
+}
+if {[llength $spares] == 0} { error "$design has no spare cells" }
+set out_file $::env(VIEWS_DIR)/${design}_spares.txt
+set channel [open $out_file w]
+puts $channel "# Spare cells of $design, from $::env(VIEW_DB): name, cell, x and y of the lower left corner (um), orientation."
+puts $channel "# Inputs are tied low by the cluster's tie cell (spare_NN_tie, net spare_NN_tie_lo); gate outputs are open."
+puts $channel "# The two flops of a cluster take the core clock and the scan enable and sit on the scan chains."
+foreach spare [lsort -index 0 $spares] {
+  lassign $spare name cell x y orientation
+  puts $channel [format "%-18s %-22s %9.3f %9.3f %s" $name $cell $x $y $orientation]
+}
+close $channel
+puts "spares: [llength $spares] cells of $design written to $out_file"
