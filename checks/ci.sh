@@ -57,6 +57,17 @@ step eco_source make --no-print-directory eco-source
 step function_eco eco_function_run
 step eco_faults make --no-print-directory eco-sim-faults
 
+# Release 2.0: its lock, design and bench on the patched copy, the bench presets that
+# sign-off's bench leaves out, and the deliberate bugs of its patches
+grade_function_run() {
+  local FUNCTION_CHECKS=lock,design,bench
+  function_run signoff/stats_engine_1200.toml build/ci/function_grade
+}
+step grade_source make --no-print-directory grade-source
+step function_grade grade_function_run
+step grade_presets make --no-print-directory grade-sim-presets
+step grade_faults make --no-print-directory grade-sim-faults
+
 # Slice: synthesis through global placement, then equivalence of that netlist with the RTL
 step slice_global_place make --no-print-directory global-place-slice
 step slice_equivalence make --no-print-directory eq-slice EQ_SLICE_NETLIST=build/stats_slice/global_place/stats_slice.v
@@ -75,6 +86,14 @@ step top_place make --no-print-directory place-top
 step top_floorplan_check make --no-print-directory top-floorplan-check
 step top_floorplan_check_self_test make --no-print-directory test-top-floorplan-check
 step top_early make --no-print-directory early-top
+
+# Release 2.0: both levels placed with release 1.0's pins and the spare cells, and the
+# early run on each; the slice's views for the top come from its placed database
+step grade_slice_place make --no-print-directory grade-place-slice
+step grade_slice_early make --no-print-directory grade-early-slice
+step grade_top_place make --no-print-directory grade-place-top
+step grade_top_early make --no-print-directory grade-early-top
+step compare_lef_self_test make --no-print-directory test-compare-lef
 
 # The own sign-off scripts, each on its bad input, and on the placed databases
 step own_check_views make --no-print-directory check-views CHECK_STAGE=place

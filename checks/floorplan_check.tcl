@@ -8,6 +8,14 @@ set flow_dir flow/stats_slice
 # Utilization is 52% of the core within half a point, counted on the routed slice,
 # since the clock tree and the hold buffers add about 1.6 points after placement.
 set utilization_range {51.5 52.5}
+# A layout with a bar of its own (release 2.0 in release 1.0's outline) gives it here.
+if {[info exists ::env(CHECK_UTILIZATION)] && [string trim $::env(CHECK_UTILIZATION)] ne ""} {
+  set utilization_range [string trim $::env(CHECK_UTILIZATION)]
+  if {[llength $utilization_range] != 2 || ![string is double [lindex $utilization_range 0]] || ![string is double [lindex $utilization_range 1]]} {
+    puts "MISS utilization bar '$::env(CHECK_UTILIZATION)' is not two numbers"
+    exit 1
+  }
+}
 set macro_halo_x 1.0
 set macro_halo_y 0.54
 set reserved_offset 144

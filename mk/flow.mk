@@ -71,8 +71,12 @@ test-floorplan-check:
 		elif ! grep -q '^MISS utilization' $(SLICE_DIR)/check_test/util_high.log; then \
 		cat $(SLICE_DIR)/check_test/util_high.log; echo "FAIL: tests/cases/floorplan_util_high.def.gz failed, but not on utilization"; exit 1; \
 		else grep '^MISS utilization' $(SLICE_DIR)/check_test/util_high.log | sed 's/^/ok: the floorplan check rejected tests\/cases\/floorplan_util_high.def.gz: /'; fi
+	@if $(MAKE) --no-print-directory floorplan-check-on CHECK_INPUT=$(SLICE_DIR)/finish/stats_slice.def CHECK_UTILIZATION="52.9 fifty" > $(SLICE_DIR)/check_test/bar.log 2>&1; \
+		then cat $(SLICE_DIR)/check_test/bar.log; echo "FAIL: the floorplan check took a utilization bar that is no number"; exit 1; \
+		else grep -m1 '^MISS' $(SLICE_DIR)/check_test/bar.log | sed 's/^/ok: the floorplan check refused a bar that is no number: /'; fi
 
 .PHONY: floorplan-check-on
+floorplan-check-on: export CHECK_UTILIZATION := $(CHECK_UTILIZATION)
 floorplan-check-on:
 	$(call layout_check,checks/floorplan_check.tcl,$(CHECK_INPUT),$(SLICE_DIR)/check_test/check.log)
 

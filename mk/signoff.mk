@@ -10,10 +10,16 @@ IR_TOTAL_MAX_PCT := 2.0
 # By default the checks read the routed views that sign-off writes for each level.
 # CHECK_STAGE=place points them at the placed databases while the layout is brought up.
 # CHECK_TOP=eco points the top's checks at the release 1.1 ECO, beside the released slices.
+# CHECK_TOP=grade points both levels' checks at release 2.0, the 1.2 GHz grade, whose
+# constraints and slice utilization bar are its own.
 CHECK_STAGE ?= final
 CHECK_TOP ?= release
 PLACED_VIEWS := $(OWN_DIR)/place
 SLICE_CHECK_LEF = $(SLICE_VIEW_DIR)/stats_slice.lef
+SLICE_REPORT := stats_slice
+SLICE_FINAL_DEF = $(SLICE_DIR)/finish/stats_slice.def
+SLICE_UTILIZATION :=
+FLAT_SDC_PATTERN :=
 ifeq ($(CHECK_TOP),release)
 TOP_REPORT := stats_engine
 TOP_FINAL_DEF = $(TOP_DIR)/final/stats_engine.def
@@ -23,15 +29,26 @@ TOP_FINAL_DEF = $(ECO_TOP)/final/stats_engine.def
 ifneq ($(CHECK_STAGE),final)
 $(error CHECK_TOP=eco needs CHECK_STAGE=final)
 endif
+else ifeq ($(CHECK_TOP),grade)
+TOP_REPORT := stats_engine_1200
+SLICE_REPORT := stats_slice_1200
+TOP_FINAL_DEF = $(GRADE_TOP_DIR)/final/stats_engine.def
+SLICE_FINAL_DEF = $(GRADE_SLICE_DIR)/finish/stats_slice.def
+SLICE_CHECK_LEF = $(GRADE_SLICE_VIEWS)/stats_slice.lef
+SLICE_UTILIZATION := $(GRADE_SLICE_UTILIZATION)
+FLAT_SDC_PATTERN := constraints/stats_engine_1200_MODE.sdc
+ifneq ($(CHECK_STAGE),final)
+$(error CHECK_TOP=grade needs CHECK_STAGE=final)
+endif
 else
-$(error CHECK_TOP must be release or eco)
+$(error CHECK_TOP must be release, eco or grade)
 endif
 ifeq ($(CHECK_STAGE),final)
-CHECK_DATA ?= $(OWN_DIR)/$(if $(filter eco,$(CHECK_TOP)),eco,final)
-SLICE_CHECK_NETLIST ?= $(SIGNOFF_DIR)/stats_slice/layout/final.v
+CHECK_DATA ?= $(OWN_DIR)/$(if $(filter eco grade,$(CHECK_TOP)),$(CHECK_TOP),final)
+SLICE_CHECK_NETLIST ?= $(SIGNOFF_DIR)/$(SLICE_REPORT)/layout/final.v
 TOP_CHECK_NETLIST ?= $(SIGNOFF_DIR)/$(TOP_REPORT)/layout/final.v
 TOP_CHECK_DEF ?= $(TOP_FINAL_DEF)
-slice_check_spef = $(SIGNOFF_DIR)/stats_slice/parasitics/$(1).spef
+slice_check_spef = $(SIGNOFF_DIR)/$(SLICE_REPORT)/parasitics/$(1).spef
 top_check_spef = $(SIGNOFF_DIR)/$(TOP_REPORT)/parasitics/$(1).spef
 else ifeq ($(CHECK_STAGE),place)
 CHECK_DATA ?= $(OWN_DIR)/place
@@ -49,7 +66,8 @@ ECO_CONFIGS := $(filter-out %.limits.toml,$(wildcard signoff/*eco*.toml))
 ECO_NETLISTS = $(foreach config,$(ECO_CONFIGS),$(SIGNOFF_DIR)/$(basename $(notdir $(config)))/layout/final.v)
 BANNED_CHECK_NETLISTS = $(SYNTH_DIR)/stats_slice/synth.v $(SYNTH_DIR)/stats_engine/synth.v \
 	$(PLACED_VIEWS)/stats_slice.v $(PLACED_VIEWS)/stats_engine.v \
-	$(if $(filter final,$(CHECK_STAGE)),$(SLICE_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(ECO_NETLISTS))
+	$(if $(filter final,$(CHECK_STAGE)),$(SLICE_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(ECO_NETLISTS)) \
+	$(if $(filter grade,$(CHECK_TOP)),$(GRADE_SYNTH)/stats_slice/synth.v $(GRADE_SYNTH)/stats_engine/synth.v)
 
 # Simulation models
 SIM_CELL_MODELS = $(OWN_DIR)/cells/asap7_cells.v
@@ -116,7 +134,7 @@ own-check-flat-timing:
 	@mkdir -p $(CHECK_DATA)/flat_timing
 	@failed=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 		result=$(CHECK_DATA)/flat_timing/$$mode.$$corner.txt; log=$(CHECK_DATA)/flat_timing/$$mode.$$corner.log; rm -f $$result; \
-		$(call check_layout_run,checks/flat_timing.tcl,FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(FLAT_SDC) \
+		$(call check_layout_run,checks/flat_timing.tcl,FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(or $(FLAT_SDC),$(subst MODE,$$mode,$(FLAT_SDC_PATTERN))) \
 			FLAT_TOP_NETLIST=$(TOP_CHECK_NETLIST) FLAT_SLICE_NETLIST=$(SLICE_CHECK_NETLIST) \
 			FLAT_PARASITICS="$(call top_check_spef,$$corner) $(call slice_check_spef,$$corner)" FLAT_RESULT=$$result,$$log) || failed=1; \
 		if [ -s $$result ]; then cat $$result; else echo "$$mode $$corner: no result"; grep -h '^flat timing' $$log || tail -3 $$log; failed=1; fi; \
@@ -126,7 +144,7 @@ own-check-flat-timing:
 .PHONY: own-check-slice-utilization
 own-check-slice-utilization:
 	@mkdir -p $(CHECK_DATA)
-	@$(call check_layout_run,checks/floorplan_check.tcl,CHECK_DEF=$(SLICE_DIR)/finish/stats_slice.def,$(CHECK_DATA)/slice_utilization.log); \
+	@$(call check_layout_run,checks/floorplan_check.tcl,CHECK_DEF=$(SLICE_FINAL_DEF) CHECK_UTILIZATION="$(SLICE_UTILIZATION)",$(CHECK_DATA)/slice_utilization.log); \
 		grep -h '^\(ok\|MISS\) *utilization' $(CHECK_DATA)/slice_utilization.log \
 		|| { echo "no utilization line in $(CHECK_DATA)/slice_utilization.log"; tail -3 $(CHECK_DATA)/slice_utilization.log; exit 1; }; \
 		grep -q '^ok *utilization' $(CHECK_DATA)/slice_utilization.log
@@ -157,7 +175,7 @@ own-check-banned:
 # IR drop shared between the levels
 .PHONY: own-check-ir-split
 own-check-ir-split:
-	@tclsh checks/ir_split.tcl -max $(IR_TOTAL_MAX_PCT) $(SIGNOFF_DIR)/stats_slice/report.json $(SIGNOFF_DIR)/$(TOP_REPORT)/report.json
+	@tclsh checks/ir_split.tcl -max $(IR_TOTAL_MAX_PCT) $(SIGNOFF_DIR)/$(SLICE_REPORT)/report.json $(SIGNOFF_DIR)/$(TOP_REPORT)/report.json
 
 # All own checks
 # Each runs on its own, into its own log, and every one is run whatever the others gave.
@@ -177,7 +195,7 @@ own-checks:
 		fi; \
 		grep -v '^make\|^$$' $(CHECK_DATA)/$$check.result | tail -n 24 | sed 's/^/      /'; \
 	done; \
-	echo "own checks on the $(CHECK_STAGE) data$(if $(filter eco,$(CHECK_TOP)), of the release 1.1 top): $$passed passed, $$failed failed"; \
+	echo "own checks on the $(CHECK_STAGE) data$(if $(filter eco,$(CHECK_TOP)), of the release 1.1 top)$(if $(filter grade,$(CHECK_TOP)), of release 2.0): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # The own checks on bad inputs
@@ -217,33 +235,63 @@ test-own-checks: $(SIM_CELL_MODELS)
 release-1-0-digests:
 	@sha256sum --check --strict runs/release_1_0.sha256
 
-# Every level from its sources to sign-off
-# The layout of each level to its GDS, and its ECOs. The top is built on the views of
-# the finished slice. The slice is signed off first, since the others read its
-# report, and then the top and each ECO side by side.
-SIGNOFF_BUILD_TARGETS ?= finish-slice slice-gds slice-abstract finish-top gds-top
-SIGNOFF_ECO_TARGETS ?= release-1-0-digests eco-top eco-gds eq-eco
-SIGNOFF_BUILD_SETTINGS ?= SLICE_ABSTRACT_SOURCE=finish
+# Every release from its sources to sign-off
+# Each release's layout is built to its GDS and signed off, a slice before its top,
+# since the top reads the slice's report, and then its own checks run. Release 1.1 is
+# an ECO on release 1.0's top, and release 2.0 keeps release 1.0's pins and outline, so
+# both build release 1.0's layout first. make signoff does all three, the slices side
+# by side and then the tops; make signoff-1.0, signoff-1.1 or signoff-2.0 one release.
+RELEASE_1_0_BUILD := finish-slice slice-gds slice-abstract finish-top gds-top release-1-0-digests
+RELEASE_1_1_BUILD := eco-top eco-gds eq-eco
+RELEASE_2_0_BUILD := grade-finish-slice grade-slice-gds grade-slice-abstract grade-finish-top grade-top-gds
+SIGNOFF_BUILD_SETTINGS ?= SLICE_ABSTRACT_SOURCE=finish GRADE_ABSTRACT_SOURCE=finish
 
-.PHONY: signoff
-signoff:
-	@missing=""; for target in $(SIGNOFF_BUILD_TARGETS) $(SIGNOFF_ECO_TARGETS); do \
-		$(MAKE) -pRrq -f $(firstword $(MAKEFILE_LIST)) : 2>/dev/null | grep -q "^$$target:" || missing="$$missing $$target"; done; \
-		if [ -n "$$missing" ]; then echo "make signoff: no rule yet for:$$missing, so no level is built (SIGNOFF_BUILD_TARGETS)"; exit 1; fi
-	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_SETTINGS) $(SIGNOFF_BUILD_TARGETS) $(SIGNOFF_ECO_TARGETS)
+# $(call signoff_side_by_side,CONFIGS): every configuration at once, each into its own folder
+define signoff_side_by_side
 	@mkdir -p $(OWN_DIR)
-	@failed=0; \
-	signoff run signoff/stats_slice.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)/stats_slice > $(OWN_DIR)/signoff_stats_slice.log 2>&1; \
-	for config in signoff/stats_engine.toml $(ECO_CONFIGS); do \
-		name=$$(basename $$config .toml); \
+	@for config in $(1); do name=$$(basename $$config .toml); \
 		signoff run $$config -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)/$$name > $(OWN_DIR)/signoff_$$name.log 2>&1 & \
-	done; \
-	wait; \
-	for config in signoff/stats_slice.toml signoff/stats_engine.toml $(ECO_CONFIGS); do \
-		name=$$(basename $$config .toml); \
+	done; wait
+endef
+
+# $(call signoff_verdicts,CONFIGS,CHECK_TOPS): each verdict, then the own checks of each top
+define signoff_verdicts
+	@failed=0; \
+	for config in $(1); do name=$$(basename $$config .toml); \
 		verdict=$$(tail -n 1 $(OWN_DIR)/signoff_$$name.log); echo "$$name: $$verdict"; \
 		case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1 ;; esac; \
 	done; \
-	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final || failed=1; \
-	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final CHECK_TOP=eco || failed=1; \
+	for top in $(2); do $(MAKE) --no-print-directory own-checks CHECK_STAGE=final CHECK_TOP=$$top || failed=1; done; \
 	test $$failed -eq 0
+endef
+
+RELEASE_SLICE_CONFIGS := signoff/stats_slice.toml
+RELEASE_1_0_CONFIGS := signoff/stats_engine.toml
+RELEASE_1_1_CONFIGS := $(ECO_CONFIGS)
+GRADE_SLICE_CONFIGS := signoff/stats_slice_1200.toml
+RELEASE_2_0_CONFIGS := signoff/stats_engine_1200.toml
+
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-2.0
+signoff:
+	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_SETTINGS) $(RELEASE_1_0_BUILD) $(RELEASE_1_1_BUILD) $(RELEASE_2_0_BUILD)
+	$(call signoff_side_by_side,$(RELEASE_SLICE_CONFIGS) $(GRADE_SLICE_CONFIGS))
+	$(call signoff_side_by_side,$(RELEASE_1_0_CONFIGS) $(RELEASE_1_1_CONFIGS) $(RELEASE_2_0_CONFIGS))
+	$(call signoff_verdicts,$(RELEASE_SLICE_CONFIGS) $(RELEASE_1_0_CONFIGS) $(RELEASE_1_1_CONFIGS) $(GRADE_SLICE_CONFIGS) $(RELEASE_2_0_CONFIGS),release eco grade)
+
+signoff-1.0:
+	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_SETTINGS) $(RELEASE_1_0_BUILD)
+	$(call signoff_side_by_side,$(RELEASE_SLICE_CONFIGS))
+	$(call signoff_side_by_side,$(RELEASE_1_0_CONFIGS))
+	$(call signoff_verdicts,$(RELEASE_SLICE_CONFIGS) $(RELEASE_1_0_CONFIGS),release)
+
+signoff-1.1:
+	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_SETTINGS) $(RELEASE_1_0_BUILD) $(RELEASE_1_1_BUILD)
+	$(call signoff_side_by_side,$(RELEASE_SLICE_CONFIGS))
+	$(call signoff_side_by_side,$(RELEASE_1_1_CONFIGS))
+	$(call signoff_verdicts,$(RELEASE_SLICE_CONFIGS) $(RELEASE_1_1_CONFIGS),eco)
+
+signoff-2.0:
+	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_SETTINGS) $(RELEASE_1_0_BUILD) $(RELEASE_2_0_BUILD)
+	$(call signoff_side_by_side,$(GRADE_SLICE_CONFIGS))
+	$(call signoff_side_by_side,$(RELEASE_2_0_CONFIGS))
+	$(call signoff_verdicts,$(GRADE_SLICE_CONFIGS) $(RELEASE_2_0_CONFIGS),grade)
