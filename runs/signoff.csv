@@ -18,6 +18,25 @@ stats_engine,setup_slack_ns,0.070006
 stats_engine,synth_cells,11731
 stats_engine,timed_endpoints,16510
 stats_engine,wire_length_um,251272
+stats_engine_1200,bench_cycles,19950
+stats_engine_1200,bench_hammer_updates_per_cycle,1
+stats_engine_1200,bench_ready_low_pct,0
+stats_engine_1200,bench_updates_per_cycle,4
+stats_engine_1200,bench_workload_end_ns,15494.5
+stats_engine_1200,bench_workload_start_ns,5486.47
+stats_engine_1200,cell_area_um2,2380.64
+stats_engine_1200,core_area_um2,60477.7
+stats_engine_1200,die_area_um2,61054.2
+stats_engine_1200,excepted_endpoints,356
+stats_engine_1200,exceptions,14
+stats_engine_1200,hold_slack_ns,0.005066
+stats_engine_1200,max_delays_ns,10.833
+stats_engine_1200,period_ns,0.833
+stats_engine_1200,power_mw,378.635
+stats_engine_1200,setup_slack_ns,0.023652
+stats_engine_1200,synth_cells,12280
+stats_engine_1200,timed_endpoints,16582
+stats_engine_1200,wire_length_um,247108
 stats_engine_eco,bench_cycles,19208
 stats_engine_eco,bench_hammer_updates_per_cycle,1
 stats_engine_eco,bench_ready_low_pct,0
