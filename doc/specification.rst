@@ -1180,7 +1180,9 @@ as a new base, in release 1.0's outline and with its pins and pin order, so that
 chip takes the grade into its floorplan unchanged. ``reg_clk``, scan shift, the
 uncertainties, OCV, the restricted list and every other budget stand as for release
 1.0. The sign-off configurations are ``stats_slice_1200`` and ``stats_engine_1200``.
-Modules, instances, clocks, modes and ports keep their names.
+Modules, instances, clocks, modes and ports keep their names. The pins of both levels
+are copied shape for shape from release 1.0's databases, since release 1.0's pin
+scripts place them after a trial placement of the netlist, which differs.
 
 The RTL and testbench are release 1.0's with release 1.1's patch and then the
 grade's own patches, applied in that order to a copy by ``make grade-source``:

@@ -259,5 +259,42 @@ picks a traced counter that no uniform profile reaches, and its model fails a tr
 counter fed by two ports; all 40 seeds pass with it. The release 1.0 bench keeps the
 weakness, and sign-off's run with the default seed never met it.
 
-Not tested: that bit 3 is set when the drop count is already saturated, which would take
-2\ :sup:`32` drops. The set term does not read the counts.
+Not tested in release 1.1: that bit 3 is set when the drop count is already saturated,
+which would take 2\ :sup:`32` drops. The set term does not read the counts. Release 2.0's
+bench tests it with a preset (below).
+
+Release 2.0
+-----------
+
+Release 2.0 runs release 1.1's bench at 833 ps on the grade's copy of the RTL and
+bench (``make grade-source``: release 1.1's patch, then ``eco/release_2_0_bench.patch``
+and ``eco/release_2_0_rtl.patch``). The bench patch adds the case that release 1.1
+left untested. Inside ``test=registers``, the drop counts of pipelines 1 and 2 are
+preset to ``0xFFFF_FFFE`` and ``0xFFFF_FFFF`` by a force on ``drop_count`` in
+``core_regs``, held for one core cycle, and the model is preset to match. The test then
+checks that the drop which saturates pipeline 1 sets bit 3, that every further drop on
+a saturated count sets it again after a write of 1 has cleared it, with the count kept
+at all ones, that six back-to-back drops keep the count saturated, that ``csr_irq``
+follows with bit 3 enabled, and that a cleared count counts from zero again.
+
+Sign-off's bench may not reach inside the design, so the preset and the test stand
+under ```ifdef BENCH_PRESETS``. Sign-off's twelve runs leave them out, and ``make
+grade-sim-presets`` runs ``test=registers`` with them in the four-state simulator, where
+it passes. The same test passed in Verilator too, in a build made before it was put under
+the ``ifdef``. ``make grade-sim-faults`` shows it failing on a design
+that does not set bit 3 while the count is saturated (``tests/cases/grade_bench_saturated_drop.patch``,
+where release 1.1's bench passes). Two more deliberate bugs are in the RTL patch's
+lines of ``export_output``: the output register loading on every gated edge, and the
+output gate opening only for a read. ``test=export`` catches both. A third candidate,
+the holding register loading on every gated edge, was no bug: that register is read
+only when its load was set, so no port can tell, and it was replaced.
+
+Both grade configurations ran the twelve sign-off runs, coverage, mutants and gate-level
+simulation. The slice's release run covered 100% of its lines and branches and caught
+30 of 30 mutants and 20 of 20 in control logic. The top's run covered 99.6% of lines
+and 99.2% of branches and caught 29 of 30 and 19 of 20, the survivors being release
+1.0's credit-reload mutants (section Surviving mutants). Gate-level simulation passed
+every run on the synthesized and final netlists of both levels from three random starts
+and from all ones. The slice's proof against the RTL left 248 of 4,710 register next
+states to 64 random runs of 20,000 cycles, which found no difference, as for release
+1.0.

@@ -361,6 +361,78 @@ Each record named in the first column holds the cause, the fix and the report li
      - \-
      - 0
      - \-
+   * - release 2.0 baseline, slice, only the clock changed (release_2_0)
+     - ee5fa87
+     - GDS; sign-off stopped after a frozen failure (394 pins moved, 23 out of order)
+     - +26.2
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - \-
+   * - release 2.0 baseline, top (release_2_0)
+     - ee5fa87
+     - GDS
+     - +12.4
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - \-
+   * - release 2.0 attempt 1, slice: release 1.0's pins, spare cells (release_2_0)
+     - b0113e7
+     - sign-off, FAIL (record only, no row yet)
+     - +52.7
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 52.4%
+   * - release 2.0 attempt 1, top (release_2_0)
+     - b0113e7
+     - GDS
+     - -10.9 (gate enable from exp_tready)
+     - -10.9
+     - +9.3
+     - 0
+     - 0
+     - \-
+   * - release 2.0 attempt 1b, top: clock gate copies, dropped (release_2_0)
+     - not committed
+     - clock tree
+     - -59.7
+     - -326.2
+     - +7.3
+     - \-
+     - \-
+     - \-
+   * - release 2.0 attempt 2, top: export output gates (RTL patch) (release_2_0)
+     - 08c8e6f
+     - GDS; sign-off of every check but levels and record, PASS (29)
+     - +23.7
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 2,380.6 um2 cells
+   * - release 2.0 slice release run (release_2_0)
+     - cbaad4b
+     - sign-off --release, PASS (30 checks)
+     - +52.7
+     - 0
+     - +9.8
+     - \-
+     - 0
+     - 52.4%
+   * - release 1.0 slice, top and release 1.1 ECO release runs again (release_2_0)
+     - 147bd95 and later, sources unchanged
+     - sign-off --release, PASS (29, 30 and 31 checks)
+     - +71.3, +70.0, +68.8
+     - 0
+     - +10.2, +10.4, +9.1
+     - \-
+     - 0
+     - \-
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of each level,
 which the sign-off command compares each new run with.
