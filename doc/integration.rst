@@ -407,6 +407,11 @@ workload (331.8 mW) and the static IR drop (0.68% and 0.78%) are those of releas
 the figures given. Port timing and insertion delays were
 not compared figure by figure, so the chip takes them from release 1.1's Liberty views.
 
+Release 2.0's release runs end SIGNOFF PASS on the slice (30 checks) and the top, with
+setup +52.7 ps in the slice and +23.7 ps at the top at SS against 833 ps, and hold
++9.8 ps and +5.1 ps. The project's own checks pass 11 of 11 on it, flat timing of the
+top with its slices giving +18.0 ps setup at SS and +6.1 ps hold.
+
 Release 1.0
 -----------
 
@@ -453,6 +458,81 @@ the top's ScanDEF and chain table. The LEF abstract equals release 1.0's byte
 for byte, since the ECO moved no pin and the outline is unchanged, so the
 chip's floorplan and routing over the block stand. The slice's views are
 unchanged.
+
+Release 2.0
+-----------
+
+Release 2.0 is a faster speed grade with release 1.1's function: ``core_clk`` at up
+to 1.2 GHz (833 ps). Both levels were laid out again as a new base with spare cells,
+in release 1.0's outline and with its pins, so the block drops into the chip's
+floorplan in place of release 1.0 or 1.1 (*Release 2.0: the 1.2 GHz grade*).
+
+What the chip keeps: the LEF abstract's outline, its 373 pins (signal and supply) on
+the same layers and shapes, and so the floorplan, the routing over the block and the
+supply mesh's connection. ``make views`` checks the outline and pins of release 2.0's
+LEF against release 1.0's. The register port, scan shift, resets and the IR feed
+points are as before.
+
+What the chip changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Releases 1.0 and 1.1
+     - Release 2.0
+   * - ``core_clk``
+     - 1.05 GHz (952 ps)
+     - 1.2 GHz (833 ps)
+   * - ``upd*`` outside / inside share
+     - 430 / 492 ps
+     - 375 / 428 ps
+   * - ``exp_*`` outside / inside share
+     - 475 / 447 ps
+     - 416 / 387 ps
+   * - ``core_clk`` insertion delay at SS / TT / FF
+     - 403 / 288 / 223 ps
+     - 397 / 277 / 210 ps
+   * - ``reg_clk`` insertion delay at SS / TT / FF
+     - 201 / 143 / 111 ps
+     - 185 / 135 / 106 ps
+   * - Minimum ``core_rst_n`` width
+     - 4 cycles (3.8 ns)
+     - 4 cycles (3.3 ns)
+   * - Power at TT on the workload
+     - 331.8 mW
+     - 378.6 mW
+   * - Static IR drop at the top, VDD / VSS
+     - 0.68 / 0.78%
+     - 0.77 / 0.89%
+   * - Static IR drop in a slice, VDD / VSS
+     - 0.37 / 0.35%
+     - 0.36 / 0.49%
+   * - Scan chains 0 to 15 / 16 to 19 / 20
+     - 1,170 / 853 or 854 / 105 flops
+     - 1,178 / 862 / 105 flops, only chain 20 inverted
+
+The insertion delays are the mean arrivals at the port registers from sign-off's
+clocks check. The port timing of release 2.0 must be taken from its own Liberty
+views, written at the grade's constraints (``build/views/release_2_0/``), whose
+read-back agrees with flat timing within 2.6 ps. The top's IR drop now uses 0.89 of its
+1% on VSS, at the export FIFO macros, and the per-rail sum with a slice is 1.39%, so a
+chip grid that feeds the block more sparsely than the assumed bumps has less room than
+before.
+
+Each level carries 160 spare cells in 16 clusters of ten and a tie cell (INVx2,
+BUFx4, NAND2x1, NOR2x1, AO21x2, OA21x2, XOR2x1 and AO22x2, and two SDFHx2 scan flops on
+the chains), named ``spare_NN_kind``. Their places are in ``stats_engine_spares.txt``
+and ``stats_slice_spares.txt`` among the views. Their inputs are tied low, so a
+metal-only change cuts a spare's tie and connects it. The spare flops already take the
+core clock and the scan enable.
+
+The views of release 2.0 are the same set as release 1.0's with the spare lists, in
+``build/views/release_2_0``: GDS, LEF, Liberty at SS, TT and FF, netlists with and
+without supplies, resolved SDC of both modes at each corner, SPEF, ScanDEF and chain
+tables, the restricted list and a manifest. Release 2.0 keeps release 1.0's known
+weaknesses but the untested saturated drop count, which its bench now tests.
 
 What was not checked
 --------------------

@@ -424,6 +424,15 @@ Each record named in the first column holds the cause, the fix and the report li
      - \-
      - 0
      - 52.4%
+   * - release 2.0 top release run (release_2_0)
+     - 8a20b29
+     - sign-off --release, PASS (31 checks)
+     - +23.7
+     - 0
+     - +5.1
+     - \-
+     - 0
+     - 2,380.6 um2 cells
    * - release 1.0 slice, top and release 1.1 ECO release runs again (release_2_0)
      - 147bd95 and later, sources unchanged
      - sign-off --release, PASS (29, 30 and 31 checks)
