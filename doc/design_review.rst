@@ -18,8 +18,9 @@ draft of the ECO script was being written, and read that draft too, so R24 and R
 already handled in it. R31 to R34 come from the review of release 2.0, the 1.2 GHz
 grade: its plan in the specification, its limits, constraints and sign-off
 configurations. That review ran after the grade's baseline layout (release 1.0's
-scripts, only the clock changed, and the pins copied from release 1.0) and before the
-grade's own layout scripts were written.
+scripts, only the clock changed). While it ran, the grade's pin scripts, which copy
+release 1.0's pins after the baseline failed its frozen check, were written, and it
+read them. The spare cell scripts were written after its findings.
 
 .. list-table::
    :header-rows: 1

@@ -523,7 +523,12 @@ before.
 
 Each level carries 160 spare cells in 16 clusters of ten and a tie cell (INVx2,
 BUFx4, NAND2x1, NOR2x1, AO21x2, OA21x2, XOR2x1 and AO22x2, and two SDFHx2 scan flops on
-the chains), named ``spare_NN_kind``. Their places are in ``stats_engine_spares.txt``
+the chains), named ``spare_NN_kind``: 16 of each gate and 32 flops a level, 0.96% of
+the cells other than taps. In the slice they stand in the logic east of the bank
+islands, 44 in each quarter, and take the utilization from 52.10% to 52.37% of the
+core. At the top they stand in the spine, fewer near the export FIFO macros (77, 33, 22
+and 44 in the north-east, north-west, south-east and south-west quarters), and take
+the spine's utilization from 22.43% to 22.56%. Their places are in ``stats_engine_spares.txt``
 and ``stats_slice_spares.txt`` among the views. Their inputs are tied low, so a
 metal-only change cuts a spare's tie and connects it. The spare flops already take the
 core clock and the scan enable.
