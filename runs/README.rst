@@ -442,6 +442,15 @@ Each record named in the first column holds the cause, the fix and the report li
      - \-
      - 0
      - \-
+   * - make signoff from a clean checkout, five configurations (release_2_0)
+     - 29813ab
+     - sign-off, PASS (both slices, both tops and the ECO)
+     - +23.7 (2.0 top), +52.7 (2.0 slice), +70.0, +71.3, +68.8
+     - 0
+     - +5.1 (2.0 top), +9.8 (2.0 slice), +10.4, +10.2, +9.1
+     - \-
+     - 0
+     - \-
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of each level,
 which the sign-off command compares each new run with.
