@@ -20,7 +20,12 @@ grade: its plan in the specification, its limits, constraints and sign-off
 configurations. That review ran after the grade's baseline layout (release 1.0's
 scripts, only the clock changed). While it ran, the grade's pin scripts, which copy
 release 1.0's pins after the baseline failed its frozen check, were written, and it
-read them. The spare cell scripts were written after its findings.
+read them. The spare cell scripts were written after its findings. R35 to R40 come from
+the review of release 2.1, the metal-only ECO: its plan in the specification, its
+interface text, its RTL patch and its sign-off configuration. That review ran after the
+ECO script's first routed runs, which were made while the plan was written, and not
+before the script as intended. It did not read the script, and read the first routed
+result only as evidence for its findings.
 
 .. list-table::
    :header-rows: 1
@@ -410,6 +415,58 @@ read them. The spare cell scripts were written after its findings.
        specification sets the grade's utilization bar.
      - ``make views-readback`` (release 2.0 part), and ``make own-checks
        CHECK_TOP=grade`` (slice utilization).
+   * - R35
+     - The ECO's frozen table kept ``logic`` with no exception, so the changed
+       next state of the eight spare flops, the 15 spare gates, the read mux gate
+       and ``cross_rdata[31]`` would each fail the frozen check.
+     - high
+     - Each cell whose logic changes is excepted by name, in groups, with the
+       table's reason. The first frozen run printed exactly those names.
+     - The frozen check of ``stats_engine_1200_eco``'s sign-off run.
+   * - R36
+     - Only M8, M9 and V8 were frozen, so a rerouted net or a moved neighbour on
+       M5 to M7 (M6 over a slice takes the top's reserved tracks) would pass the
+       frozen check unseen.
+     - medium
+     - New wires are held to M2 to M4, the slices' pin layer, and the frozen layers
+       are every layer that the routed ECO leaves unchanged (V6 and up). Three
+       long nets that gain a pin lose their M5 and M6 segments when the router
+       takes them up again, so M5, M6, V4 and V5 cannot be frozen. The wire
+       report lists each changed net and layer.
+     - The frozen check (layers), ``runs/release_2_1_wires.txt``, and the M6
+       reservation check of ``make own-checks CHECK_TOP=eco21``.
+   * - R37
+     - The goal on rerouted nets allowed 120, twice the plan's 42 changed nets and
+       18 neighbours, so a run that disturbed three times the expected wiring
+       would pass.
+     - medium
+     - The goal is at most 60, with the plan's count in its comment.
+     - The goals of ``stats_engine_1200_eco``'s sign-off run.
+   * - R38
+     - The interface said a flag is set two cycles after the arming write, in the
+       cycle from which the slice holds the arm. The slice holds it from the
+       third cycle on, so the text was off by one against the specification's
+       table.
+     - low
+     - The interface gives the third cycle after the write for the set and the
+       second cycle after the applying write for the clear.
+     - The release 2.1 bench's directed tests and its model.
+   * - R39
+     - The way to tell release 2.1 from 2.0 updated a counter that it said was
+       never updated, after a reset its update is dropped by the zero profile so
+       release 2.0 reads as 2.1, and it counted ``core_clk`` cycles that software
+       on ``reg_clk`` cannot count.
+     - low
+     - The procedure uses a profile that enables the update's class, keeps every
+       other operation off both counters and waits 40 ``reg_clk`` cycles.
+     - Interface text only. No run covers the procedure as written.
+   * - R40
+     - The plan set no figure for the flat timing, which is to stay near release
+       2.0's, and counted the tie cells as spares in the south-east quarter.
+     - low
+     - The specification gives the flat timing bar (within 5 ps of release 2.0's
+       +18.0 ps setup and +6.1 ps hold) and 20 spares in that quarter.
+     - ``make own-checks CHECK_TOP=eco21`` (flat timing).
 
 The review also worked through these cases without finding a fault: the
 forwarding window and its read-during-write edge, the credit round trip for

@@ -11,12 +11,15 @@ on its own clock. This document gives what is seen at those ports, which is
 what the testbench checks. The reasons behind the design are in the *Statistics
 engine specification*.
 
-It describes releases 1.1 and 2.0. Release 1.1 adds one interrupt cause, a dropped
+It describes releases 1.1, 2.0 and 2.1. Release 1.1 adds one interrupt cause, a dropped
 update (``IRQ_STATUS`` bit 3 and ``IRQ_ENABLE`` bit 3), and changes nothing else. In
 release 1.0 both bits read as zero and writes to them are ignored. Release 2.0 is a
 faster speed grade with release 1.1's function: ``core_clk`` runs at up to 1.2 GHz
 (833 ps) in place of 1.05 GHz, and every rule below that counts ``core_clk`` cycles
-stands as it is. Nothing else changes at the ports.
+stands as it is. Nothing else changes at the ports. Release 2.1 is release 2.0 with
+one change, made in metal only: ``ECC_INJECT`` bit 31 reads 1 while an injection is
+armed in any slice (see `ECC errors and injection`_). In the earlier releases it
+follows only the last arm.
 
 Ports
 =====
@@ -482,7 +485,8 @@ zero and are ignored on writes.
      - ``ECC_INJECT``
      - R/W
      - Write: bit 31 arms, bit 12 selects a double error, bits [10:0] counter
-       index. Read: bit 31 still armed, bits 12 and [10:0] as written.
+       index. Read: bit 31 an injection still armed in some slice, bits 12 and
+       [10:0] as written.
    * - 0xC
      - ``RECOVERY_INDEX``
      - R, W clears valid
@@ -527,14 +531,59 @@ operations to the same counter are in flight.
 The export scanner corrects the frozen copy too, but its findings appear only
 in the record flags, not in these registers or the interrupt.
 
-``ECC_INJECT`` lets the testbench and software test this. Once armed, the next
-write of the chosen counter by its bank pipeline stores the word with data bit 0
-flipped (single) or data bits 0 and 1 flipped (double), and then the arm bit
-clears. A write with bit 31 low changes the fields that read back but neither
-arms nor disarms, and an armed injection keeps the counter it was armed with. A
-new arm replaces one not yet applied when both counters are in the same slice
-(index bits [1:0]). Software should arm one injection at a time and wait for bit
-31 to read 0 before the next.
+``ECC_INJECT`` lets the testbench and software test this. A write with bit 31
+set arms an injection in the slice of the chosen counter (index bits [1:0]).
+Once armed, the next write of that counter by its bank pipeline stores the word
+with data bit 0 flipped (single) or data bits 0 and 1 flipped (double), and the
+injection is then applied. A write with bit 31 low changes the fields that read
+back but neither arms nor disarms, and an armed injection keeps the counter it
+was armed with. Each slice holds one armed injection, so a new arm replaces one
+not yet applied in the same slice, while arms in different slices wait side by
+side.
+
+In release 2.1 bit 31 reads 1 while an injection is armed in any slice, and 0
+once every armed injection has been applied. The engine keeps one armed flag
+per slice. A flag reads 1 from the third ``core_clk`` cycle after the core takes
+the arming write, the first cycle in which its slice holds the arm, and 0 from
+the second cycle after the bank pipeline write that applies the arm. Bit 31 is
+the OR of the four flags. A register access takes far longer than these two cycles, so
+every read whose request rises after the ``csr_ack`` of an arming write sees bit
+31 set until that arm, or an arm that replaced it, has been applied. The core
+reset clears every flag, together with the arms that the slices hold, and a
+register domain reset leaves them.
+
+.. list-table:: Bit 31 of ``ECC_INJECT`` in release 2.1
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Bit 31
+   * - Arms in two, three or four slices, applied one by one
+     - 1 until the last of them is applied
+   * - A new arm reaches a slice in the same cycle as that slice applies its
+       old arm
+     - The old counter stores the error, the new arm waits, and bit 31 stays 1
+       until the new arm is applied
+   * - A new arm reaches a slice before its old arm is applied
+     - The old arm is replaced and never applied. Bit 31 stays 1 until the new
+       arm is applied
+   * - An arm whose counter is never written
+     - 1 until a core reset
+   * - Core reset while armed
+     - 0 from the first access after the reset
+   * - Register domain reset while armed
+     - Unchanged
+   * - First read after either reset ends
+     - 0 after a core reset, as before the reset after a register domain reset
+
+Seen at the ports, the cycle in which an update writes its counter is not
+fixed, so whether a new arm meets the old arm's write in the same cycle, just
+before or just after it is free. The testbench accepts either counter as
+holding the error when the write falls within two cycles of the new arm, and
+requires bit 31 to read 1 until the arm that survives is applied. In releases
+1.0 to 2.0 bit 31 follows only the last arm and is cleared by any slice's
+applied injection, so software there arms one injection at a time and waits for
+bit 31 to read 0 before the next.
 
 The next update, read or read-and-clear of that counter that takes the word from
 memory finds the error. Note that an operation following within five bank slots
@@ -573,8 +622,15 @@ up to two ``reg_clk`` cycles after that write's ``csr_ack``, since the level and
 the acknowledge cross on separate synchronizers. Software that writes
 ``0xFFFF_FFFF`` to ``IRQ_ENABLE`` also enables drop interrupts in release 1.1.
 It tells the releases apart by writing ``0x8`` to ``IRQ_ENABLE`` and reading it
-back (``0x8`` in releases 1.1 and 2.0, zero in release 1.0). Release 2.0 reads the
-same as release 1.1, and no register tells the speed grade.
+back (``0x8`` in releases 1.1, 2.0 and 2.1, zero in release 1.0). Release 2.0 reads
+the same as release 1.1, and no register tells the speed grade. Release 2.1 differs
+from release 2.0 only in ``ECC_INJECT`` bit 31. Software tells them apart with two
+counters in different slices that no port updates and no counter operation
+touches, since a read also writes its counter and applies an arm. It arms both,
+sends one update to the first through a profile that enables the update's class,
+waits at least 40 ``reg_clk`` cycles (over 200 ``core_clk`` cycles at either
+grade) and reads ``ECC_INJECT``. Bit 31 reads 1 in release 2.1, where the second
+arm still waits, and 0 in release 2.0. A core reset then clears the second arm.
 
 Export stream
 =============

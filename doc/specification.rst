@@ -1406,3 +1406,201 @@ take the same values in the same cycles as before, so nothing changes at the por
 ``exp_tready`` now reaches 256 data selects, which are clocked at the mean arrival,
 in place of two gate enables. The registers are clocked in the cycles of a stalled
 export too, which costs a little clock power during back-pressure.
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with one change of function. ``ECC_INJECT`` bit 31 reads
+1 while an injection is armed in any slice (*Statistics engine interface*, section
+ECC errors and injection). In release 2.0 the top keeps one armed flag, set by every
+arm and cleared by any slice's done, so after arms to two slices the bit reads 0 on
+the first done while the other slice still holds its injection. The change is made
+as a metal-only ECO on release 2.0's routed top with the spare cells that it already
+holds. The slices are not touched, and release 2.1 takes release 2.0's slice views
+as they are.
+
+RTL change
+----------
+
+``slice_command`` keeps one armed flag per slice, set when it sends that slice an arm
+(``slice_inject_valid``), cleared by that slice's done (``slice_inject_done``) and by
+the slice's own copy of the core reset, and drives the OR of the four flags
+(``inject_pending``). ``core_regs`` returns that OR in bit 31 of ``ECC_INJECT``, and
+the old flag and the merged done register leave the RTL. Arming, the fields that
+read back and the slices do not change. The patch ``eco/release_2_1.patch``, with the
+testbench's ``eco/release_2_1_bench.patch``, applies to release 2.0's patched copy, and
+``make eco21-source`` builds it under ``build/eco21/source``.
+
+A slice takes an arm in the cycle after the top sends it, and reports an applied
+injection on ``inject_done`` in the cycle after the bank pipeline write that stores
+it. Counting ``core_clk`` cycles from the cycle W in which the core takes the arming
+write, and calling H the cycle of that write in the slice:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Cycle
+     - Event
+     - Flag of the slice
+   * - W + 1
+     - ``inject_valid`` and the fields are registered in ``core_regs``
+     - as before
+   * - W + 2
+     - ``slice_inject_valid`` of the slice (index bits [1:0]) is high
+     - as before
+   * - W + 3
+     - The slice holds the arm
+     - 1 (set at the end of W + 2)
+   * - H
+     - The bank pipeline writes the armed counter with the flipped bits
+     - 1
+   * - H + 1
+     - ``inject_done`` of the slice is high
+     - 1
+   * - H + 2
+     - 
+     - 0 (cleared at the end of H + 1), unless a new arm was sent in H + 1
+
+The hazard is a new arm that reaches the slice in cycle A = H, the cycle of the old
+arm's write. The slice applies the old arm (its counter stores the error) and holds
+the new one, and its done for the old arm comes in A + 1. A flag cleared by that
+done would read 0 while the new arm waits. A slice holds a new arm from A + 1 on, so
+its own done comes in A + 2 at the earliest, and a done in the cycle after an arm
+always belongs to the arm that it replaced. The flag therefore ignores a done in the
+cycle after its slice was sent an arm, and keeps a register of the arms sent one
+cycle before (``inject_sent``):
+
+    flag' = reset_n & (arm | flag & ~(done & ~sent))
+
+With the new arm's arrival A, and the old arm's write H at offsets from A:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - H
+     - Outcome
+   * - A - 2
+     - The old arm is applied and its done (A - 1) clears the flag, which reads 0 in
+       cycle A alone, before the slice holds the new arm. The new arm sets it again.
+   * - A - 1
+     - The old arm is applied. Its done comes in A, together with the new arm, which
+       wins. The flag stays 1.
+   * - A
+     - The hazard. The old arm is applied, the done in A + 1 is ignored and the flag
+       stays 1 until the new arm is applied.
+   * - A + 1, A + 2
+     - The new arm replaced the old one at the end of A, so the old counter's write
+       stores no error. The flag stays 1 until the new arm is applied.
+
+The flag is cleared by the core reset copy that the slice itself takes
+(``core_reset_n[RESET_SLICE + s]``), so the flag and the slice's own arm are
+cleared in the same cycle. ``inject_sent`` has no reset. While the core reset holds
+``slice_inject_valid`` low it holds ``inject_sent`` low a cycle later, so in the
+first cycle after the reset every flag reads 0 and no done is ignored. A register
+domain reset does not reach the flags. The read that returns bit 31 takes a register
+access, which crosses into the core domain and back (at least four ``reg_clk``
+cycles), so no read falls in the two cycles between an arming write and its flag.
+
+Spare cells and connections
+---------------------------
+
+The flags are built from the top's spare clusters beside each slice's corner of the
+spine, where that slice's arm, done and reset nets pass, and the OR beside the
+register block, where the read mux sits. A cluster has one gate of each kind and two
+scan flops, so each flag takes a whole cluster's flops and three of its gates.
+
+The spare flops have only an inverted output (QN), so the flag flop stores the flag
+and gives ~flag, and the sent flop stores the arm and gives ~sent. The flag's next
+state is built as
+
+    stale = done & ~sent | ~flag        (AO21)
+    kept  = ~stale                      (INV)
+    flag' = (arm | kept) & reset_n      (OA21)
+
+and the read pin, which took ~armed from the old flag's QN, takes the inverted OR of
+the four flags, ~(f0 | f1 | f2 | f3), as a NOR2 of two NAND2 of the flags' QN
+outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 40 30
+
+   * - Cluster
+     - Place (um)
+     - Cells used
+     - Joins
+   * - ``spare_04``
+     - 149, 66
+     - ``sdfh0`` (flag 0), ``sdfh1`` (sent 0), ``ao21``, ``inv``, ``oa21``
+     - Slice 0's arm, done and reset, 13 um from its pins
+   * - ``spare_12``
+     - 149, 151
+     - the same, for slice 1
+     - Slice 1's pins, 14 um
+   * - ``spare_07``
+     - 194, 89
+     - the same, for slice 2
+     - Slice 2's pins, 38 um
+   * - ``spare_15``
+     - 194, 151
+     - the same, for slice 3
+     - Slice 3's pins, 20 um
+   * - ``spare_08``
+     - 142, 109
+     - ``nand2`` (flags 0 and 1)
+     - 53 um from either flag
+   * - ``spare_11``
+     - 194, 109
+     - ``nand2`` (flags 2 and 3), ``nor2`` (bit 31)
+     - Read pin 9 um, flags 22 and 45 um
+
+That is 8 of the 32 spare flops and 15 of the 128 spare gates, 23 cells in all. No
+cell is added, removed, moved or resized. The south-east quarter of the spine, beside
+the export FIFO macros, holds only two clusters (20 of the 160 spares, 22 cells with
+their tie cells), both about 45 um south of slice 2's pins, so slice 2's flag takes
+``spare_07`` just north of that quarter, the nearest cluster to its pins. The spare buffers and the other gates stay
+free for later changes. Distances are Manhattan, from the cluster's first cell to the
+slice pins or to the flop or gate that the net joins, on release 2.0's final
+placement.
+
+The script joins 43 pins. Per flag, the arm, done and reset nets at the slice's pins
+gain a load, the flag and sent flops' outputs gain their loads, and three new nets join
+the gates to the flag's data input. For the OR, four flag outputs gain a NAND2 input,
+three new nets carry the pair and bit-31 signals, and the read pin leaves the old flag
+for the NOR2. The six tie nets of the clusters used lose the inputs that are moved
+off them, and the old flag's output loses the read pin. So 20 nets gain a pin and keep
+their wires, while the 15 new nets, the 6 tie nets and the old flag's output (22 nets)
+are routed again from scratch. New wires stay on M2 to M4, the slices' pin layer. The
+plan allows for 42 changed nets and up to 18 neighbours that the router moves.
+
+The old flag (``u_csr.u_core_regs.inject_armed``) and the merged done register
+(``u_command.inject_done``) keep their places and cells and drive only each other and
+their scan chain neighbours, so they have no function left.
+
+Each spare flop used changes only its data input, which was tied low. Its clock, scan
+enable, scan input and the scan input that its QN feeds stay as they are, so the
+chains keep their order, length and inversions, and release 2.0's chain tables stand.
+In shift mode the new data inputs are not selected.
+
+Timing and hold
+---------------
+
+The flags' data paths are short. Their hold is fixed with spare buffers or routing
+only, never with new cells. At the flow's slow and fast corners every new data input
+had at least 44 ps of hold and 361 ps of setup with the new nets estimated, and 37 ps
+and 384 ps once routed (``build/eco21/stats_engine/edit`` and ``final``,
+``eco_pins.rpt``), so no spare buffer went into a data path. The read path to
+``u_csr.u_core_side.cross_rdata[31]`` runs from the flags through two gates and the
+read mux, with 211 ps of setup once routed. The goals of the ECO's sign-off
+configuration (``signoff/stats_engine_1200_eco.toml``) keep release 2.0's margins:
+setup at least +20 ps and hold at least +4 ps at sign-off, no cell added, removed,
+moved or resized, and at most 60 rerouted nets. The flat timing of the ECO'd top with
+release 2.0's slices, one of the own checks (``make own-checks CHECK_TOP=eco21``),
+must stay within 5 ps of release 2.0's +18.0 ps setup and +6.1 ps hold.
+
+The frozen table compares the ECO with release 2.0's final top and keeps ports, pins,
+pin order, outline, placement, base layers, the clock tree and logic, with an
+exception for each cell whose logic changes, and the layers that the change leaves
+untouched.
