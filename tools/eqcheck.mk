@@ -7,7 +7,7 @@ EQ_SLICE_NETLIST ?= $(BUILD)/synth/stats_slice/synth.v
 
 # eqcheck refuses paths through a link and inputs in its own folder, so it runs in
 # the real folder with its inputs in in/. Only exit 0, a proof, passes.
-# $(call eq_run,DIR,TOP,RTL,NETLIST,HINTS,CLOCKS[,BLACKBOXES])
+# $(call eq_run,DIR,TOP,RTL,NETLIST,HINTS,CLOCKS[,BLACKBOXES[,RENAMED]])
 define eq_run
 	@rm -rf $(1) && mkdir -p $(1)/in
 	@gatesyn ref --top $(2) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) $(addprefix --blackbox ,$(7)) --remove-port scan_out \
@@ -15,7 +15,7 @@ define eq_run
 	@! grep -E '^(x|undriven|full_case|parallel_case|z) ' $(1)/in/ref.findings || echo "note: the reference holds values that the RTL leaves open"
 	@tclsh tools/eqcheck_job.tcl -template tools/eqcheck_job.yaml.in -netlist $(4) -out $(1) -top $(2) \
 		-budget $(EQ_BUDGET_S) -threads $(EQ_THREADS) $(addprefix -clock ,$(6)) $(addprefix -hints ,$(5)) \
-		$(addprefix -lib ,$(SS_LIBS) $(MACRO_LIBS)) -drop scan_out
+		$(addprefix -lib ,$(SS_LIBS) $(MACRO_LIBS)) -drop scan_out $(addprefix -renamed ,$(8))
 	@cd $$(realpath $(1)) && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 		grep -h 'Verdict' run.log || tail -5 run.log; echo "eqcheck exit $$status"; exit $$status; }
 endef
@@ -44,3 +44,12 @@ EQ_ECO_NETLIST ?= $(BUILD)/eco/stats_engine/final/stats_engine.v
 .PHONY: eq-eco
 eq-eco: $(EQ_ECO_NETLIST) $(BUILD)/eco/source/applied
 	$(call eq_run,$(EQ_DIR)/stats_engine_eco,stats_engine,$(ECO_RTL),$(EQ_ECO_NETLIST),$(BUILD)/eco/synth/stats_engine/stages,core_clk reg_clk,stats_slice)
+
+# The release 2.1 top after its metal-only ECO against the patched RTL, the same way.
+# Its flags are spare flops, which the search pairs with the RTL's registers only with
+# the map of eco/release_2_1.registers among the hints.
+EQ_ECO21_NETLIST ?= $(BUILD)/eco21/stats_engine/final/stats_engine.v
+
+.PHONY: eq-eco21
+eq-eco21: $(EQ_ECO21_NETLIST) $(BUILD)/eco21/source/applied $(BUILD)/eco21/synth/stats_engine/synth.v eco/release_2_1.registers
+	$(call eq_run,$(EQ_DIR)/stats_engine_eco21,stats_engine,$(ECO21_RTL),$(EQ_ECO21_NETLIST),$(BUILD)/eco21/synth/stats_engine/stages,core_clk reg_clk,stats_slice,eco/release_2_1.registers)

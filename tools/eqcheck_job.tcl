@@ -2,14 +2,14 @@
 # Job folder for eqcheck: a copy of the netlist without the scan outputs, and the job file
 #
 # usage: tclsh tools/eqcheck_job.tcl -template F -netlist F -out DIR -top T -budget S -threads N
-#        -clock C.. -lib F.. [-drop PORT..] [-hints DIR]
+#        -clock C.. -lib F.. [-drop PORT..] [-hints DIR] [-renamed MAP]
 
 proc fail {message} {
     puts stderr "eqcheck_job: $message"
     exit 1
 }
 
-array set option {-template {} -netlist {} -out {} -top {} -budget {} -threads {} -clock {} -lib {} -drop {} -hints {}}
+array set option {-template {} -netlist {} -out {} -top {} -budget {} -threads {} -clock {} -lib {} -drop {} -hints {} -renamed {}}
 if {[llength $argv] % 2} {
     fail "options come in pairs"
 }
@@ -85,6 +85,34 @@ foreach folder $option(-hints) {
     set copy [file join $out in stages[llength $hints]]
     file copy $folder $copy
     lappend hints '[file join in [file tail $copy]]'
+}
+
+# With -renamed, a copy of the netlist whose registers carry the names of the map joins
+# the first hints folder as the last middle netlist, so that the search pairs registers
+# that an ECO made from spare flops of other names. The proof is still of net.v.
+foreach map_file $option(-renamed) {
+    if {[llength $hints] == 0} {
+        fail "-renamed needs a hints folder"
+    }
+    set renamed $text
+    foreach line [split [read_file $map_file] \n] {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        if {[llength $line] != 2} {
+            fail "$map_file: unparsed line '$line'"
+        }
+        lassign $line cell register
+        set pattern "(\\n\\s*\\S+\\s+)[string map {\\ \\\\ . \\. \[ \\\[ \] \\\] \$ \\\$} $cell](\\s*\\()"
+        if {[regsub -all $pattern $renamed "\\1\\\\$register \\2" renamed] != 1} {
+            fail "$map_file: $cell is not one instance of the netlist"
+        }
+    }
+    set folder [file join $out in stages0]
+    write_file [file join $folder renamed.v] $renamed
+    set lec [read_file [file join $folder hints.lec]]
+    if {[regsub -line {^guide (.*)$} $lec "middle renamed renamed.v $top\nguide \\1 renamed" lec] != 1} {
+        fail "no guide line in [file join $folder hints.lec]"
+    }
+    write_file [file join $folder hints.lec] $lec
 }
 
 # Job file
