@@ -75,3 +75,21 @@ eco21-wire-changes: $(ECO21_TOP)/final/stats_engine.odb
 			--lef $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef --nets $(ECO21_TOP)/final/changed_nets.txt && \
 		echo "# changed nets and their layers" && sed 's/^/#   /' $(ECO21_TOP)/final/changed_nets.txt; } > runs/release_2_1_wires.txt
 	@head -20 runs/release_2_1_wires.txt
+
+# Pictures: the routed top, and a close view of the used spares with their new wires
+$(ECO21_TOP)/final/stats_engine.png: $(ECO21_TOP)/final/stats_engine.odb flow/stats_engine_1200/picture.tcl flow/stats_engine/picture.tcl flow/lib/picture_view.tcl
+	@rm -f $@
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO21_TOP)/final/stats_engine.def PICTURE_FILE=$@ \
+		openroad -no_splash -exit flow/stats_engine_1200/picture.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+	@test -s $@ || { echo "no picture written: $@"; exit 1; }
+
+$(ECO21_TOP)/final/eco_close.png: $(ECO21_TOP)/final/stats_engine.odb flow/stats_engine_1200/eco_2_1_picture.tcl flow/lib/picture_view.tcl runs/release_2_1_wires.txt
+	@rm -f $@
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO21_TOP)/final/stats_engine.def PICTURE_FILE=$@ \
+		PICTURE_SLICE_LEF=$(GRADE_SLICE_VIEWS)/stats_slice.lef PICTURE_NETS=$(ECO21_TOP)/final/changed_nets.txt \
+		openroad -no_splash -exit flow/stats_engine_1200/eco_2_1_picture.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+	@test -s $@ || { echo "no picture written: $@"; exit 1; }
+	@grep -h '^picture' $(basename $@).log
+
+.PHONY: eco21-pictures
+eco21-pictures: $(ECO21_TOP)/final/stats_engine.png $(ECO21_TOP)/final/eco_close.png

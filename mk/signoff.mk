@@ -11,7 +11,8 @@ IR_TOTAL_MAX_PCT := 2.0
 # CHECK_STAGE=place points them at the placed databases while the layout is brought up.
 # CHECK_TOP=eco points the top's checks at the release 1.1 ECO, beside the released slices.
 # CHECK_TOP=grade points both levels' checks at release 2.0, the 1.2 GHz grade, whose
-# constraints and slice utilization bar are its own.
+# constraints and slice utilization bar are its own. CHECK_TOP=eco21 points the top's
+# checks at the release 2.1 ECO, beside release 2.0's slices.
 CHECK_STAGE ?= final
 CHECK_TOP ?= release
 PLACED_VIEWS := $(OWN_DIR)/place
@@ -40,11 +41,22 @@ FLAT_SDC_PATTERN := constraints/stats_engine_1200_MODE.sdc
 ifneq ($(CHECK_STAGE),final)
 $(error CHECK_TOP=grade needs CHECK_STAGE=final)
 endif
+else ifeq ($(CHECK_TOP),eco21)
+TOP_REPORT := stats_engine_1200_eco
+SLICE_REPORT := stats_slice_1200
+TOP_FINAL_DEF = $(ECO21_TOP)/final/stats_engine.def
+SLICE_FINAL_DEF = $(GRADE_SLICE_DIR)/finish/stats_slice.def
+SLICE_CHECK_LEF = $(GRADE_SLICE_VIEWS)/stats_slice.lef
+SLICE_UTILIZATION := $(GRADE_SLICE_UTILIZATION)
+FLAT_SDC_PATTERN := constraints/stats_engine_1200_MODE.sdc
+ifneq ($(CHECK_STAGE),final)
+$(error CHECK_TOP=eco21 needs CHECK_STAGE=final)
+endif
 else
-$(error CHECK_TOP must be release, eco or grade)
+$(error CHECK_TOP must be release, eco, grade or eco21)
 endif
 ifeq ($(CHECK_STAGE),final)
-CHECK_DATA ?= $(OWN_DIR)/$(if $(filter eco grade,$(CHECK_TOP)),$(CHECK_TOP),final)
+CHECK_DATA ?= $(OWN_DIR)/$(if $(filter eco grade eco21,$(CHECK_TOP)),$(CHECK_TOP),final)
 SLICE_CHECK_NETLIST ?= $(SIGNOFF_DIR)/$(SLICE_REPORT)/layout/final.v
 TOP_CHECK_NETLIST ?= $(SIGNOFF_DIR)/$(TOP_REPORT)/layout/final.v
 TOP_CHECK_DEF ?= $(TOP_FINAL_DEF)
@@ -61,13 +73,14 @@ else
 $(error CHECK_STAGE must be final or place)
 endif
 
-# Every netlist of both levels: synthesized, placed, routed and each ECO's
-ECO_CONFIGS := $(filter-out %.limits.toml,$(wildcard signoff/*eco*.toml))
-ECO_NETLISTS = $(foreach config,$(ECO_CONFIGS),$(SIGNOFF_DIR)/$(basename $(notdir $(config)))/layout/final.v)
+# Every netlist of both levels: synthesized, placed, routed and each ECO's, the ECO's
+# own netlists among the checks of that ECO's top
 BANNED_CHECK_NETLISTS = $(SYNTH_DIR)/stats_slice/synth.v $(SYNTH_DIR)/stats_engine/synth.v \
 	$(PLACED_VIEWS)/stats_slice.v $(PLACED_VIEWS)/stats_engine.v \
-	$(if $(filter final,$(CHECK_STAGE)),$(SLICE_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(ECO_NETLISTS)) \
-	$(if $(filter grade,$(CHECK_TOP)),$(GRADE_SYNTH)/stats_slice/synth.v $(GRADE_SYNTH)/stats_engine/synth.v)
+	$(if $(filter final,$(CHECK_STAGE)),$(SLICE_CHECK_NETLIST) $(TOP_CHECK_NETLIST)) \
+	$(if $(filter eco,$(CHECK_TOP)),$(ECO_SYNTH)/synth.v) \
+	$(if $(filter grade eco21,$(CHECK_TOP)),$(GRADE_SYNTH)/stats_slice/synth.v $(GRADE_SYNTH)/stats_engine/synth.v) \
+	$(if $(filter eco21,$(CHECK_TOP)),$(ECO21_SYNTH)/synth.v)
 
 # Simulation models
 SIM_CELL_MODELS = $(OWN_DIR)/cells/asap7_cells.v
@@ -195,7 +208,7 @@ own-checks:
 		fi; \
 		grep -v '^make\|^$$' $(CHECK_DATA)/$$check.result | tail -n 24 | sed 's/^/      /'; \
 	done; \
-	echo "own checks on the $(CHECK_STAGE) data$(if $(filter eco,$(CHECK_TOP)), of the release 1.1 top)$(if $(filter grade,$(CHECK_TOP)), of release 2.0): $$passed passed, $$failed failed"; \
+	echo "own checks on the $(CHECK_STAGE) data$(if $(filter eco,$(CHECK_TOP)), of the release 1.1 top)$(if $(filter grade,$(CHECK_TOP)), of release 2.0)$(if $(filter eco21,$(CHECK_TOP)), of the release 2.1 top): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # The own checks on bad inputs
@@ -239,11 +252,13 @@ release-1-0-digests:
 # Each release's layout is built to its GDS and signed off, a slice before its top,
 # since the top reads the slice's report, and then its own checks run. Release 1.1 is
 # an ECO on release 1.0's top, and release 2.0 keeps release 1.0's pins and outline, so
-# both build release 1.0's layout first. make signoff does all three, the slices side
-# by side and then the tops; make signoff-1.0, signoff-1.1 or signoff-2.0 one release.
+# both build release 1.0's layout first. Release 2.1 is an ECO on release 2.0's top,
+# which is held to its digests first. make signoff does all four, the slices side by
+# side and then the tops; make signoff-1.0, -1.1, -2.0 or -2.1 one release.
 RELEASE_1_0_BUILD := finish-slice slice-gds slice-abstract finish-top gds-top release-1-0-digests
 RELEASE_1_1_BUILD := eco-top eco-gds eq-eco
-RELEASE_2_0_BUILD := grade-finish-slice grade-slice-gds grade-slice-abstract grade-finish-top grade-top-gds
+RELEASE_2_0_BUILD := grade-finish-slice grade-slice-gds grade-slice-abstract grade-finish-top grade-top-gds release-2-0-digests
+RELEASE_2_1_BUILD := eco21-top eco21-gds eq-eco21
 SIGNOFF_BUILD_SETTINGS ?= SLICE_ABSTRACT_SOURCE=finish GRADE_ABSTRACT_SOURCE=finish
 
 # $(call signoff_side_by_side,CONFIGS): every configuration at once, each into its own folder
@@ -267,16 +282,17 @@ endef
 
 RELEASE_SLICE_CONFIGS := signoff/stats_slice.toml
 RELEASE_1_0_CONFIGS := signoff/stats_engine.toml
-RELEASE_1_1_CONFIGS := $(ECO_CONFIGS)
+RELEASE_1_1_CONFIGS := signoff/stats_engine_eco.toml
 GRADE_SLICE_CONFIGS := signoff/stats_slice_1200.toml
 RELEASE_2_0_CONFIGS := signoff/stats_engine_1200.toml
+RELEASE_2_1_CONFIGS := signoff/stats_engine_1200_eco.toml
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-2.0
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1
 signoff:
-	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_SETTINGS) $(RELEASE_1_0_BUILD) $(RELEASE_1_1_BUILD) $(RELEASE_2_0_BUILD)
+	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_SETTINGS) $(RELEASE_1_0_BUILD) $(RELEASE_1_1_BUILD) $(RELEASE_2_0_BUILD) $(RELEASE_2_1_BUILD)
 	$(call signoff_side_by_side,$(RELEASE_SLICE_CONFIGS) $(GRADE_SLICE_CONFIGS))
-	$(call signoff_side_by_side,$(RELEASE_1_0_CONFIGS) $(RELEASE_1_1_CONFIGS) $(RELEASE_2_0_CONFIGS))
-	$(call signoff_verdicts,$(RELEASE_SLICE_CONFIGS) $(RELEASE_1_0_CONFIGS) $(RELEASE_1_1_CONFIGS) $(GRADE_SLICE_CONFIGS) $(RELEASE_2_0_CONFIGS),release eco grade)
+	$(call signoff_side_by_side,$(RELEASE_1_0_CONFIGS) $(RELEASE_1_1_CONFIGS) $(RELEASE_2_0_CONFIGS) $(RELEASE_2_1_CONFIGS))
+	$(call signoff_verdicts,$(RELEASE_SLICE_CONFIGS) $(RELEASE_1_0_CONFIGS) $(RELEASE_1_1_CONFIGS) $(GRADE_SLICE_CONFIGS) $(RELEASE_2_0_CONFIGS) $(RELEASE_2_1_CONFIGS),release eco grade eco21)
 
 signoff-1.0:
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_SETTINGS) $(RELEASE_1_0_BUILD)
@@ -295,3 +311,9 @@ signoff-2.0:
 	$(call signoff_side_by_side,$(GRADE_SLICE_CONFIGS))
 	$(call signoff_side_by_side,$(RELEASE_2_0_CONFIGS))
 	$(call signoff_verdicts,$(GRADE_SLICE_CONFIGS) $(RELEASE_2_0_CONFIGS),grade)
+
+signoff-2.1:
+	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_SETTINGS) $(RELEASE_1_0_BUILD) $(RELEASE_2_0_BUILD) $(RELEASE_2_1_BUILD)
+	$(call signoff_side_by_side,$(GRADE_SLICE_CONFIGS))
+	$(call signoff_side_by_side,$(RELEASE_2_1_CONFIGS))
+	$(call signoff_verdicts,$(GRADE_SLICE_CONFIGS) $(RELEASE_2_1_CONFIGS),eco21)

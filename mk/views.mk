@@ -47,7 +47,7 @@ $(VIEWS_DIR)/MANIFEST.txt: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) flow/views/m
 # Release 2.0: the same set from the grade's own databases and constraints, with the
 # spare cell lists. Its LEF must keep release 1.0's outline and pins.
 VIEWS_WITH_GRADE ?= 1
-VIEWS_GRADE_SETTINGS = VIEWS_WITH_ECO=0 VIEWS_WITH_GRADE=0 VIEWS_DIR=$(VIEWS_DIR)/release_2_0 \
+VIEWS_GRADE_SETTINGS = VIEWS_WITH_ECO=0 VIEWS_WITH_GRADE=0 VIEWS_WITH_ECO21=0 VIEWS_DIR=$(VIEWS_DIR)/release_2_0 \
 	VIEW_TOP_DB=$(GRADE_TOP_DIR)/final/stats_engine.odb VIEW_TOP_GDS=$(GRADE_TOP_DIR)/final/stats_engine.gds \
 	VIEW_SLICE_DB=$(GRADE_SLICE_DIR)/finish/stats_slice.odb VIEW_SLICE_VIEWS=$(GRADE_SLICE_VIEWS) \
 	VIEW_CONSTRAINTS=constraints/stats_engine_1200 VIEW_EXTRA_FILES="stats_engine_spares.txt stats_slice_spares.txt"
@@ -58,10 +58,30 @@ define views_grade_lef
 		--macro stats_engine > $(1) 2>&1; cat $(1)
 endef
 
+# Release 2.1: the same set from the ECO'd grade top and release 2.0's slice, whose spare
+# lists mark the spares that the ECO took. Its LEF must keep release 2.0's outline and pins.
+VIEWS_WITH_ECO21 ?= 1
+VIEWS_ECO21_SETTINGS = VIEWS_WITH_ECO=0 VIEWS_WITH_GRADE=0 VIEWS_WITH_ECO21=0 VIEWS_DIR=$(VIEWS_DIR)/release_2_1 \
+	VIEW_TOP_DB=$(ECO21_TOP)/final/stats_engine.odb VIEW_TOP_GDS=$(ECO21_TOP)/final/stats_engine.gds \
+	VIEW_SLICE_DB=$(GRADE_SLICE_DIR)/finish/stats_slice.odb VIEW_SLICE_VIEWS=$(GRADE_SLICE_VIEWS) \
+	VIEW_CONSTRAINTS=constraints/stats_engine_1200 VIEW_EXTRA_FILES="stats_engine_spares.txt stats_slice_spares.txt"
+
+# $(call views_eco21_lef,LOG): the LEF against release 2.0's, and the scan chain tables,
+# which the ECO leaves as they are, byte for byte
+define views_eco21_lef
+	@python3 flow/views/compare_lef.py $(VIEWS_DIR)/release_2_0/stats_engine.lef $(VIEWS_DIR)/release_2_1/stats_engine.lef \
+		--macro stats_engine > $(1) 2>&1; cat $(1)
+	@for file in stats_engine_scan.txt stats_engine_scan.def stats_slice_scan.txt; do \
+		if cmp -s $(VIEWS_DIR)/release_2_0/$$file $(VIEWS_DIR)/release_2_1/$$file; then \
+			echo "pass  scan: release 2.1's $$file equals release 2.0's"; \
+		else echo "FAIL  scan: release 2.1's $$file differs from release 2.0's"; fi; done | tee -a $(1)
+	@! grep -q '^FAIL' $(1)
+endef
+
 # Release 1.1: the same set again from the ECO'd top, beside release 1.0's. Its slice
 # views equal release 1.0's, and so must its LEF, since the ECO moves no pin.
 VIEWS_WITH_ECO ?= 1
-VIEWS_ECO_SETTINGS = VIEWS_WITH_ECO=0 VIEWS_WITH_GRADE=0 VIEWS_DIR=$(VIEWS_DIR)/release_1_1 \
+VIEWS_ECO_SETTINGS = VIEWS_WITH_ECO=0 VIEWS_WITH_GRADE=0 VIEWS_WITH_ECO21=0 VIEWS_DIR=$(VIEWS_DIR)/release_1_1 \
 	VIEW_TOP_DB=$(ECO_TOP)/final/stats_engine.odb VIEW_TOP_GDS=$(ECO_TOP)/final/stats_engine.gds
 
 # $(call views_same_lef,LOG)
@@ -88,6 +108,13 @@ ifeq ($(VIEWS_WITH_GRADE),1)
 	$(call views_grade_lef,$(VIEWS_READBACK)/lef_release_2_0.txt)
 	@grep -q '^pass' $(VIEWS_READBACK)/lef_release_2_0.txt
 endif
+ifeq ($(VIEWS_WITH_ECO21),1)
+	@echo "views of release 2.1 in $(VIEWS_DIR)/release_2_1"
+	@$(MAKE) --no-print-directory views $(VIEWS_ECO21_SETTINGS)
+	@mkdir -p $(VIEWS_READBACK)
+	$(call views_eco21_lef,$(VIEWS_READBACK)/lef_release_2_1.txt)
+	@grep -q '^pass' $(VIEWS_READBACK)/lef_release_2_1.txt
+endif
 
 # Read-back of every view by the tool that uses it, into one short log
 views-readback: views $(VIEWS_READBACK_RESULTS)
@@ -105,4 +132,10 @@ ifeq ($(VIEWS_WITH_GRADE),1)
 	@$(MAKE) --no-print-directory views-readback $(VIEWS_GRADE_SETTINGS)
 	$(call views_grade_lef,$(VIEWS_READBACK)/lef_release_2_0.txt)
 	@grep -q '^pass' $(VIEWS_READBACK)/lef_release_2_0.txt
+endif
+ifeq ($(VIEWS_WITH_ECO21),1)
+	@echo "read-back of release 2.1"
+	@$(MAKE) --no-print-directory views-readback $(VIEWS_ECO21_SETTINGS)
+	$(call views_eco21_lef,$(VIEWS_READBACK)/lef_release_2_1.txt)
+	@grep -q '^pass' $(VIEWS_READBACK)/lef_release_2_1.txt
 endif
