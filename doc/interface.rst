@@ -537,7 +537,9 @@ Once armed, the next write of that counter by its bank pipeline stores the word
 with data bit 0 flipped (single) or data bits 0 and 1 flipped (double), and the
 injection is then applied. A write with bit 31 low changes the fields that read
 back but neither arms nor disarms, and an armed injection keeps the counter it
-was armed with. Each slice holds one armed injection, so a new arm replaces one
+was armed with. A register read, read-and-clear or preset of that counter is a
+bank pipeline write too, so it applies the arm like an update. Each slice holds
+one armed injection, so a new arm replaces one
 not yet applied in the same slice, while arms in different slices wait side by
 side.
 
