@@ -109,3 +109,62 @@ $(SIM_DIR)/grade_faults/%.caught: tests/cases/%.patch $(BUILD)/grade/source/appl
 		echo "FAIL: run $$run passes with $<"; exit 1; fi; \
 	echo "caught $* in $$run: $$(grep -v ' warning: ' $(SIM_DIR)/grade_faults/$*/$$run.log | grep -m1 'ERROR: ' | sed 's/.*ERROR: [^ ]* //' | cut -c1-150)"; \
 	touch $@
+
+# Release 2.1: every run of its design description on the ECO's patched copy, four-state,
+# at the grade's period (make eco21-sim ECO21_RUN=inject_rearm for one run, by test or run
+# name). The bench probes (BENCH_PROBES) reach inside the design, which sign-off's bench may
+# not, so the re-arm sweeps run with them here only. Each deliberate bug in
+# tests/cases/eco21_bench_*.patch is a patch on the patched RTL.
+ECO21_BENCH_JSON := designs/stats_engine_1200_eco.json
+ECO21_BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO21_BENCH_JSON)"))["files"]))')
+ECO21_BENCH_TB := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO21_BENCH_JSON)"))["bench"]["files"]))')
+ECO21_BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(arg.replace(" +", ",").lstrip("+") for arg in json.load(open("$(ECO21_BENCH_JSON)"))["bench"]["plusargs"]))')
+ECO21_BENCH_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(ECO21_BENCH_JSON)"))["clocks"][0]["period_ns"])')
+ECO21_BENCH_FAULTS := $(sort $(wildcard tests/cases/eco21_bench_*.patch))
+ECO21_RUN ?= $(ECO21_BENCH_RUNS)
+
+.PHONY: eco21-sim eco21-sim-probes eco21-sim-faults
+eco21-sim: $(BUILD)/eco21/source/applied $(BENCH_MODELS)
+	@mkdir -p $(SIM_DIR)/eco21
+	@failed=0; \
+	for run in $(ECO21_RUN); do \
+		case $$run in *=*) args="+$$(echo $$run | sed 's/,/ +/g')" ;; *) args="+test=$$run" ;; esac; \
+		poppy sim $(POPPY_FLAGS) $(BENCH_MODELS) $(ECO21_BENCH_RTL) $(ECO21_BENCH_TB) $$args +period_ns=$(ECO21_BENCH_PERIOD_NS) \
+			> $(SIM_DIR)/eco21/$$run.log 2>&1; \
+		status=$$?; \
+		if [ $$status -eq 0 ] && grep -v ' warning: ' $(SIM_DIR)/eco21/$$run.log | tail -1 | grep -qx 'BENCH PASS'; then \
+			echo "pass: $$run"; \
+		else \
+			echo "FAIL: $$run (exit $$status, $(SIM_DIR)/eco21/$$run.log)"; grep -m3 -i 'error\|fail' $(SIM_DIR)/eco21/$$run.log; failed=1; \
+		fi; \
+	done; \
+	exit $$failed
+
+eco21-sim-probes: $(BUILD)/eco21/source/applied $(BENCH_MODELS)
+	@mkdir -p $(SIM_DIR)/eco21
+	@poppy sim $(POPPY_FLAGS) +define+BENCH_PROBES $(BENCH_MODELS) $(ECO21_BENCH_RTL) $(ECO21_BENCH_TB) \
+		+test=inject_rearm +period_ns=$(ECO21_BENCH_PERIOD_NS) > $(SIM_DIR)/eco21/inject_rearm_probes.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] && grep -v ' warning: ' $(SIM_DIR)/eco21/inject_rearm_probes.log | tail -1 | grep -qx 'BENCH PASS'; then \
+		grep 'sweep' $(SIM_DIR)/eco21/inject_rearm_probes.log; \
+		echo "pass: inject_rearm with the bench probes ($(SIM_DIR)/eco21/inject_rearm_probes.log)"; \
+	else \
+		echo "FAIL: inject_rearm with the bench probes (exit $$status, $(SIM_DIR)/eco21/inject_rearm_probes.log)"; \
+		grep -m3 -i 'error\|fail' $(SIM_DIR)/eco21/inject_rearm_probes.log; exit 1; fi
+
+eco21-sim-faults: $(ECO21_BENCH_FAULTS:tests/cases/%.patch=$(SIM_DIR)/eco21_faults/%.caught)
+
+$(SIM_DIR)/eco21_faults/%.caught: tests/cases/%.patch $(BUILD)/eco21/source/applied $(BENCH_MODELS)
+	@rm -rf $(SIM_DIR)/eco21_faults/$* && mkdir -p $(SIM_DIR)/eco21_faults/$*/build/eco21/source
+	@cp -r $(BUILD)/eco21/source/rtl $(SIM_DIR)/eco21_faults/$*/build/eco21/source/rtl
+	@patch -s -p1 -d $(SIM_DIR)/eco21_faults/$*/build/eco21/source < $<
+	@run=$$(sed -n 's/^fails: //p' $< | head -1); \
+	if [ -z "$$run" ]; then echo "FAIL: $< names no run"; exit 1; fi; \
+	poppy sim $(POPPY_FLAGS:--threads $(SIM_THREADS)=--threads 1) --build-threads 1 $(BENCH_MODELS) \
+		$(addprefix $(SIM_DIR)/eco21_faults/$*/,$(ECO21_BENCH_RTL)) $(ECO21_BENCH_TB) \
+		+test=$$run +period_ns=$(ECO21_BENCH_PERIOD_NS) > $(SIM_DIR)/eco21_faults/$*/$$run.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] && grep -v ' warning: ' $(SIM_DIR)/eco21_faults/$*/$$run.log | tail -1 | grep -qx 'BENCH PASS'; then \
+		echo "FAIL: run $$run passes with $<"; exit 1; fi; \
+	echo "caught $* in $$run: $$(grep -v ' warning: ' $(SIM_DIR)/eco21_faults/$*/$$run.log | grep -m1 'ERROR: ' | sed 's/.*ERROR: [^ ]* //' | cut -c1-150)"; \
+	touch $@
