@@ -420,8 +420,11 @@ result only as evidence for its findings.
        next state of the eight spare flops, the 15 spare gates, the read mux gate
        and ``cross_rdata[31]`` would each fail the frozen check.
      - high
-     - Each cell whose logic changes is excepted by name, in groups, with the
-       table's reason. The first frozen run printed exactly those names.
+     - Each register whose next state changes is excepted by name, with the
+       table's reason: the eight spare flops and ``cross_rdata[31]``. The check
+       names registers, so their cones cover the spare gates and the read mux
+       gate, and a run that also listed those failed on names that match no
+       change.
      - The frozen check of ``stats_engine_1200_eco``'s sign-off run.
    * - R36
      - Only M8, M9 and V8 were frozen, so a rerouted net or a moved neighbour on

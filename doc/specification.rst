@@ -1602,5 +1602,6 @@ must stay within 5 ps of release 2.0's +18.0 ps setup and +6.1 ps hold.
 
 The frozen table compares the ECO with release 2.0's final top and keeps ports, pins,
 pin order, outline, placement, base layers, the clock tree and logic, with an
-exception for each cell whose logic changes, and the layers that the change leaves
-untouched.
+exception for each register whose next state changes (the eight flag and sent flops and
+``u_csr.u_core_side.cross_rdata[31]``, whose cones hold the spare gates and the read
+mux), and the layers that the change leaves untouched.

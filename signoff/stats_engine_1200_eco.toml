@@ -18,16 +18,13 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "cl
 # their masks.
 layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 except = [
-  # The flag and sent flops of each slice (spare flops, their data inputs no longer tied)
+  # The flag and sent flops of each slice, spare flops whose data inputs are no longer
+  # tied low. The check names registers, so the spare gates of their next state are
+  # covered by these names.
   "spare_04_sdfh0", "spare_04_sdfh1", "spare_12_sdfh0", "spare_12_sdfh1",
   "spare_07_sdfh0", "spare_07_sdfh1", "spare_15_sdfh0", "spare_15_sdfh1",
-  # Spare gates of the flags' next state and of their OR
-  "spare_04_ao21", "spare_04_inv", "spare_04_oa21", "spare_12_ao21", "spare_12_inv", "spare_12_oa21",
-  "spare_07_ao21", "spare_07_inv", "spare_07_oa21", "spare_15_ao21", "spare_15_inv", "spare_15_oa21",
-  "spare_08_nand2", "spare_11_nand2", "spare_11_nor2",
-  # The read mux gate of ECC_INJECT bit 31, whose input moves from the old flag to the OR,
-  # and the register that takes its read data
-  "_15088_",
+  # The register that takes ECC_INJECT bit 31, whose read mux input moves from the old
+  # flag to the OR of the new ones (two NAND2 and a NOR2 of the spares)
   "u_csr.u_core_side.cross_rdata[31]",
 ]
 reason = "release 2.1 turns spare cells into one armed flag a slice and moves the read of ECC_INJECT bit 31 onto them (the specification, section Release 2.1)"
