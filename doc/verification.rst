@@ -298,3 +298,87 @@ every run on the synthesized and final netlists of both levels from three random
 and from all ones. The slice's proof against the RTL left 248 of 4,710 register next
 states to 64 random runs of 20,000 cycles, which found no difference, as for release
 1.0.
+
+Release 2.1
+-----------
+
+Release 2.1 runs release 2.0's bench with ``eco/release_2_1_bench.patch`` on the
+patched copy (``make eco21-source``). The reference model keeps one arm per slice
+(index bits [1:0]) with the fields as last written, applies a slice's arm at the first
+accepted update of its counter, clears every arm at a core reset, and predicts
+``ECC_INJECT`` bit 31 as the OR of the four arms. Every existing ``ECC_INJECT`` write
+and read goes through it. Four directed tests are new:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Test
+     - What it checks
+   * - ``inject_slices``
+     - Arms in two, three and four slices applied one update at a time, bit 31 read
+       after every arm and every apply, each slice the last one applied once, two
+       arms applied in the same cycle, and a re-arm beside an arm in another slice.
+       At the end every counter holds the error kind it was armed with.
+   * - ``inject_rearm``
+     - A re-arm of the same slice swept from -4 to +4 cycles around the old arm's
+       write (slices 1 and 2), and a first arm swept against a write of its own
+       counter (slice 3). Bit 31 must read 1 after the new arm's acknowledge and until
+       the new counter is written, the new counter must hold its error and the old
+       one either its own or none, as the interface allows.
+   * - ``inject_unwritten``
+     - A write with bit 31 low arms nothing, the interface's way to tell release 2.1
+       from 2.0, and an arm whose counter is never written, which stays while other
+       counters count and other slices' arms are applied, until a core reset.
+   * - ``inject_resets``
+     - A core reset with an arm in every slice, quiet and in mid-traffic, with a read
+       raised in the first cycle after it (0), and a register domain reset with two
+       arms, whose first read finds bit 31 and the fields unchanged.
+
+The register port is asynchronous, so the sweep plans its offsets from the latencies
+of the RTL: the write is decoded at a known core edge after a chosen ``reg_clk`` edge,
+the slice takes the arm two edges later, and an update's bank write comes 13 edges
+after its port takes it. Sign-off's bench sees only the ports, so it checks that the
+outcome (the old counter stores its error, or the arm waits) changes exactly once in
+the sweep, stays fixed at offsets of three and four, and changes within -2 to +2 of
+the planned zero, so that the steps around it reach every offset from -2 to +2. Inside
+the design, under ```ifdef BENCH_PROBES`` (``make eco21-sim-probes``), the measured
+offset of every step equals the plan and the change falls exactly at 0. With the plan
+off by one the probes failed every step, and off by three the plain check failed.
+
+Sign-off allows twelve bench runs and release 2.0 has twelve, so the new tests run in
+one of them, chained after ``ecc`` (``+test=ecc+inject_slices+inject_rearm+inject_unwritten+inject_resets``),
+and each can be run alone by name. ``make eco21-sim`` runs all twelve in the four-state
+simulator. Ten deliberate bugs in the patch's lines are each caught
+(``make eco21-sim-faults``, ``tests/cases/eco21_bench_*.patch``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Bug
+     - Caught by
+   * - Any slice's done clears every flag
+     - ``inject_slices``, bit 31 reads 0 after the first of two arms is applied
+   * - Slice 3 left out of the OR
+     - ``inject_slices``
+   * - Slice 0's flag never set
+     - ``inject_slices``
+   * - A flag cleared by the next slice's done
+     - ``inject_slices``
+   * - The re-arm hazard not handled (a done in the cycle after an arm clears)
+     - ``inject_rearm``, at planned offset 0
+   * - A done wins over an arm in the same cycle
+     - ``inject_rearm``, at planned offset +1
+   * - A done ignored for two cycles after an arm
+     - ``inject_rearm``, first arm at planned offset -1
+   * - Flags not cleared by the core reset
+     - ``inject_resets``
+   * - Release 2.0's single flag, set by any arm and cleared by any done
+     - ``inject_slices``
+   * - A write with bit 31 low arms
+     - ``inject_unwritten``
+
+Not tested: a re-arm that names the same counter, and a register domain reset during
+an arming write. A register operation on an armed counter applies the arm, which the
+interface states and the tests avoid.

@@ -37,6 +37,25 @@ stats_engine_1200,setup_slack_ns,0.023652
 stats_engine_1200,synth_cells,12280
 stats_engine_1200,timed_endpoints,16582
 stats_engine_1200,wire_length_um,247108
+stats_engine_1200_eco,bench_cycles,19950
+stats_engine_1200_eco,bench_hammer_updates_per_cycle,1
+stats_engine_1200_eco,bench_ready_low_pct,0
+stats_engine_1200_eco,bench_updates_per_cycle,4
+stats_engine_1200_eco,bench_workload_end_ns,15494.5
+stats_engine_1200_eco,bench_workload_start_ns,5486.47
+stats_engine_1200_eco,cell_area_um2,2380.64
+stats_engine_1200_eco,core_area_um2,60477.7
+stats_engine_1200_eco,die_area_um2,61054.2
+stats_engine_1200_eco,excepted_endpoints,356
+stats_engine_1200_eco,exceptions,14
+stats_engine_1200_eco,hold_slack_ns,0.005068
+stats_engine_1200_eco,max_delays_ns,10.833
+stats_engine_1200_eco,period_ns,0.833
+stats_engine_1200_eco,power_mw,378.636
+stats_engine_1200_eco,setup_slack_ns,0.023726
+stats_engine_1200_eco,synth_cells,12159
+stats_engine_1200_eco,timed_endpoints,16598
+stats_engine_1200_eco,wire_length_um,247569
 stats_engine_eco,bench_cycles,19208
 stats_engine_eco,bench_hammer_updates_per_cycle,1
 stats_engine_eco,bench_ready_low_pct,0
