@@ -4,108 +4,128 @@
 set -u -o pipefail
 
 log_dir=build/ci
+results=$log_dir/results.txt
 mkdir -p "$log_dir"
-passed=0
-failed=0
-failed_steps=()
+: > "$results"
 
+# A step prints its verdict when it ends, also in the background, and the count is
+# taken from the verdicts recorded in build/ci/results.txt.
 step() {
   local name=$1
   shift
   local started=$SECONDS
   if "$@" > "$log_dir/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "pass  $name ($((SECONDS - started)) s)"
-  else
-    failed=$((failed + 1))
-    failed_steps+=("$name")
-    echo "FAIL  $name ($((SECONDS - started)) s), last lines of $log_dir/$name.log:"
-    tail -n 25 "$log_dir/$name.log" | sed 's/^/      /'
+    echo "pass  $name ($((SECONDS - started)) s)" | tee -a "$results"
+    return 0
   fi
+  local verdict="FAIL  $name ($((SECONDS - started)) s)"
+  echo "$verdict" >> "$results"
+  printf '%s, last lines of %s:\n%s\n' "$verdict" "$log_dir/$name.log" "$(tail -n 25 "$log_dir/$name.log" | sed 's/^/      /')"
+  return 1
 }
 
-
 function_run() {
-  local config=$1 out=$2
-  signoff run "$config" --only "$FUNCTION_CHECKS" --out "$out" -j "$SIGNOFF_CORES"
+  local config=$1 checks=$2 cores=$3 out=$4
+  signoff run "$config" --only "$checks" -j "$cores" --out "$out"
   local status=$?
   [ -f "$out/report.json" ] || { echo "no report.json in $out"; return 1; }
   return $status
 }
 
-FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
-SIGNOFF_CORES=${SIGNOFF_CORES:-8}
+# An early run judges a placed database only after its placement step passed, since a
+# failed layout stage can leave its files behind.
+early_run() {
+  local placed_by=$1 config=$2 def=$3 out=$4
+  grep -q "^pass  $placed_by " "$results" || { echo "not run: $placed_by did not pass"; return 1; }
+  signoff run "$config" --early "$def" -j "$MAKE_CORES" --out "$out"
+}
+
+# Cores
+# Of the machine's 15, the make steps take 4, one step at a time at the tools' own
+# thread counts (routing is held to 4 as well), and the early runs take their turn
+# among them. The function runs share the other 11. Make steps must not run side by
+# side, because every one of them rewrites the shared input stamps.
+MAKE_CORES=4
+export ROUTE_THREADS=$MAKE_CORES
+TOP_CORES=6
+SLICE_CORES=3
+BENCH_CORES=2
+FULL_CHECKS=lock,design,bench,coverage,mutants
+BENCH_CHECKS=lock,design,bench
+
+# The grade's top is placed with the views of the placed slice. Once CI has routed the
+# slice, make would otherwise write the views again from it and place the top again.
+export GRADE_ABSTRACT_SOURCE=place
 
 # Locked limits
 step lock signoff lock
 
-# The project's own checks, each first on a bad input
+# Patched copies of the RTL and testbench of releases 1.1, 2.0 and 2.1
+step eco_source make --no-print-directory eco-source
+step grade_source make --no-print-directory grade-source
+step eco21_source make --no-print-directory eco21-source
+
+# Release 2.1 at both levels, with coverage and mutants, beside the make steps
+step function_2_1_top function_run signoff/stats_engine_1200_eco.toml $FULL_CHECKS $TOP_CORES $log_dir/function_2_1_top &
+step function_2_1_slice function_run signoff/stats_slice_1200.toml $FULL_CHECKS $SLICE_CORES $log_dir/function_2_1_slice &
+
+# Older releases' benches, one after another
+(
+  step function_2_0_top function_run signoff/stats_engine_1200.toml $BENCH_CHECKS $BENCH_CORES $log_dir/function_2_0_top
+  step function_1_1_top function_run signoff/stats_engine_eco.toml $BENCH_CHECKS $BENCH_CORES $log_dir/function_1_1_top
+  step function_1_0_top function_run signoff/stats_engine.toml $BENCH_CHECKS $BENCH_CORES $log_dir/function_1_0_top
+  step function_1_0_slice function_run signoff/stats_slice.toml $BENCH_CHECKS $BENCH_CORES $log_dir/function_1_0_slice
+) &
+
+# Own checks on bad inputs
 step restricted_list make --no-print-directory test-restricted-list
 step netlist_checks_self_test make --no-print-directory test-netlist-checks
 step equivalence_self_test make --no-print-directory test-eq
-
-# Testbench and mutants on each level
-step function_slice function_run signoff/stats_slice.toml build/ci/function_slice
-step function_top function_run signoff/stats_engine.toml build/ci/function_top
-
-# Release 1.1: its testbench on the patched copy of the RTL
-eco_function_run() {
-  local FUNCTION_CHECKS=lock,design,bench
-  function_run signoff/stats_engine_eco.toml build/ci/function_eco
-}
-step eco_source make --no-print-directory eco-source
-step function_eco eco_function_run
-step eco_faults make --no-print-directory eco-sim-faults
-
-# Release 2.0: its lock, design and bench on the patched copy, the bench presets that
-# sign-off's bench leaves out, and the deliberate bugs of its patches
-grade_function_run() {
-  local FUNCTION_CHECKS=lock,design,bench
-  function_run signoff/stats_engine_1200.toml build/ci/function_grade
-}
-step grade_source make --no-print-directory grade-source
-step function_grade grade_function_run
-step grade_presets make --no-print-directory grade-sim-presets
-step grade_faults make --no-print-directory grade-sim-faults
-
-# Slice: synthesis through global placement, then equivalence of that netlist with the RTL
-step slice_global_place make --no-print-directory global-place-slice
-step slice_equivalence make --no-print-directory eq-slice EQ_SLICE_NETLIST=build/stats_slice/global_place/stats_slice.v
-
-# Slice placement and the early sign-off run on it, then the routed slice's floorplan
-# and scan targets (its utilization is judged after the clock tree and repair)
-step slice_place make --no-print-directory place-slice
-step slice_route make --no-print-directory finish-slice
-step slice_floorplan_check make --no-print-directory floorplan-check
-step slice_floorplan_check_self_test make --no-print-directory test-floorplan-check
-step slice_layout_checks_self_test make --no-print-directory test-layout-checks
-step slice_early make --no-print-directory early-slice
-
-# Top: placement with the slice's views, its floorplan targets and the early run
-step top_place make --no-print-directory place-top
-step top_floorplan_check make --no-print-directory top-floorplan-check
-step top_floorplan_check_self_test make --no-print-directory test-top-floorplan-check
-step top_early make --no-print-directory early-top
-
-# Release 2.0: both levels placed with release 1.0's pins and the spare cells, and the
-# early run on each; the slice's views for the top come from its placed database
-step grade_slice_place make --no-print-directory grade-place-slice
-step grade_slice_early make --no-print-directory grade-early-slice
-step grade_top_place make --no-print-directory grade-place-top
-step grade_top_early make --no-print-directory grade-early-top
 step compare_lef_self_test make --no-print-directory test-compare-lef
 
-# The own sign-off scripts, each on its bad input, and on the placed databases
-step own_check_views make --no-print-directory check-views CHECK_STAGE=place
-step own_checks_self_test make --no-print-directory test-own-checks CHECK_STAGE=place
+# Deliberate bugs, and bench runs that sign-off's bench may not take
+step eco21_faults make --no-print-directory eco21-sim-faults
+step eco21_probes make --no-print-directory eco21-sim-probes
+step eco_faults make --no-print-directory eco-sim-faults
+step grade_faults make --no-print-directory grade-sim-faults
+step grade_presets make --no-print-directory grade-sim-presets
 
-# Restricted list and SLVT share on every netlist made so far
+# Release 2.0's slice, which release 2.1 keeps
+step grade_slice_global_place make --no-print-directory build/stats_slice_1200/global_place/stats_slice.odb
+step grade_slice_equivalence make --no-print-directory grade-eq-slice
+step grade_slice_place make --no-print-directory grade-place-slice
+step grade_slice_early early_run grade_slice_place signoff/stats_slice_1200.toml build/stats_slice_1200/place/stats_slice.def build/stats_slice_1200/early
+
+# Floorplan and scan targets on the routed slice, whose utilization bar counts the
+# clock tree and repair
+step grade_slice_route make --no-print-directory grade-finish-slice
+step grade_slice_floorplan_check make --no-print-directory grade-floorplan-check
+step floorplan_check_self_test make --no-print-directory test-floorplan-check
+step layout_checks_self_test make --no-print-directory test-layout-checks
+
+# Release 2.0's top
+# Its pins come from release 1.0's pins stages, so make builds release 1.0's slice
+# through placement and its top through the pins stage first. The early run reads the
+# slice's timing views of every corner.
+step grade_top_place make --no-print-directory grade-place-top grade-slice-abstract
+step grade_top_early early_run grade_top_place signoff/stats_engine_1200.toml build/stats_engine_1200/place/stats_engine.def build/stats_engine_1200/early
+step grade_top_floorplan_check make --no-print-directory grade-top-floorplan-check
+step top_floorplan_check_self_test make --no-print-directory test-top-floorplan-check
+
+# Own sign-off scripts on bad inputs from the placed databases
+step own_checks_self_test make --no-print-directory grade-test-own-checks
+
+# Restricted list and SLVT share
 step netlist_checks make --no-print-directory check-netlists \
-  NETLISTS="build/synth/stats_slice/synth.v build/synth/stats_engine/synth.v build/stats_slice/global_place/stats_slice.v"
+  NETLISTS="build/grade/synth/stats_slice/synth.v build/grade/synth/stats_engine/synth.v build/stats_slice_1200/global_place/stats_slice.v"
 
+wait
+
+passed=$(grep -c '^pass' "$results")
+failed=$(grep -c '^FAIL' "$results")
 echo
 if [ "$failed" -gt 0 ]; then
-  echo "failed steps: ${failed_steps[*]}"
+  echo "failed steps: $(grep '^FAIL' "$results" | awk '{ print $2 }' | tr '\n' ' ')"
 fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
