@@ -16,8 +16,9 @@ define eq_run
 	@tclsh tools/eqcheck_job.tcl -template tools/eqcheck_job.yaml.in -netlist $(4) -out $(1) -top $(2) \
 		-budget $(EQ_BUDGET_S) -threads $(EQ_THREADS) $(addprefix -clock ,$(6)) $(addprefix -hints ,$(5)) \
 		$(addprefix -lib ,$(SS_LIBS) $(MACRO_LIBS)) -drop scan_out $(addprefix -renamed ,$(8))
-	@cd $$(realpath $(1)) && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
-		grep -h 'Verdict' run.log || tail -5 run.log; echo "eqcheck exit $$status"; exit $$status; }
+	@cd $$(realpath $(1)) && for attempt in 1 $(if $(EQ_RETRY),2); do eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+		cp run.log run$$attempt.log; grep -h 'Verdict' run.log || tail -5 run.log; echo "eqcheck exit $$status"; \
+		[ $$status -eq 2 ] || break; done; exit $$status
 endef
 
 .PHONY: eq-slice
@@ -47,8 +48,11 @@ eq-eco: $(EQ_ECO_NETLIST) $(BUILD)/eco/source/applied
 
 # The release 2.1 top after its metal-only ECO against the patched RTL, the same way.
 # Its flags are spare flops, which the search pairs with the RTL's registers only with
-# the map of eco/release_2_1.registers among the hints.
+# the map of eco/release_2_1.registers among the hints. On a loaded machine the first
+# search once ended with no answer (exit 2) where a second proved the same job, so a
+# job with no answer runs once more. Only a proof (exit 0) passes, and both logs stay.
 EQ_ECO21_NETLIST ?= $(BUILD)/eco21/stats_engine/final/stats_engine.v
+eq-eco21: EQ_RETRY := 1
 
 .PHONY: eq-eco21
 eq-eco21: $(EQ_ECO21_NETLIST) $(BUILD)/eco21/source/applied $(BUILD)/eco21/synth/stats_engine/synth.v eco/release_2_1.registers

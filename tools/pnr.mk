@@ -10,7 +10,7 @@ define layout_stage
 	@echo "layout of $(1): $(2)"
 	@LAYOUT_DESIGN=$(1) LAYOUT_STAGE=$(2) laypnr -threads $(3) -no_splash --no-guess -exit \
 		-log $(BUILD)/$(1)/$(2)/$(2).log tools/pnr_stage.tcl > /dev/null 2>&1 \
-		|| { grep -v '^\[INFO' $(BUILD)/$(1)/$(2)/$(2).log | tail -20; rm -f $(BUILD)/$(1)/$(2)/$(1).odb; exit 1; }
+		|| { grep -v '^\[INFO' $(BUILD)/$(1)/$(2)/$(2).log | tail -20; rm -f $@; exit 1; }
 	@grep -h '^worst slack\|^tns' $(BUILD)/$(1)/$(2)/timing.rpt 2>/dev/null || true
 endef
 

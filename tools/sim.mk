@@ -40,7 +40,7 @@ $(SIM_DIR)/faults/%.caught: tests/cases/%.patch $(BENCH_RTL) $(BENCH_TB) $(BENCH
 	@patch -s -p1 -d $(SIM_DIR)/faults/$* < $<
 	@run=$$(sed -n 's/^fails: //p' $< | head -1); \
 	if [ -z "$$run" ]; then echo "FAIL: $< names no run"; exit 1; fi; \
-	poppy sim $(POPPY_FLAGS:--threads $(SIM_THREADS)=--threads 1) $(BENCH_MODELS) $(addprefix $(SIM_DIR)/faults/$*/,$(BENCH_RTL)) $(BENCH_TB) \
+	poppy sim $(subst --threads $(SIM_THREADS),--threads 1,$(POPPY_FLAGS)) $(BENCH_MODELS) $(addprefix $(SIM_DIR)/faults/$*/,$(BENCH_RTL)) $(BENCH_TB) \
 		+test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(SIM_DIR)/faults/$*/$$run.log 2>&1; \
 	status=$$?; \
 	if [ $$status -eq 0 ] && grep -v ' warning: ' $(SIM_DIR)/faults/$*/$$run.log | tail -1 | grep -qx 'BENCH PASS'; then \
@@ -64,7 +64,7 @@ $(SIM_DIR)/eco_faults/%.caught: tests/cases/%.patch $(BUILD)/eco/source/applied 
 	@patch -s -p1 -d $(SIM_DIR)/eco_faults/$*/build/eco/source < $<
 	@run=$$(sed -n 's/^fails: //p' $< | head -1); \
 	if [ -z "$$run" ]; then echo "FAIL: $< names no run"; exit 1; fi; \
-	poppy sim $(POPPY_FLAGS:--threads $(SIM_THREADS)=--threads 1) $(BENCH_MODELS) $(addprefix $(SIM_DIR)/eco_faults/$*/,$(ECO_BENCH_RTL)) $(ECO_BENCH_TB) \
+	poppy sim $(subst --threads $(SIM_THREADS),--threads 1,$(POPPY_FLAGS)) $(BENCH_MODELS) $(addprefix $(SIM_DIR)/eco_faults/$*/,$(ECO_BENCH_RTL)) $(ECO_BENCH_TB) \
 		+test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(SIM_DIR)/eco_faults/$*/$$run.log 2>&1; \
 	status=$$?; \
 	if [ $$status -eq 0 ] && grep -v ' warning: ' $(SIM_DIR)/eco_faults/$*/$$run.log | tail -1 | grep -qx 'BENCH PASS'; then \
@@ -101,7 +101,7 @@ $(SIM_DIR)/grade_faults/%.caught: tests/cases/%.patch $(BUILD)/grade/source/appl
 	@patch -s -p1 -d $(SIM_DIR)/grade_faults/$*/build/grade/source < $<
 	@run=$$(sed -n 's/^fails: //p' $< | head -1); \
 	if [ -z "$$run" ]; then echo "FAIL: $< names no run"; exit 1; fi; \
-	poppy sim $(POPPY_FLAGS:--threads $(SIM_THREADS)=--threads 1) +define+BENCH_PRESETS $(BENCH_MODELS) \
+	poppy sim $(subst --threads $(SIM_THREADS),--threads 1,$(POPPY_FLAGS)) +define+BENCH_PRESETS $(BENCH_MODELS) \
 		$(addprefix $(SIM_DIR)/grade_faults/$*/,$(GRADE_BENCH_RTL)) $(GRADE_BENCH_TB) \
 		+test=$$run +period_ns=$(GRADE_BENCH_PERIOD_NS) > $(SIM_DIR)/grade_faults/$*/$$run.log 2>&1; \
 	status=$$?; \
@@ -160,7 +160,7 @@ $(SIM_DIR)/eco21_faults/%.caught: tests/cases/%.patch $(BUILD)/eco21/source/appl
 	@patch -s -p1 -d $(SIM_DIR)/eco21_faults/$*/build/eco21/source < $<
 	@run=$$(sed -n 's/^fails: //p' $< | head -1); \
 	if [ -z "$$run" ]; then echo "FAIL: $< names no run"; exit 1; fi; \
-	poppy sim $(POPPY_FLAGS:--threads $(SIM_THREADS)=--threads 1) --build-threads 1 $(BENCH_MODELS) \
+	poppy sim $(subst --threads $(SIM_THREADS),--threads 1,$(POPPY_FLAGS)) --build-threads 1 $(BENCH_MODELS) \
 		$(addprefix $(SIM_DIR)/eco21_faults/$*/,$(ECO21_BENCH_RTL)) $(ECO21_BENCH_TB) \
 		+test=$$run +period_ns=$(ECO21_BENCH_PERIOD_NS) > $(SIM_DIR)/eco21_faults/$*/$$run.log 2>&1; \
 	status=$$?; \
