@@ -255,9 +255,10 @@ release-1-0-digests:
 # both build release 1.0's layout first. Release 2.1 is an ECO on release 2.0's top,
 # which is held to its digests first. make signoff does all four, the slices side by
 # side and then the tops; make signoff-1.0, -1.1, -2.0 or -2.1 one release.
-RELEASE_1_0_BUILD := finish-slice slice-gds slice-abstract finish-top gds-top release-1-0-digests
+RELEASE_1_0_BUILD := finish-slice slice-gds slice-abstract finish-top gds-top release-1-0-digests floorplan-check top-floorplan-check
 RELEASE_1_1_BUILD := eco-top eco-gds eq-eco
-RELEASE_2_0_BUILD := grade-finish-slice grade-slice-gds grade-slice-abstract grade-finish-top grade-top-gds release-2-0-digests
+RELEASE_2_0_BUILD := grade-finish-slice grade-slice-gds grade-slice-abstract grade-finish-top grade-top-gds release-2-0-digests \
+	grade-floorplan-check grade-top-floorplan-check
 RELEASE_2_1_BUILD := eco21-top eco21-gds eq-eco21
 SIGNOFF_BUILD_SETTINGS ?= SLICE_ABSTRACT_SOURCE=finish GRADE_ABSTRACT_SOURCE=finish
 
