@@ -412,6 +412,11 @@ setup +52.7 ps in the slice and +23.7 ps at the top at SS against 833 ps, and ho
 +9.8 ps and +5.1 ps. The project's own checks pass 11 of 11 on it, flat timing of the
 top with its slices giving +18.0 ps setup at SS and +6.1 ps hold.
 
+Release 2.1's release run ends SIGNOFF PASS (31 checks) with the same figures as release
+2.0 (setup +23.7 ps at SS, hold +5.1 ps, 378.6 mW, IR drop 0.77% and 0.89%), its frozen
+check holding placement, base layers, clock tree and the masks from V6 up to release
+2.0's, and the own checks pass 11 of 11 with release 2.0's slices.
+
 Release 1.0
 -----------
 
@@ -538,6 +543,46 @@ The views of release 2.0 are the same set as release 1.0's with the spare lists,
 without supplies, resolved SDC of both modes at each corner, SPEF, ScanDEF and chain
 tables, the restricted list and a manifest. Release 2.0 keeps release 1.0's known
 weaknesses but the untested saturated drop count, which its bench now tests.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with one change of function: ``ECC_INJECT`` bit 31 reads 1
+while an injection is armed in any slice (*Statistics engine interface*, section ECC
+errors and injection). It was made as a metal-only ECO on release 2.0's routed top with
+23 of its spare cells (*Release 2.1 ECO*). No cell was added, removed, moved or resized,
+the slices are release 2.0's, and the clock tree, the scan chains and every pin are
+unchanged.
+
+What the chip takes again, from ``build/views/release_2_1``: the top's GDS, whose
+changed masks are M1 to M6 and V1 to V5 (M5, M6, V4 and V5 on three nets only), the
+top's netlists with and without supplies, its SPEF, the Liberty views at each corner
+and the SDC of each mode and corner. The base layers and the masks from V6 up (V6, M7,
+V7, M8, V8 and M9) are release 2.0's, which sign-off's frozen check holds. The spare
+lists mark the 23 spares that the ECO took, so a later change uses only the others.
+
+What the chip keeps: the LEF abstract's outline and pins, which ``make views`` holds
+to release 2.0's, so the floorplan, the routing over the block and the supply
+connection stand; the slice's views; the scan chain tables (ScanDEF and chain lengths
+equal release 2.0's byte for byte); the resets, the register port and every other
+register.
+
+Software tells the releases apart only by bit 31's behaviour, since no register holds
+a version. The interface gives a sequence: arm two counters in different slices, apply
+one with an update, and read ``ECC_INJECT``. Bit 31 stays 1 in release 2.1 and reads 0
+in release 2.0.
+
+Release 2.1 keeps release 2.0's known weaknesses except the one it fixes (bit 31 after
+arms in two slices). Its own:
+
+- Three long nets (slice 2's and slice 3's done, slice 2's arm) lost their M5 and M6
+  segments when the router took them up again, so the change takes two more metal and
+  two more via masks than the hook-up alone needs.
+- The bench does not test a re-arm that names the same counter, or a register domain
+  reset during an arming write.
+- The equivalence proof of the ECO's netlist needs a renamed copy of the netlist among
+  its hints, and on a loaded machine its first search once ended with no answer, so
+  the job tries once more (both logs are kept, and only a proof passes).
 
 What was not checked
 --------------------

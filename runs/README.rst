@@ -451,6 +451,60 @@ Each record named in the first column holds the cause, the fix and the report li
      - \-
      - 0
      - \-
+   * - release 2.1 ECO stage, all touched nets routed from scratch (release_2_1_eco)
+     - not committed (the stage before b561d5c)
+     - eco, route
+     - +14.0 (flow)
+     - 0
+     - +3.9 (flow)
+     - 0
+     - 0
+     - no cell added; M1 to M7 changed
+   * - release 2.1 ECO stage, nets that gain a pin keep their wires, new wires on M2 to M4 (release_2_1_eco)
+     - b561d5c
+     - eco, route
+     - +14.0 (flow)
+     - 0
+     - +3.9 (flow)
+     - 0
+     - 0
+     - no cell added; M1 to M6 changed, V6 and up kept
+   * - release 2.1 equivalence, synthesis stages alone as hints (release_2_1_eco)
+     - b561d5c
+     - eqcheck, INCONCLUSIVE
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - release 2.1 first whole sign-off run (release_2_1_eco)
+     - 69e7eb5
+     - stopped after frozen failed on excepted names that match no change
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - release 2.1 ECO release run (release_2_1_eco)
+     - e35189f
+     - sign-off --release, PASS (31 checks)
+     - +23.7
+     - 0
+     - +5.1
+     - \-
+     - 0
+     - 2,380.6 um2 cells, 0 added
+   * - release 1.0 slice and top, 1.1 ECO, 2.0 slice and top release runs again (release_2_1_eco)
+     - 4528ab4, sources of these releases unchanged
+     - sign-off --release, PASS (29, 30, 31, 30 and 31 checks)
+     - +71.3, +70.0, +68.8, +52.7, +23.7
+     - 0
+     - +10.2, +10.4, +9.1, +9.8, +5.1
+     - \-
+     - 0
+     - \-
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of each level,
 which the sign-off command compares each new run with.
