@@ -581,8 +581,9 @@ arms in two slices). Its own:
 - The bench does not test a re-arm that names the same counter, or a register domain
   reset during an arming write.
 - The equivalence proof of the ECO's netlist needs a renamed copy of the netlist among
-  its hints, and on a loaded machine its first search once ended with no answer, so
-  the job tries once more (both logs are kept, and only a proof passes).
+  its hints, and in fresh clean checkouts its first search ended with no answer where a
+  second try of the same job proved it, so the job tries once more (both logs are kept,
+  and only a proof passes).
 
 What was not checked
 --------------------

@@ -267,9 +267,11 @@ What failed on the way
   Keeping the wires of the nets that only gain a pin and holding new wires to M2 to M4
   left V6 and M7 untouched. Allowing M5 and M6 for the new wires changed more layers
   (M5 on 10 nets and M6 on 4), so M2 to M4 was kept.
-- The first equivalence job had no answer, as described above, and so did the first
-  try of the job with the renamed copy in a clean checkout under load, where a second
-  try proved it. The job now tries once more on no answer.
+- The first equivalence job had no answer, as described above. The job with the
+  renamed copy then proved the netlist on its first try in the project's build, but in
+  two fresh clean checkouts its first try ended with no answer and a second try of the
+  same job, with the same inputs, proved it. The search does not repeat exactly, so the
+  job now tries once more on no answer and keeps both logs.
 - The frozen table's first exceptions named cells that the check does not count.
 
 Not done: holding M5 and M6 of the three long nets, which would leave five fewer masks
