@@ -48,9 +48,9 @@ eq-eco: $(EQ_ECO_NETLIST) $(BUILD)/eco/source/applied
 
 # The release 2.1 top after its metal-only ECO against the patched RTL, the same way.
 # Its flags are spare flops, which the search pairs with the RTL's registers only with
-# the map of eco/release_2_1.registers among the hints. On a loaded machine the first
-# search once ended with no answer (exit 2) where a second proved the same job, so a
-# job with no answer runs once more. Only a proof (exit 0) passes, and both logs stay.
+# the map of eco/release_2_1.registers among the hints. In fresh clean checkouts the
+# first search ended with no answer (exit 2) where a second try proved the same job, so
+# a job with no answer runs once more. Only a proof (exit 0) passes, and both logs stay.
 EQ_ECO21_NETLIST ?= $(BUILD)/eco21/stats_engine/final/stats_engine.v
 eq-eco21: EQ_RETRY := 1
 
