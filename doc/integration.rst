@@ -584,6 +584,9 @@ arms in two slices). Its own:
   its hints, and in fresh clean checkouts its first search ended with no answer where a
   second try of the same job proved it, so the job tries once more (both logs are kept,
   and only a proof passes).
+- No run follows the interface's procedure that tells release 2.1 from 2.0 as written
+  (the review's finding R39 changed its text only); the bench's directed tests cover bit
+  31 after arms to two slices, which the procedure rests on.
 
 What was not checked
 --------------------

@@ -505,6 +505,15 @@ Each record named in the first column holds the cause, the fix and the report li
      - \-
      - 0
      - \-
+   * - make signoff from a clean checkout, six configurations (release_2_1_eco)
+     - 997d313
+     - sign-off, PASS (both slices of each release, the three tops and both ECOs), 90.3 minutes
+     - +23.7 (2.1 top), +23.7 (2.0 top), +52.7 (2.0 slice), +70.0, +71.3, +68.8
+     - 0
+     - +5.1 (2.1 top), +5.1 (2.0 top), +9.8 (2.0 slice), +10.4, +10.2, +9.1
+     - \-
+     - 0
+     - release 1.0 and 2.0 databases equal their digests; own checks 11 of 11 on each top
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of each level,
 which the sign-off command compares each new run with.

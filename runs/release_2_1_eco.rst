@@ -257,6 +257,54 @@ Release 1.0's slice and top, release 1.1's ECO and release 2.0's slice and top p
 their release runs again in this session, on unchanged sources (29, 30, 31, 30 and 31
 checks).
 
+Clean checkout
+--------------
+
+``make signoff`` ran in a clean clone of commit 997d313, the release commit, outside the
+project folder with an empty ``HOME``, on a freshly set up machine while CI ran beside it
+for its first 10 minutes. It built all four releases, made both ECOs and their proofs,
+and ran the six configurations and the own checks on each top. It took 90.3 minutes and
+ended:
+
+.. code-block:: text
+
+   build/stats_slice/finish/stats_slice.def: OK
+   build/stats_slice/finish/stats_slice.odb: OK
+   build/stats_engine/final/stats_engine.def: OK
+   build/stats_engine/final/stats_engine.odb: OK
+   eqcheck exit 0
+   build/stats_slice_1200/finish/stats_slice.def: OK
+   build/stats_slice_1200/finish/stats_slice.odb: OK
+   build/stats_engine_1200/final/stats_engine.def: OK
+   build/stats_engine_1200/final/stats_engine.odb: OK
+   eqcheck exit 0
+   stats_slice: SIGNOFF PASS stats_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   stats_engine: SIGNOFF PASS stats_engine: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   stats_engine_eco: SIGNOFF PASS stats_engine_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   stats_slice_1200: SIGNOFF PASS stats_slice_1200: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   stats_engine_1200: SIGNOFF PASS stats_engine_1200: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   stats_engine_1200_eco: SIGNOFF PASS stats_engine_1200_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   own checks on the final data: 11 passed, 0 failed
+   own checks on the final data of the release 1.1 top: 11 passed, 0 failed
+   own checks on the final data of release 2.0: 11 passed, 0 failed
+   own checks on the final data of the release 2.1 top: 11 passed, 0 failed
+
+The worst setup and hold slack of each configuration in its report equal those of the
+release runs: +23.7 and +5.1 ps on the release 2.1 and release 2.0 tops, +52.7 and
++9.8 ps on release 2.0's slice, and release 1.0's and 1.1's as recorded for them. The
+eight ``OK`` lines hold the rebuilt databases of releases 1.0 and 2.0 to their
+released digests, and the release 2.1 ECO starts from the second set. The two
+``eqcheck exit 0`` lines are the proofs of the release 1.1 and release 2.1 ECOs; the
+release 2.1 job proved its netlist on its first try here. The lock check has nothing to
+compare outside the project folder, which is why each configuration counts one check
+fewer than in the project. The ECO's final DEF was not compared with the one of the
+release run, whose build was on the machine that was replaced. Later commits hold only
+documents, run records and one comment in ``tools/eqcheck.mk``.
+
+CI (``.ci/run`` with an empty ``HOME``, in a clean clone of commit 020f1af) passed 33
+steps and failed none in 10.0 minutes on the same machine, beside the first minutes of
+that ``make signoff``.
+
 What failed on the way
 ----------------------
 
