@@ -301,8 +301,12 @@ Power and IR beside release 1.0:
      - 1.05 / 1.13%
      - 1.133 / 1.386%
 
-The power grows by 14.1%, the ratio of the clocks (14.3%), since the SRAM macros draw
-nearly all of it and their power scales with the clock. The top's drop on VSS is at
+The power grows by 14.1%, about the ratio of the clocks (14.3%). The breakdown of this
+run's power reports (``make power-breakdown POWER_RELEASE=2.0``, in
+``runs/release_2_0_power.txt``) shows why: the macros draw 90.7% of a slice's 83.35 mW
+(52.70 mW of it the Liberty power of their clock pins, which toggle in every cycle, and
+22.88 mW the locked figure of 2.86 mW a macro) and 98.4% of the block's 378.64 mW with
+its slices, and the clock pin power scales with the clock. The top's drop on VSS is at
 the export FIFO macros, as in release 1.0, and came out where the review expected it
 (R33, about 0.90%).
 
