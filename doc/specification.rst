@@ -1605,3 +1605,180 @@ pin order, outline, placement, base layers, the clock tree and logic, with an
 exception for each register whose next state changes (the eight flag and sent flops and
 ``u_csr.u_core_side.cross_rdata[31]``, whose cones hold the spare gates and the read
 mux), and the layers that the change leaves untouched.
+
+Release 3.0
+===========
+
+Release 3.0 is the 1.2 GHz grade with its power recovered. It has release 2.1's
+function, now in the RTL, and both levels are laid out again at 833 ps on release
+2.0's outline, pins and pin order, so that the chip takes it in place of release 2.1.
+The sign-off configurations are ``stats_slice_1200_lp`` and ``stats_engine_1200_lp``.
+Clocks, modes, constraints, corners, the workload and the locked macro figures are
+release 2.0's, so the power figures compare like for like. The RTL and testbench are
+release 2.1's patched copy with ``eco/release_3_0_rtl.patch`` and
+``eco/release_3_0_bench.patch``, applied by ``make lp-source`` under
+``build/lp/source``.
+
+Where the power goes
+--------------------
+
+``make power-breakdown`` splits the power report of a sign-off run by group, by
+unit and by macro (``runs/release_2_0_power.txt`` for release 2.0, from its sign-off runs). On the sustained
+workload at TT a release 2.0 slice draws 83.35 mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part
+     - mW
+     - Share
+   * - Eight counter macros, Liberty power
+     - 52.70
+     - 63%
+   * - Eight counter macros, locked figure of 2.86 mW each
+     - 22.88
+     - 27%
+   * - Clock tree buffers
+     - 3.40
+     - 4%
+   * - Every other standard cell
+     - 4.37
+     - 5%
+
+The Liberty power of a 1R1W 128x64 macro is 1.345 pJ for each edge of each of its two
+clock pins, whether the cycle uses the port or not, which at 1.2 GHz is 6.46 mW a
+macro, and 0.13 mW of leakage. During the workload a slice takes about one update a
+cycle, which reads one macro and writes one macro of the active copy, while the
+frozen copy is idle. So 14 of the 16 clock pins toggle for nothing. At the top
+(378.64 mW) the four slices are 333.4 mW, the two export FIFO macros 13.2 mW of Liberty
+power while the FIFO stays empty, the four profile tables 13.5 mW, the locked macro
+figures 12.6 mW and the top's standard cells 6.0 mW.
+
+Measures
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Measure
+     - Saves (estimate)
+     - Cost and risk
+   * - A clock gate on each counter macro clock pin
+     - about 45 mW a slice, 180 mW for the block
+     - 16 gates a slice. The gates' enables must meet setup at a clock pin about
+       60 ps ahead of the macro's own. A missed access kind loses a read or a write,
+       which only a test of that kind finds.
+   * - A clock gate on each export FIFO clock pin
+     - about 13 mW
+     - 4 gates. The FIFO's write enable comes from the merge's pick, two gates after
+       its registers.
+   * - A clock gate on each profile table
+     - little on the workload, which looks a profile up in almost every cycle
+     - 4 gates, kept so that an idle pipeline draws no macro power
+   * - Clock gating of more standard cells
+     - at most about 1 mW a slice
+     - not done. With the macro gates the slice should draw about 38 mW and the
+       block about 190 mW, inside the budgets, and the tree is 3.4 mW of which the
+       gates that exist already take their share.
+
+The budgets are 50.0 mW a slice and 230.0 mW for the block (the specification's
+``stats_slice_1200_lp`` and ``stats_engine_1200_lp``). The estimate for a slice is the
+locked 22.88 mW and 1.03 mW of leakage of its macros, about 6.5 mW for the two clock
+pins that toggle in a cycle, and the 7.8 mW of its standard cells.
+
+Macro clock gates
+-----------------
+
+Each macro wrapper puts a ``clock_gate`` (``ICGx2_ASAP7_75t_R``, never SLVT) in front
+of each macro clock pin. The owner of the macro drives the gate's enable, and the
+gate's test enable is ``scan_en`` as for every other gate. The enables open a gate in
+every cycle whose edge a port uses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Macro
+     - Pin
+     - Enable
+   * - Counter macros (``counter_memory``)
+     - ``rclk``
+     - the macro's read enable: the pipeline's read of the active copy (updates,
+       register-port reads and read-and-clears, which run through the pipeline)
+       and the scanner's read of the frozen copy
+   * - 
+     - ``wclk``
+     - the macro's write enable register, set a cycle ahead by the clear sweep, the
+       pipeline's write (with an injection's flipped bits) and the scanner's zero write
+   * - Export FIFO halves (``export_fifo``)
+     - ``rclk``
+     - the FIFO's read (not empty and the output stage not full), a read that the
+       output stage does not take included
+   * - 
+     - ``wclk``
+     - the merge's push
+   * - Profile tables (``profile_lookup``)
+     - ``clk``
+     - the table's chip enable: a lookup, a register-port access or the reset sweep
+
+The enables are the ports' own enables, so a gate opens exactly when its port is
+used, and the epoch swap needs nothing of its own: the copy bits that steer a read
+or a write to the active or the frozen copy steer the enables in the same cycle.
+After the core reset the write enable registers are clear, and the clear sweep sets
+every counter macro's write enable in each of its cycles, so every write gate opens
+for the sweep. A profile table's gate opens for its own reset sweep in the same way.
+
+A macro whose read clock is held keeps its last word on its output, and the
+simulation model drops it to unknown after an edge without a read. The design takes
+read data only in the cycle after a read: the bank pipeline in S3 and the scanner's
+``scan_word`` register from the read two and one stage before, the FIFO's output
+stage in the cycle after its read, and the profile buffer in the cycle after a
+lookup. So no held word is ever used. The testbench checks this in every run (section
+Release 3.0 of the verification plan).
+
+In scan shift ``scan_en`` opens every gate, so the macros see the shift clock as in
+release 2.0, and their contents after shift are undefined as before. The clear sweep
+after the next reset zeroes the counters, and the reset sweep rewrites the profiles.
+
+Timing of the gates
+-------------------
+
+The counter macros take their clock about 30 ps ahead of the registers for hold at
+their inputs (R12). The tree keeps this with the gates: the macro pins stay 25 ps to
+33 ps ahead, and the gates in front of them are tapped about 90 ps ahead, since a
+gate and the buffer after it take about 60 ps to drive the 25 fF clock pin at SS. A
+gate's enable must meet the gate's setup of about 60 ps at that earlier edge, which
+leaves the write enables, which come from registers, about 600 ps. The read enables
+are one AND-OR after the pipeline's read request and the scanner's read, both of
+which come from registers of the stage before. If an enable cannot meet the gate's
+setup, it is computed a stage earlier or widened to a possible access rather than an
+exact one; the testbench's check then still holds, since a wider enable only adds
+edges. The gates are placed by the placer next to the macro pins they drive.
+
+At the top, the spine SRAMs were clocked from a buffer of their own beside their
+pins, hung on the leaf net of their nearest register. Each is now behind its gate,
+which the tree taps like a register, so the top's clock stage no longer moves the
+SRAM pins (``flow/stats_engine_1200_lp/clock.tcl``).
+
+Spare cells
+-----------
+
+Each level keeps about 1% spare cells in 16 clusters, as in release 2.0. At the top the
+clusters are set out a quarter of the spine at a time, four in each, so that the
+quarter with the export merge and FIFO holds four clusters (44 cells), against two
+(22 cells) in release 2.0.
+
+Layout attempts
+---------------
+
+Release 2.0's layout scripts run unchanged where a stage does not change, through the
+path map of ``flow/lib/low_power.tcl``. The new scripts are the slice's clock stage
+(the early tap moved to the gates), the top's clock stage (the SRAMs stay on their
+gates) and the top's global placement (the spare clusters by quarter). Pins are
+copied from release 2.0's databases. Each attempt is judged at placement and after
+the clock tree, and recorded in ``runs/release_3_0.rst``: the baseline (release 2.1's
+function in the RTL with release 2.0's scripts), then each change with what it gained.
+If a goal is still missed after three different, well-founded attempts, it is listed
+as pending with its best figure.
