@@ -25,7 +25,11 @@ the review of release 2.1, the metal-only ECO: its plan in the specification, it
 interface text, its RTL patch and its sign-off configuration. That review ran after the
 ECO script's first routed runs, which were made while the plan was written, and not
 before the script as intended. It did not read the script, and read the first routed
-result only as evidence for its findings.
+result only as evidence for its findings. R41 to R45 come from the review of release
+3.0, the power recovery of the grade: its plan in the specification, read with the
+interface. The first draft of its RTL patch and a first layout of both levels existed
+when it ran, and it read neither. The fix column of R41 gives figures measured after
+the review.
 
 .. list-table::
    :header-rows: 1
@@ -470,6 +474,56 @@ result only as evidence for its findings.
      - The specification gives the flat timing bar (within 5 ps of release 2.0's
        +18.0 ps setup and +6.1 ps hold) and 20 spares in that quarter.
      - ``make own-checks CHECK_TOP=eco21`` (flat timing).
+   * - R41
+     - In release 2.0 each spine SRAM hung by one buffer on the leaf net of its
+       nearest register. Tapped like a register, a gate and the buffer after it
+       would put the SRAM pin about 35 ps later at SS, so the profile read into T3
+       would miss the top's +15 ps goal and the FIFO write pins their hold at FF.
+     - medium
+     - None needed. The tree drives each spine gate's pin without a buffer, and
+       after the top's clock stage the SRAM pins arrive 8 ps ahead to 15 ps behind
+       the registers' mean, against 22 to 61 ps behind in the baseline layout with
+       release 2.0's scripts. The specification gives the figures.
+     - ``flow/lib/macro_clock_report.tcl`` on the top's clock stage (run record),
+       and setup and hold of the top's sign-off run.
+   * - R42
+     - With the counter macro pins 30 ps ahead, release 1.0's slice had +6.7 ps of
+       hold at FF at the macro inputs. Behind the gates the pins came out as little
+       as 23 ps ahead, which leaves about +1.7 ps less the gate's share of OCV.
+     - medium
+     - The slice's clock stage sets 35 ps and stops on a pin outside 28 to 45 ps
+       ahead of the registers' mean.
+     - The slice's clock stage log (every pin's figure) and hold at FF in the
+       slice's sign-off run.
+   * - R43
+     - An operation granted at the edge that carries ``epoch_swap`` still reads
+       the old copy from S2 one cycle later, when that copy is frozen. A read
+       enable decoded from the active copy would keep that macro's clock stopped,
+       and S3 would take another entry's held word.
+     - high
+     - The read enable is decoded from the operation's own copy bit (``s2_copy``)
+       and entry bit 7, never from the active copy. The specification says so.
+     - ``+test=swap_edge`` and the gated-clock check of every run, with a
+       deliberate bug that decodes the enable from the active copy.
+   * - R44
+     - The plan said ``scan_word`` takes its word from a read two stages before.
+       Such a word would need a second edge of the read clock, and a widened
+       enable would then drop it. Also, with exact enables the model never sees an
+       edge without a read, so the check of every run cannot show a consumer that
+       waits a second edge.
+     - medium
+     - The text was wrong: every consumer, ``scan_word`` included, takes the word
+       at the first edge after the read. One run of the testbench on a copy with
+       every gate held open, in which every edge without a read drops the word,
+       shows it.
+     - The held-open run of the release 3.0 testbench.
+   * - R45
+     - The interface described releases 1.1 to 2.1 only, so nothing said what
+       release 3.0 shows at the ports or how the release check reads it.
+     - low
+     - The interface states that release 3.0 behaves as release 2.1 at every port
+       and register and reads as release 2.1 in that procedure.
+     - Interface text, and the procedure's run on release 3.0.
 
 The review also worked through these cases without finding a fault: the
 forwarding window and its read-during-write edge, the credit round trip for

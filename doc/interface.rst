@@ -634,6 +634,12 @@ waits at least 40 ``reg_clk`` cycles (over 200 ``core_clk`` cycles at either
 grade) and reads ``ECC_INJECT``. Bit 31 reads 1 in release 2.1, where the second
 arm still waits, and 0 in release 2.0. A core reset then clears the second arm.
 
+Release 3.0 behaves as release 2.1 at every port and register, so the procedure
+above reads it as release 2.1, and no register tells the two apart. Its macro
+clocks are gated, which changes nothing that the ports show. As in every release,
+the counters and profiles are undefined after scan shift until the sweeps that
+follow the next core reset.
+
 Export stream
 =============
 

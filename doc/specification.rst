@@ -1724,19 +1724,27 @@ every cycle whose edge a port uses:
      - the table's chip enable: a lookup, a register-port access or the reset sweep
 
 The enables are the ports' own enables, so a gate opens exactly when its port is
-used, and the epoch swap needs nothing of its own: the copy bits that steer a read
-or a write to the active or the frozen copy steer the enables in the same cycle.
+used. The epoch swap needs nothing of its own, since a counter macro's enables are
+decoded from the copy bit and entry bit 7 that each operation carries (``s2_copy`` in
+S2 for reads, the write register's copy for writes) and never from the active copy.
+An operation granted at the edge that carries ``epoch_swap`` still reads and writes
+the old copy, and its gates open for it (R43).
 After the core reset the write enable registers are clear, and the clear sweep sets
 every counter macro's write enable in each of its cycles, so every write gate opens
 for the sweep. A profile table's gate opens for its own reset sweep in the same way.
 
 A macro whose read clock is held keeps its last word on its output, and the
 simulation model drops it to unknown after an edge without a read. The design takes
-read data only in the cycle after a read: the bank pipeline in S3 and the scanner's
-``scan_word`` register from the read two and one stage before, the FIFO's output
-stage in the cycle after its read, and the profile buffer in the cycle after a
-lookup. So no held word is ever used. The testbench checks this in every run (section
-Release 3.0 of the verification plan).
+read data only at the first edge after the read's own edge: the bank pipeline into
+S3, the scanner's ``scan_word`` register (its gate is opened by ``data_valid``, the
+scanner's read delayed by one register), the FIFO's output stage and the profile
+buffer. So no held word is ever used. A forward hit in S2 leaves the macro unread,
+and S3 then takes the held word, but S5 selects the forwarded sum and masks the ECC
+status of that word, as in release 2.0. The testbench checks in every run that no
+read enable meets a held read clock and no write enable a held write clock, and one
+run of the testbench on a copy with every gate held open (release 2.0's clocking, in
+which the model drops the word at every edge without a read) shows that no consumer
+waits a second edge (R44).
 
 In scan shift ``scan_en`` opens every gate, so the macros see the shift clock as in
 release 2.0, and their contents after shift are undefined as before. The clear sweep
@@ -1745,12 +1753,14 @@ after the next reset zeroes the counters, and the reset sweep rewrites the profi
 Timing of the gates
 -------------------
 
-The counter macros take their clock about 30 ps ahead of the registers for hold at
-their inputs (R12). The tree keeps this with the gates: the macro pins stay 25 ps to
-33 ps ahead, and the gates in front of them are tapped about 90 ps ahead, since a
-gate and the buffer after it take about 60 ps to drive the 25 fF clock pin at SS. A
-gate's enable must meet the gate's setup of about 60 ps at that earlier edge, which
-leaves the write enables, which come from registers, about 600 ps. The read enables
+The counter macros take their clock ahead of the registers for hold at their inputs
+(R12). The tree builds that latency through the gates. With release 1.0's target of
+30 ps the pins came out 23 to 33 ps ahead, so the target is now 35 ps and the clock
+stage stops on a pin outside 28 to 45 ps ahead (R42). The gates in front of the pins
+are tapped about 60 ps earlier still, since a gate and the buffer after it take
+about 60 ps to drive the 25 fF clock pin at SS. A gate's enable must meet the gate's
+setup of about 60 ps at that earlier edge, which leaves the write enables, which come
+from registers, about 600 ps. The read enables
 are one AND-OR after the pipeline's read request and the scanner's read, both of
 which come from registers of the stage before. If an enable cannot meet the gate's
 setup, it is computed a stage earlier or widened to a possible access rather than an
@@ -1760,7 +1770,10 @@ edges. The gates are placed by the placer next to the macro pins they drive.
 At the top, the spine SRAMs were clocked from a buffer of their own beside their
 pins, hung on the leaf net of their nearest register. Each is now behind its gate,
 which the tree taps like a register, so the top's clock stage no longer moves the
-SRAM pins (``flow/stats_engine_1200_lp/clock.tcl``).
+SRAM pins (``flow/stats_engine_1200_lp/clock.tcl``). The tree drives each gate's
+pin without a buffer, and after the first clock stage the SRAM pins arrived 8 ps
+ahead to 15 ps behind the registers' mean, against 22 to 61 ps behind in the
+baseline with release 2.0's scripts (R41, ``flow/lib/macro_clock_report.tcl``).
 
 Spare cells
 -----------
