@@ -61,3 +61,10 @@ $(BUILD)/eco21/stats_engine/final/stats_engine_cells.gds: $(BUILD)/eco21/stats_e
 		-log $(BUILD)/eco21/stats_engine/final/gds.log tools/pnr_top_gds.tcl > /dev/null 2>&1 \
 		|| { rm -f $@; grep -v '^\[INFO' $(BUILD)/eco21/stats_engine/final/gds.log | tail -20; exit 1; }
 	@test -s $@ || { echo "no GDS written: $@"; exit 1; }
+
+# Top GDS of release 3.0, the same way
+$(BUILD)/stats_engine_1200_lp/final/stats_engine_cells.gds: $(BUILD)/stats_engine_1200_lp/final/stats_engine.odb tools/pnr_top_gds.tcl
+	@GDS_DATABASE=$< GDS_FILE=$@ laypnr -threads $(TOP_LAYOUT_THREADS) -no_splash -exit \
+		-log $(BUILD)/stats_engine_1200_lp/final/gds.log tools/pnr_top_gds.tcl > /dev/null 2>&1 \
+		|| { rm -f $@; grep -v '^\[INFO' $(BUILD)/stats_engine_1200_lp/final/gds.log | tail -20; exit 1; }
+	@test -s $@ || { echo "no GDS written: $@"; exit 1; }
