@@ -12,7 +12,8 @@ IR_TOTAL_MAX_PCT := 2.0
 # CHECK_TOP=eco points the top's checks at the release 1.1 ECO, beside the released slices.
 # CHECK_TOP=grade points both levels' checks at release 2.0, the 1.2 GHz grade, whose
 # constraints and slice utilization bar are its own. CHECK_TOP=eco21 points the top's
-# checks at the release 2.1 ECO, beside release 2.0's slices.
+# checks at the release 2.1 ECO, beside release 2.0's slices. CHECK_TOP=lp points both
+# levels' checks at release 3.0.
 CHECK_STAGE ?= final
 CHECK_TOP ?= release
 PLACED_VIEWS := $(OWN_DIR)/place
@@ -52,11 +53,22 @@ FLAT_SDC_PATTERN := constraints/stats_engine_1200_MODE.sdc
 ifneq ($(CHECK_STAGE),final)
 $(error CHECK_TOP=eco21 needs CHECK_STAGE=final)
 endif
+else ifeq ($(CHECK_TOP),lp)
+TOP_REPORT := stats_engine_1200_lp
+SLICE_REPORT := stats_slice_1200_lp
+TOP_FINAL_DEF = $(LP_TOP_DIR)/final/stats_engine.def
+SLICE_FINAL_DEF = $(LP_SLICE_DIR)/finish/stats_slice.def
+SLICE_CHECK_LEF = $(LP_SLICE_VIEWS)/stats_slice.lef
+SLICE_UTILIZATION := $(LP_SLICE_UTILIZATION)
+FLAT_SDC_PATTERN := constraints/stats_engine_1200_MODE.sdc
+ifneq ($(CHECK_STAGE),final)
+$(error CHECK_TOP=lp needs CHECK_STAGE=final)
+endif
 else
-$(error CHECK_TOP must be release, eco, grade or eco21)
+$(error CHECK_TOP must be release, eco, grade, eco21 or lp)
 endif
 ifeq ($(CHECK_STAGE),final)
-CHECK_DATA ?= $(OWN_DIR)/$(if $(filter eco grade eco21,$(CHECK_TOP)),$(CHECK_TOP),final)
+CHECK_DATA ?= $(OWN_DIR)/$(if $(filter eco grade eco21 lp,$(CHECK_TOP)),$(CHECK_TOP),final)
 SLICE_CHECK_NETLIST ?= $(SIGNOFF_DIR)/$(SLICE_REPORT)/layout/final.v
 TOP_CHECK_NETLIST ?= $(SIGNOFF_DIR)/$(TOP_REPORT)/layout/final.v
 TOP_CHECK_DEF ?= $(TOP_FINAL_DEF)
@@ -80,7 +92,8 @@ BANNED_CHECK_NETLISTS = $(SYNTH_DIR)/stats_slice/synth.v $(SYNTH_DIR)/stats_engi
 	$(if $(filter final,$(CHECK_STAGE)),$(SLICE_CHECK_NETLIST) $(TOP_CHECK_NETLIST)) \
 	$(if $(filter eco,$(CHECK_TOP)),$(ECO_SYNTH)/synth.v) \
 	$(if $(filter grade eco21,$(CHECK_TOP)),$(GRADE_SYNTH)/stats_slice/synth.v $(GRADE_SYNTH)/stats_engine/synth.v) \
-	$(if $(filter eco21,$(CHECK_TOP)),$(ECO21_SYNTH)/synth.v)
+	$(if $(filter eco21,$(CHECK_TOP)),$(ECO21_SYNTH)/synth.v) \
+	$(if $(filter lp,$(CHECK_TOP)),$(LP_SYNTH)/stats_slice/synth.v $(LP_SYNTH)/stats_engine/synth.v)
 
 # Simulation models
 SIM_CELL_MODELS = $(OWN_DIR)/cells/asap7_cells.v
@@ -208,7 +221,7 @@ own-checks:
 		fi; \
 		grep -v '^make\|^$$' $(CHECK_DATA)/$$check.result | tail -n 24 | sed 's/^/      /'; \
 	done; \
-	echo "own checks on the $(CHECK_STAGE) data$(if $(filter eco,$(CHECK_TOP)), of the release 1.1 top)$(if $(filter grade,$(CHECK_TOP)), of release 2.0)$(if $(filter eco21,$(CHECK_TOP)), of the release 2.1 top): $$passed passed, $$failed failed"; \
+	echo "own checks on the $(CHECK_STAGE) data$(if $(filter eco,$(CHECK_TOP)), of the release 1.1 top)$(if $(filter grade,$(CHECK_TOP)), of release 2.0)$(if $(filter eco21,$(CHECK_TOP)), of the release 2.1 top)$(if $(filter lp,$(CHECK_TOP)), of release 3.0): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # The own checks on bad inputs
@@ -253,14 +266,18 @@ release-1-0-digests:
 # since the top reads the slice's report, and then its own checks run. Release 1.1 is
 # an ECO on release 1.0's top, and release 2.0 keeps release 1.0's pins and outline, so
 # both build release 1.0's layout first. Release 2.1 is an ECO on release 2.0's top,
-# which is held to its digests first. make signoff does all four, the slices side by
-# side and then the tops; make signoff-1.0, -1.1, -2.0 or -2.1 one release.
+# which is held to its digests first. Release 3.0 is a new layout on release 2.0's pins,
+# and its frozen check compares it with release 2.0's final databases. make signoff does
+# all five, the slices side by side, then the older tops, then release 3.0's top, which
+# reads its slice's run; make signoff-1.0, -1.1, -2.0, -2.1 or -3.0 one release.
 RELEASE_1_0_BUILD := finish-slice slice-gds slice-abstract finish-top gds-top release-1-0-digests floorplan-check top-floorplan-check
 RELEASE_1_1_BUILD := eco-top eco-gds eq-eco
 RELEASE_2_0_BUILD := grade-finish-slice grade-slice-gds grade-slice-abstract grade-finish-top grade-top-gds release-2-0-digests \
 	grade-floorplan-check grade-top-floorplan-check
 RELEASE_2_1_BUILD := eco21-top eco21-gds eq-eco21
-SIGNOFF_BUILD_SETTINGS ?= SLICE_ABSTRACT_SOURCE=finish GRADE_ABSTRACT_SOURCE=finish
+RELEASE_3_0_BUILD := lp-finish-slice lp-slice-gds lp-slice-abstract lp-finish-top lp-top-gds eq-lp-slice eq-lp-top \
+	lp-floorplan-check lp-top-floorplan-check
+SIGNOFF_BUILD_SETTINGS ?= SLICE_ABSTRACT_SOURCE=finish GRADE_ABSTRACT_SOURCE=finish LP_ABSTRACT_SOURCE=finish
 
 # $(call signoff_side_by_side,CONFIGS): every configuration at once, each into its own folder
 define signoff_side_by_side
@@ -287,13 +304,16 @@ RELEASE_1_1_CONFIGS := signoff/stats_engine_eco.toml
 GRADE_SLICE_CONFIGS := signoff/stats_slice_1200.toml
 RELEASE_2_0_CONFIGS := signoff/stats_engine_1200.toml
 RELEASE_2_1_CONFIGS := signoff/stats_engine_1200_eco.toml
+LP_SLICE_CONFIGS := signoff/stats_slice_1200_lp.toml
+RELEASE_3_0_CONFIGS := signoff/stats_engine_1200_lp.toml
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-3.0
 signoff:
-	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_SETTINGS) $(RELEASE_1_0_BUILD) $(RELEASE_1_1_BUILD) $(RELEASE_2_0_BUILD) $(RELEASE_2_1_BUILD)
-	$(call signoff_side_by_side,$(RELEASE_SLICE_CONFIGS) $(GRADE_SLICE_CONFIGS))
+	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_SETTINGS) $(RELEASE_1_0_BUILD) $(RELEASE_1_1_BUILD) $(RELEASE_2_0_BUILD) $(RELEASE_2_1_BUILD) $(RELEASE_3_0_BUILD)
+	$(call signoff_side_by_side,$(RELEASE_SLICE_CONFIGS) $(GRADE_SLICE_CONFIGS) $(LP_SLICE_CONFIGS))
 	$(call signoff_side_by_side,$(RELEASE_1_0_CONFIGS) $(RELEASE_1_1_CONFIGS) $(RELEASE_2_0_CONFIGS) $(RELEASE_2_1_CONFIGS))
-	$(call signoff_verdicts,$(RELEASE_SLICE_CONFIGS) $(RELEASE_1_0_CONFIGS) $(RELEASE_1_1_CONFIGS) $(GRADE_SLICE_CONFIGS) $(RELEASE_2_0_CONFIGS) $(RELEASE_2_1_CONFIGS),release eco grade eco21)
+	$(call signoff_side_by_side,$(RELEASE_3_0_CONFIGS))
+	$(call signoff_verdicts,$(RELEASE_SLICE_CONFIGS) $(RELEASE_1_0_CONFIGS) $(RELEASE_1_1_CONFIGS) $(GRADE_SLICE_CONFIGS) $(RELEASE_2_0_CONFIGS) $(RELEASE_2_1_CONFIGS) $(LP_SLICE_CONFIGS) $(RELEASE_3_0_CONFIGS),release eco grade eco21 lp)
 
 signoff-1.0:
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_SETTINGS) $(RELEASE_1_0_BUILD)
@@ -318,3 +338,9 @@ signoff-2.1:
 	$(call signoff_side_by_side,$(GRADE_SLICE_CONFIGS))
 	$(call signoff_side_by_side,$(RELEASE_2_1_CONFIGS))
 	$(call signoff_verdicts,$(GRADE_SLICE_CONFIGS) $(RELEASE_2_1_CONFIGS),eco21)
+
+signoff-3.0:
+	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_SETTINGS) $(RELEASE_1_0_BUILD) $(RELEASE_2_0_BUILD) $(RELEASE_3_0_BUILD)
+	$(call signoff_side_by_side,$(LP_SLICE_CONFIGS))
+	$(call signoff_side_by_side,$(RELEASE_3_0_CONFIGS))
+	$(call signoff_verdicts,$(LP_SLICE_CONFIGS) $(RELEASE_3_0_CONFIGS),lp)
