@@ -43,8 +43,17 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 
 # Setup and hold repair at both corners
+# The register port's inputs set the worst hold at sign-off in the baseline (+2.1 ps at
+# FF, csr_addr[8] to its crossing register), 4 ps below the flow's figure. Those paths
+# run on reg_clk with about 3 ns of setup slack, so for the hold repair alone the
+# register clock's hold uncertainty is raised by 12 ps, which pads them without taking
+# setup slack from core_clk paths. The constraints are read again afterwards.
 repair_timing -setup -setup_margin 10
+set_clock_uncertainty -hold 20 [get_clocks reg_clk]
 repair_timing -hold -hold_margin 5
+read_constraints $sdc_file
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 detailed_placement
 optimize_mirroring
 check_placement -verbose
