@@ -82,7 +82,7 @@
       "+test=ecc+inject_slices+inject_rearm+inject_unwritten+inject_resets+inject_same_counter+inject_reg_reset",
       "+test=read_clear",
       "+test=saturate",
-      "+test=export",
+      "+test=export+swap_edge",
       "+test=profile+macro_gates",
       "+test=reg_reset",
       "+test=core_reset",

@@ -466,7 +466,9 @@ the review.
      - low
      - The procedure uses a profile that enables the update's class, keeps every
        other operation off both counters and waits 40 ``reg_clk`` cycles.
-     - Interface text only. No run covers the procedure as written.
+     - Interface text, and since release 3.0 ``+test=registers+release_procedure``,
+       which follows the procedure as written and passes on release 2.1's RTL
+       (``make lp-sim-on-2-1``).
    * - R40
      - The plan set no figure for the flat timing, which is to stay near release
        2.0's, and counted the tie cells as spares in the south-east quarter.
@@ -480,12 +482,12 @@ the review.
        would put the SRAM pin about 35 ps later at SS, so the profile read into T3
        would miss the top's +15 ps goal and the FIFO write pins their hold at FF.
      - medium
-     - None needed. The tree drives each spine gate's pin without a buffer, and
-       after the top's clock stage the SRAM pins arrive 8 ps ahead to 15 ps behind
-       the registers' mean, against 22 to 61 ps behind in the baseline layout with
-       release 2.0's scripts. The specification gives the figures.
-     - ``flow/lib/macro_clock_report.tcl`` on the top's clock stage (run record),
-       and setup and hold of the top's sign-off run.
+     - None needed. The tree balances each spine gate as a sink, and in the
+       finished top the SRAM pins arrive 9 to 17 ps behind the registers' mean,
+       against 22 to 61 ps behind in the baseline layout with release 2.0's
+       scripts. The specification gives the figures.
+     - ``make lp-macro-clocks`` on the finished top (run record), and setup and
+       hold of the top's sign-off run.
    * - R42
      - With the counter macro pins 30 ps ahead, release 1.0's slice had +6.7 ps of
        hold at FF at the macro inputs. Behind the gates the pins came out as little
@@ -503,8 +505,9 @@ the review.
      - high
      - The read enable is decoded from the operation's own copy bit (``s2_copy``)
        and entry bit 7, never from the active copy. The specification says so.
-     - ``+test=swap_edge`` and the gated-clock check of every run, with a
-       deliberate bug that decodes the enable from the active copy.
+     - ``+test=export+swap_edge`` and the gated-clock check of every run, with a
+       deliberate bug that decodes the enable from the active copy
+       (``tests/cases/lp_bench_read_gate_active_copy.patch``).
    * - R44
      - The plan said ``scan_word`` takes its word from a read two stages before.
        Such a word would need a second edge of the read clock, and a widened
@@ -516,14 +519,15 @@ the review.
        at the first edge after the read. One run of the testbench on a copy with
        every gate held open, in which every edge without a read drops the word,
        shows it.
-     - The held-open run of the release 3.0 testbench.
+     - ``make lp-sim-held-open``: every run of the release 3.0 testbench on a copy
+       with every gate held open.
    * - R45
      - The interface described releases 1.1 to 2.1 only, so nothing said what
        release 3.0 shows at the ports or how the release check reads it.
      - low
      - The interface states that release 3.0 behaves as release 2.1 at every port
        and register and reads as release 2.1 in that procedure.
-     - Interface text, and the procedure's run on release 3.0.
+     - Interface text, and ``+test=registers+release_procedure`` on release 3.0.
 
 The review also worked through these cases without finding a fault: the
 forwarding window and its read-during-write edge, the credit round trip for

@@ -382,3 +382,202 @@ simulator. Ten deliberate bugs in the patch's lines are each caught
 Not tested: a re-arm that names the same counter, and a register domain reset during
 an arming write. A register operation on an armed counter applies the arm, which the
 interface states and the tests avoid.
+
+Release 3.0
+-----------
+
+Release 3.0 runs release 2.1's bench with ``eco/release_3_0_bench.patch`` on the
+patched copy (``make lp-source``). Its RTL gates every macro clock pin, so the bench
+adds a check of those gates to every run and five directed tests. Release 2.1's bench
+does not pass on release 3.0's RTL as it stands: the ECC run's planted upsets waited
+for a write clock edge in the model, which a gated macro may never get, and 70 checks
+of that run failed on the unflipped words.
+
+Gated clock check
+~~~~~~~~~~~~~~~~~
+
+Both macro models (``macros/``) carry the check, switched on by the bench through their
+probe packages, so it runs the same on the RTL and on sign-off's flattened netlists,
+where the models stand in for the macros. The bench copies ``core_clk`` into the
+packages a quarter period late, which puts the falling edge of that copy in the low
+phase of every gated clock, and turns the check on during the power-up reset, after the
+reset has reached the core and before the clear sweep. At each falling edge of the copy
+every instance closes the core cycle before it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Seen at the core edge
+     - Result
+   * - Read enable high (``ren_in``, or ``ce_in`` without ``we_in``), no edge on the
+       read clock
+     - ``ERROR`` naming the instance, and the run fails
+   * - Write enable high (``wen_in``, or ``ce_in`` with ``we_in``), no edge on the
+       write clock
+     - ``ERROR`` naming the instance (the write is lost), and the run fails
+   * - No edge on the read clock, for any reason
+     - The output goes X until the next read
+
+So read data can be used only at the first core edge after its read, as with an ungated
+clock, and a consumer that takes a held word sees X. At the end of each run the bench
+prints the number of instance cycles checked and fails if the check never ran, if it
+did not see the 34 register files and 4 profile tables, or if any access lacked its
+edge. The model counts the edges of every clock pin, and the planted upsets of the ECC
+run are applied at the falling edge of the copy when no write clock edge comes first.
+With the probe packages left alone, as every older bench leaves them, the models behave
+as before: all twelve runs of releases 1.0, 1.1, 2.0 and 2.1 gave the same logs with
+the old and the new models in the four-state simulator. A sign-off run of
+``stats_engine_1200_lp`` with this bench, before ``swap_edge`` was added, passed its
+bench, coverage (99.6% of lines), mutant (29 of 30, and 19 of 20 in control logic) and
+gate-level checks, the last with every run on both netlists from three random starts
+and from all ones, so the check holds in Verilator and on the flattened netlists.
+
+Directed tests
+~~~~~~~~~~~~~~
+
+Sign-off allows twelve bench runs, so the new tests are chained after existing ones, and
+each can be run alone by name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Test
+     - Run
+     - What it checks
+   * - ``inject_same_counter``
+     - ``test=ecc+...+inject_same_counter+inject_reg_reset``
+     - A counter armed twice before its write (single then double, double then
+       single, each kind twice): the write applies the last arm once. An applied arm
+       named again stores its error again. A re-arm of the same counter swept from -4
+       to +4 cycles around its write (slices 0 and 2): before the write the new arm
+       replaces the old and the write applies it, from the cycle of the write on the
+       write applies the old arm and the new one waits for the next write. The outcome
+       must turn once, within -2 to +2 of the plan, and be fixed at three and four.
+   * - ``inject_reg_reset``
+     - the same
+     - An arming write with a register domain reset 0.7 to 61.1 ns after its request,
+       24 cases, held or dropped, over an older arm in the same slice or not. A held
+       write runs once, a dropped one runs once if an edge sampled it before the reset
+       and never if none did, and the read in the first cycle after the reset shows
+       bit 31 and the fields as written or as before. The counters then hold the error
+       of the arm that survived.
+   * - ``release_procedure``
+     - ``test=registers+release_procedure``
+     - The interface's procedure for telling the releases apart, step by step as
+       written (*Statistics engine interface*, section Interrupt): ``IRQ_ENABLE``
+       reads 0x8, and bit 31 of ``ECC_INJECT`` reads 1 after 40 ``reg_clk`` cycles,
+       and 0 after the core reset, which also clears the second arm.
+   * - ``swap_edge``
+     - ``test=export+swap_edge``
+     - A swap while one bank at a time takes a macro read in every cycle (24 entries
+       in turn), for every bank, so that an operation granted at the edge that carries
+       ``epoch_swap`` reads the old copy a cycle later (R43). Every count is exported
+       once.
+   * - ``macro_gates``
+     - ``test=profile+macro_gates``
+     - Each access kind alone, then together: profile writes and reads, presets,
+       reads and read-and-clears in both macros of every bank, uniform traffic with
+       profile accesses, two swaps under 30% ``exp_tready`` so that the FIFO fills and
+       repeats reads that the output stage does not take, and a core reset in
+       mid-export. After each part no macro clock pin may tick in 200 idle cycles.
+
+``make lp-sim`` runs the twelve runs in the four-state simulator, ``make lp-sim-probes``
+the same-counter sweep with the bench probes inside the design, which measured every
+planned offset. ``make lp-sim-held-open`` runs all twelve on a copy with every gate held
+open (``tests/cases/lp_gates_held_open.patch``), where the models drop the word after
+every edge without a read and the bench expects an edge on every pin in each idle cycle.
+All pass, so every consumer takes its word at the first edge after the read (R44).
+
+Deliberate bugs
+~~~~~~~~~~~~~~~
+
+``make lp-sim-faults`` applies each ``tests/cases/lp_bench_*.patch`` to a copy of the
+patched RTL and runs the test that its second line names. Each is caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 16 38
+
+   * - Bug
+     - Test
+     - First error
+   * - Counter read gates without the scanner's reads
+     - ``macro_gates``
+     - read enable with no edge, frozen copy of slice 2
+   * - Counter read gates without the pipeline's reads
+     - ``macro_gates``
+     - read enable with no edge, slice 0
+   * - Counter read gate enables registered, a cycle late
+     - ``macro_gates``
+     - read enable with no edge, slice 0
+   * - Read gates of the two macros of a copy swapped
+     - ``macro_gates``
+     - read enable with no edge, slice 0
+   * - Pipeline read gates decoded from the active copy (R43)
+     - ``swap_edge``
+     - read enable with no edge at the first swap, then X in the export
+   * - Counter write gates without the clear sweep
+     - ``macro_gates``
+     - lost write during the power-up sweep
+   * - Counter write gates without the scanner's zero write-back
+     - ``macro_gates``
+     - lost write in the first export
+   * - FIFO read gate only for a read that the output stage takes
+     - ``macro_gates``
+     - read enable with no edge, FIFO half 0
+   * - FIFO write gate closed in a cycle that also reads
+     - ``macro_gates``
+     - lost write, FIFO half 0
+   * - FIFO read not repeated, the held word used instead
+     - ``macro_gates``
+     - export record with unknown bits
+   * - Profile table gate without register-port accesses
+     - ``macro_gates``
+     - lost write of the first profile write, pipeline 0
+   * - Profile table gate without the reset sweep
+     - ``macro_gates``
+     - lost write during the power-up sweep
+   * - A re-arm of the armed counter keeps the old arm's kind
+     - ``inject_same_counter``
+     - counter armed twice reads its count, expected zero
+
+Run against all twelve runs, ten of the gate bugs fail every run, since the power-up
+sweep, the first update or the first export already meets them. The two FIFO read bugs
+and the active-copy bug fail the runs with swaps under traffic or back-pressure only
+(``export+swap_edge``, ``profile+macro_gates`` and ``core_reset``), and the re-arm bug
+only the ECC run that holds ``inject_same_counter``. With the check switched off, the
+held-word FIFO bug and the FIFO read gate bug pass every other check of ``macro_gates``,
+and the scanner read bug is seen only as wrong export counts.
+
+Release 2.1's RTL
+~~~~~~~~~~~~~~~~~
+
+``make lp-sim-on-2-1`` runs the five new tests on release 2.1's RTL and lists each
+outcome without failing. ``inject_same_counter``, ``inject_reg_reset``,
+``release_procedure`` and ``swap_edge`` pass there, so release 2.1 handles the two
+cases that its own bench left untested. ``macro_gates`` fails only on its idle checks,
+since release 2.1 clocks every macro in every cycle (200 edges on every pin in each
+200-cycle window), and the gated clock check finds nothing there. Run on release 2.0's RTL,
+``release_procedure`` reads bit 31 as 0, and on release 1.0's it also reads
+``IRQ_ENABLE`` as zero, so the procedure tells those releases apart as the interface
+says.
+
+Not tested
+~~~~~~~~~~
+
+The check sees the enables that the model's pins carry at the core edge, sampled in the
+middle of the cycle before it. It does not see a gate that glitches inside a cycle or
+an enable that misses the gate's setup, which are timing questions for sign-off. An
+enable that opens a gate more often than its port needs passes every run but the idle
+checks of ``macro_gates``, since extra edges are allowed. No deliberate bug was written
+for ``inject_reg_reset`` or ``release_procedure``. The procedure was seen to fail on
+release 2.0's and release 1.0's RTL, and ``inject_reg_reset`` passes on release 2.1's,
+so neither has been seen to fail on a bad input of its own release.
+
+In the four-state simulator the twelve runs take about 40 s on a loaded machine, against
+about 20 s for release 2.1's. Sign-off's Verilator build of this bench, before
+``swap_edge`` was added, ran them in 42 s on the same loaded machine, against 17.7 s for
+release 2.1's bench in an earlier sign-off run, so the bench's share of sign-off's time
+bar of 40 s needs a measurement on a quiet machine.
