@@ -53,25 +53,28 @@ BENCH_CORES=2
 FULL_CHECKS=lock,design,bench,coverage,mutants
 BENCH_CHECKS=lock,design,bench
 
-# The grade's top is placed with the views of the placed slice. Once CI has routed the
-# slice, make would otherwise write the views again from it and place the top again.
-export GRADE_ABSTRACT_SOURCE=place
+# Release 3.0's top is placed with the views of its placed slice. Once CI has routed
+# the slice, make would otherwise write the views again from it and place the top again.
+export LP_ABSTRACT_SOURCE=place
 
 # Locked limits
 step lock signoff lock
 
-# Patched copies of the RTL and testbench of releases 1.1, 2.0 and 2.1
+# Patched copies of the RTL and testbench of releases 1.1, 2.0, 2.1 and 3.0
 step eco_source make --no-print-directory eco-source
 step grade_source make --no-print-directory grade-source
 step eco21_source make --no-print-directory eco21-source
+step lp_source make --no-print-directory lp-source
 
-# Release 2.1 at both levels, with coverage and mutants, beside the make steps
-step function_2_1_top function_run signoff/stats_engine_1200_eco.toml $FULL_CHECKS $TOP_CORES $log_dir/function_2_1_top &
-step function_2_1_slice function_run signoff/stats_slice_1200.toml $FULL_CHECKS $SLICE_CORES $log_dir/function_2_1_slice &
+# Release 3.0 at both levels, with coverage and mutants, beside the make steps
+step function_3_0_top function_run signoff/stats_engine_1200_lp.toml $FULL_CHECKS $TOP_CORES $log_dir/function_3_0_top &
+step function_3_0_slice function_run signoff/stats_slice_1200_lp.toml $FULL_CHECKS $SLICE_CORES $log_dir/function_3_0_slice &
 
 # Older releases' benches, one after another
 (
+  step function_2_1_top function_run signoff/stats_engine_1200_eco.toml $BENCH_CHECKS $BENCH_CORES $log_dir/function_2_1_top
   step function_2_0_top function_run signoff/stats_engine_1200.toml $BENCH_CHECKS $BENCH_CORES $log_dir/function_2_0_top
+  step function_2_0_slice function_run signoff/stats_slice_1200.toml $BENCH_CHECKS $BENCH_CORES $log_dir/function_2_0_slice
   step function_1_1_top function_run signoff/stats_engine_eco.toml $BENCH_CHECKS $BENCH_CORES $log_dir/function_1_1_top
   step function_1_0_top function_run signoff/stats_engine.toml $BENCH_CHECKS $BENCH_CORES $log_dir/function_1_0_top
   step function_1_0_slice function_run signoff/stats_slice.toml $BENCH_CHECKS $BENCH_CORES $log_dir/function_1_0_slice
@@ -82,42 +85,43 @@ step restricted_list make --no-print-directory test-restricted-list
 step netlist_checks_self_test make --no-print-directory test-netlist-checks
 step equivalence_self_test make --no-print-directory test-eq
 step compare_lef_self_test make --no-print-directory test-compare-lef
+step power_breakdown_self_test make --no-print-directory test-power-breakdown
 
 # Deliberate bugs, and bench runs that sign-off's bench may not take
+step lp_faults make --no-print-directory lp-sim-faults
 step eco21_faults make --no-print-directory eco21-sim-faults
 step eco21_probes make --no-print-directory eco21-sim-probes
 step eco_faults make --no-print-directory eco-sim-faults
 step grade_faults make --no-print-directory grade-sim-faults
 step grade_presets make --no-print-directory grade-sim-presets
 
-# Release 2.0's slice, which release 2.1 keeps
-step grade_slice_global_place make --no-print-directory build/stats_slice_1200/global_place/stats_slice.odb
-step grade_slice_equivalence make --no-print-directory grade-eq-slice
-step grade_slice_place make --no-print-directory grade-place-slice
-step grade_slice_early early_run grade_slice_place signoff/stats_slice_1200.toml build/stats_slice_1200/place/stats_slice.def build/stats_slice_1200/early
+# Release 3.0's slice
+# Its pins come from release 2.0's pins stages, and those from release 1.0's, so make
+# builds the early stages of both releases first.
+step lp_slice_global_place make --no-print-directory build/stats_slice_1200_lp/global_place/stats_slice.odb
+step lp_slice_equivalence make --no-print-directory lp-eq-slice-placed
+step lp_slice_place make --no-print-directory lp-place-slice
+step lp_slice_early early_run lp_slice_place signoff/stats_slice_1200_lp.toml build/stats_slice_1200_lp/place/stats_slice.def build/stats_slice_1200_lp/early
 
 # Floorplan and scan targets on the routed slice, whose utilization bar counts the
 # clock tree and repair
-step grade_slice_route make --no-print-directory grade-finish-slice
-step grade_slice_floorplan_check make --no-print-directory grade-floorplan-check
+step lp_slice_route make --no-print-directory lp-finish-slice
+step lp_slice_floorplan_check make --no-print-directory lp-floorplan-check
 step floorplan_check_self_test make --no-print-directory test-floorplan-check
 step layout_checks_self_test make --no-print-directory test-layout-checks
 
-# Release 2.0's top
-# Its pins come from release 1.0's pins stages, so make builds release 1.0's slice
-# through placement and its top through the pins stage first. The early run reads the
-# slice's timing views of every corner.
-step grade_top_place make --no-print-directory grade-place-top grade-slice-abstract
-step grade_top_early early_run grade_top_place signoff/stats_engine_1200.toml build/stats_engine_1200/place/stats_engine.def build/stats_engine_1200/early
-step grade_top_floorplan_check make --no-print-directory grade-top-floorplan-check
+# Release 3.0's top. The early run reads the slice's timing views of every corner.
+step lp_top_place make --no-print-directory lp-place-top lp-slice-abstract
+step lp_top_early early_run lp_top_place signoff/stats_engine_1200_lp.toml build/stats_engine_1200_lp/place/stats_engine.def build/stats_engine_1200_lp/early
+step lp_top_floorplan_check make --no-print-directory lp-top-floorplan-check
 step top_floorplan_check_self_test make --no-print-directory test-top-floorplan-check
 
 # Own sign-off scripts on bad inputs from the placed databases
-step own_checks_self_test make --no-print-directory grade-test-own-checks
+step own_checks_self_test make --no-print-directory lp-test-own-checks
 
 # Restricted list and SLVT share
 step netlist_checks make --no-print-directory check-netlists \
-  NETLISTS="build/grade/synth/stats_slice/synth.v build/grade/synth/stats_engine/synth.v build/stats_slice_1200/global_place/stats_slice.v"
+  NETLISTS="build/lp/synth/stats_slice/synth.v build/lp/synth/stats_engine/synth.v build/stats_slice_1200_lp/global_place/stats_slice.v"
 
 wait
 

@@ -1771,9 +1771,10 @@ At the top, the spine SRAMs were clocked from a buffer of their own beside their
 pins, hung on the leaf net of their nearest register. Each is now behind its gate,
 which the tree taps like a register, so the top's clock stage no longer moves the
 SRAM pins (``flow/stats_engine_1200_lp/clock.tcl``). The tree drives each gate's
-pin without a buffer, and after the first clock stage the SRAM pins arrived 8 ps
-ahead to 15 ps behind the registers' mean, against 22 to 61 ps behind in the
-baseline with release 2.0's scripts (R41, ``flow/lib/macro_clock_report.tcl``).
+pin through one small buffer, and in the finished top the SRAM pins arrive 9 to
+17 ps behind the registers' mean, against 22 to 61 ps behind in the baseline with
+release 2.0's scripts (R41, ``make lp-macro-clocks``). The gates sit 3 to 4 um from
+their SRAM pins, and 3.5 to 7.5 um in the slice.
 
 Spare cells
 -----------

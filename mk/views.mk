@@ -47,7 +47,7 @@ $(VIEWS_DIR)/MANIFEST.txt: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) flow/views/m
 # Release 2.0: the same set from the grade's own databases and constraints, with the
 # spare cell lists. Its LEF must keep release 1.0's outline and pins.
 VIEWS_WITH_GRADE ?= 1
-VIEWS_GRADE_SETTINGS = VIEWS_WITH_ECO=0 VIEWS_WITH_GRADE=0 VIEWS_WITH_ECO21=0 VIEWS_DIR=$(VIEWS_DIR)/release_2_0 \
+VIEWS_GRADE_SETTINGS = VIEWS_WITH_ECO=0 VIEWS_WITH_GRADE=0 VIEWS_WITH_ECO21=0 VIEWS_WITH_LP=0 VIEWS_DIR=$(VIEWS_DIR)/release_2_0 \
 	VIEW_TOP_DB=$(GRADE_TOP_DIR)/final/stats_engine.odb VIEW_TOP_GDS=$(GRADE_TOP_DIR)/final/stats_engine.gds \
 	VIEW_SLICE_DB=$(GRADE_SLICE_DIR)/finish/stats_slice.odb VIEW_SLICE_VIEWS=$(GRADE_SLICE_VIEWS) \
 	VIEW_CONSTRAINTS=constraints/stats_engine_1200 VIEW_EXTRA_FILES="stats_engine_spares.txt stats_slice_spares.txt"
@@ -61,7 +61,7 @@ endef
 # Release 2.1: the same set from the ECO'd grade top and release 2.0's slice, whose spare
 # lists mark the spares that the ECO took. Its LEF must keep release 2.0's outline and pins.
 VIEWS_WITH_ECO21 ?= 1
-VIEWS_ECO21_SETTINGS = VIEWS_WITH_ECO=0 VIEWS_WITH_GRADE=0 VIEWS_WITH_ECO21=0 VIEWS_DIR=$(VIEWS_DIR)/release_2_1 \
+VIEWS_ECO21_SETTINGS = VIEWS_WITH_ECO=0 VIEWS_WITH_GRADE=0 VIEWS_WITH_ECO21=0 VIEWS_WITH_LP=0 VIEWS_DIR=$(VIEWS_DIR)/release_2_1 \
 	VIEW_TOP_DB=$(ECO21_TOP)/final/stats_engine.odb VIEW_TOP_GDS=$(ECO21_TOP)/final/stats_engine.gds \
 	VIEW_SLICE_DB=$(GRADE_SLICE_DIR)/finish/stats_slice.odb VIEW_SLICE_VIEWS=$(GRADE_SLICE_VIEWS) \
 	VIEW_CONSTRAINTS=constraints/stats_engine_1200 VIEW_EXTRA_FILES="stats_engine_spares.txt stats_slice_spares.txt"
@@ -78,10 +78,24 @@ define views_eco21_lef
 	@! grep -q '^FAIL' $(1)
 endef
 
+# Release 3.0: the same set from its own databases of both levels, with the spare cell
+# lists. Its LEF must keep release 2.0's outline and pins.
+VIEWS_WITH_LP ?= 1
+VIEWS_LP_SETTINGS = VIEWS_WITH_ECO=0 VIEWS_WITH_GRADE=0 VIEWS_WITH_ECO21=0 VIEWS_WITH_LP=0 VIEWS_DIR=$(VIEWS_DIR)/release_3_0 \
+	VIEW_TOP_DB=$(LP_TOP_DIR)/final/stats_engine.odb VIEW_TOP_GDS=$(LP_TOP_DIR)/final/stats_engine.gds \
+	VIEW_SLICE_DB=$(LP_SLICE_DIR)/finish/stats_slice.odb VIEW_SLICE_VIEWS=$(LP_SLICE_VIEWS) \
+	VIEW_CONSTRAINTS=constraints/stats_engine_1200 VIEW_EXTRA_FILES="stats_engine_spares.txt stats_slice_spares.txt"
+
+# $(call views_lp_lef,LOG)
+define views_lp_lef
+	@python3 flow/views/compare_lef.py $(VIEWS_DIR)/release_2_0/stats_engine.lef $(VIEWS_DIR)/release_3_0/stats_engine.lef \
+		--macro stats_engine > $(1) 2>&1; cat $(1)
+endef
+
 # Release 1.1: the same set again from the ECO'd top, beside release 1.0's. Its slice
 # views equal release 1.0's, and so must its LEF, since the ECO moves no pin.
 VIEWS_WITH_ECO ?= 1
-VIEWS_ECO_SETTINGS = VIEWS_WITH_ECO=0 VIEWS_WITH_GRADE=0 VIEWS_WITH_ECO21=0 VIEWS_DIR=$(VIEWS_DIR)/release_1_1 \
+VIEWS_ECO_SETTINGS = VIEWS_WITH_ECO=0 VIEWS_WITH_GRADE=0 VIEWS_WITH_ECO21=0 VIEWS_WITH_LP=0 VIEWS_DIR=$(VIEWS_DIR)/release_1_1 \
 	VIEW_TOP_DB=$(ECO_TOP)/final/stats_engine.odb VIEW_TOP_GDS=$(ECO_TOP)/final/stats_engine.gds
 
 # $(call views_same_lef,LOG)
@@ -115,6 +129,13 @@ ifeq ($(VIEWS_WITH_ECO21),1)
 	$(call views_eco21_lef,$(VIEWS_READBACK)/lef_release_2_1.txt)
 	@grep -q '^pass' $(VIEWS_READBACK)/lef_release_2_1.txt
 endif
+ifeq ($(VIEWS_WITH_LP),1)
+	@echo "views of release 3.0 in $(VIEWS_DIR)/release_3_0"
+	@$(MAKE) --no-print-directory views $(VIEWS_LP_SETTINGS)
+	@mkdir -p $(VIEWS_READBACK)
+	$(call views_lp_lef,$(VIEWS_READBACK)/lef_release_3_0.txt)
+	@grep -q '^pass' $(VIEWS_READBACK)/lef_release_3_0.txt
+endif
 
 # Read-back of every view by the tool that uses it, into one short log
 views-readback: views $(VIEWS_READBACK_RESULTS)
@@ -138,4 +159,10 @@ ifeq ($(VIEWS_WITH_ECO21),1)
 	@$(MAKE) --no-print-directory views-readback $(VIEWS_ECO21_SETTINGS)
 	$(call views_eco21_lef,$(VIEWS_READBACK)/lef_release_2_1.txt)
 	@grep -q '^pass' $(VIEWS_READBACK)/lef_release_2_1.txt
+endif
+ifeq ($(VIEWS_WITH_LP),1)
+	@echo "read-back of release 3.0"
+	@$(MAKE) --no-print-directory views-readback $(VIEWS_LP_SETTINGS)
+	$(call views_lp_lef,$(VIEWS_READBACK)/lef_release_3_0.txt)
+	@grep -q '^pass' $(VIEWS_READBACK)/lef_release_3_0.txt
 endif

@@ -67,8 +67,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {$gate ne ""} {
       set gate_pin [sta::find_pin [[$gate findITerm CLK] getName]]
       set enable_pin [sta::find_pin [[$gate findITerm ENA] getName]]
-      set gate_text [format "%+6.1f ps, %d buffers after it, enable slack setup %.1f hold %.1f ps" \
-        [expr {[get_property $gate_pin arrival_max_rise] - $mean}] $buffers \
+      lassign [$iterm getAvgXY] - pin_x pin_y
+      lassign [$gate getLocation] gate_x gate_y
+      set units [[ord::get_db_block] getDbUnitsPerMicron]
+      set gate_text [format "%+6.1f ps, %.1f um from the pin, %d buffers after it, enable slack setup %.1f hold %.1f ps" \
+        [expr {[get_property $gate_pin arrival_max_rise] - $mean}] \
+        [expr {(abs($gate_x - $pin_x) + abs($gate_y - $pin_y)) / double($units)}] $buffers \
         [get_property $enable_pin slack_max] [get_property $enable_pin slack_min]]
     }
     puts [format "macro clock %-70s pin %+6.1f ps  gate %s" [$iterm getName] [expr {[get_property $pin arrival_max_rise] - $mean}] $gate_text]
