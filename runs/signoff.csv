@@ -111,3 +111,21 @@ stats_slice_1200,setup_slack_ns,0.05272
 stats_slice_1200,synth_cells,13668
 stats_slice_1200,timed_endpoints,20758
 stats_slice_1200,wire_length_um,139495
+stats_slice_1200_lp,bench_cycles,19950
+stats_slice_1200_lp,bench_hammer_updates_per_cycle,1
+stats_slice_1200_lp,bench_ready_low_pct,0
+stats_slice_1200_lp,bench_updates_per_cycle,4
+stats_slice_1200_lp,bench_workload_end_ns,15494.5
+stats_slice_1200_lp,bench_workload_start_ns,5486.47
+stats_slice_1200_lp,cell_area_um2,2864.78
+stats_slice_1200_lp,core_area_um2,9867.16
+stats_slice_1200_lp,die_area_um2,10106.9
+stats_slice_1200_lp,excepted_endpoints,0
+stats_slice_1200_lp,exceptions,2
+stats_slice_1200_lp,hold_slack_ns,0.009753
+stats_slice_1200_lp,period_ns,0.833
+stats_slice_1200_lp,power_mw,35.6153
+stats_slice_1200_lp,setup_slack_ns,0.044939
+stats_slice_1200_lp,synth_cells,13611
+stats_slice_1200_lp,timed_endpoints,20790
+stats_slice_1200_lp,wire_length_um,141276
