@@ -56,6 +56,25 @@ stats_engine_1200_eco,setup_slack_ns,0.023726
 stats_engine_1200_eco,synth_cells,12159
 stats_engine_1200_eco,timed_endpoints,16598
 stats_engine_1200_eco,wire_length_um,247569
+stats_engine_1200_lp,bench_cycles,19950
+stats_engine_1200_lp,bench_hammer_updates_per_cycle,1
+stats_engine_1200_lp,bench_ready_low_pct,0
+stats_engine_1200_lp,bench_updates_per_cycle,4
+stats_engine_1200_lp,bench_workload_end_ns,15494.5
+stats_engine_1200_lp,bench_workload_start_ns,5486.47
+stats_engine_1200_lp,cell_area_um2,2355.24
+stats_engine_1200_lp,core_area_um2,60477.7
+stats_engine_1200_lp,die_area_um2,61054.2
+stats_engine_1200_lp,excepted_endpoints,356
+stats_engine_1200_lp,exceptions,14
+stats_engine_1200_lp,hold_slack_ns,0.008362
+stats_engine_1200_lp,max_delays_ns,10.833
+stats_engine_1200_lp,period_ns,0.833
+stats_engine_1200_lp,power_mw,170.704
+stats_engine_1200_lp,setup_slack_ns,0.033157
+stats_engine_1200_lp,synth_cells,12047
+stats_engine_1200_lp,timed_endpoints,16622
+stats_engine_1200_lp,wire_length_um,244273
 stats_engine_eco,bench_cycles,19208
 stats_engine_eco,bench_hammer_updates_per_cycle,1
 stats_engine_eco,bench_ready_low_pct,0
