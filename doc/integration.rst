@@ -417,6 +417,13 @@ Release 2.1's release run ends SIGNOFF PASS (31 checks) with the same figures as
 check holding placement, base layers, clock tree and the masks from V6 up to release
 2.0's, and the own checks pass 11 of 11 with release 2.0's slices.
 
+Release 3.0's release runs end SIGNOFF PASS on the slice (30 checks) and the top (31
+checks), with setup +44.9 ps in the slice and +33.2 ps at the top at SS against 833 ps,
+hold +9.8 ps and +8.4 ps, 35.6 mW a slice and 170.7 mW for the block on the workload,
+and IR drop 0.24% and 0.23% in a slice and 0.49% and 0.48% at the top. The own checks
+pass 11 of 11, flat timing of the top with its slices giving +28.3 ps setup at SS and
++8.3 ps hold.
+
 Release 1.0
 -----------
 
@@ -578,15 +585,87 @@ arms in two slices). Its own:
 - Three long nets (slice 2's and slice 3's done, slice 2's arm) lost their M5 and M6
   segments when the router took them up again, so the change takes two more metal and
   two more via masks than the hook-up alone needs.
-- The bench does not test a re-arm that names the same counter, or a register domain
-  reset during an arming write.
+- Release 2.1's own bench does not test a re-arm that names the same counter, or a
+  register domain reset during an arming write. Release 3.0's bench tests both
+  (``inject_same_counter``, ``inject_reg_reset``), and ``make lp-sim-on-2-1`` runs them
+  on release 2.1's RTL, where both pass.
 - The equivalence proof of the ECO's netlist needs a renamed copy of the netlist among
   its hints, and in fresh clean checkouts its first search ended with no answer where a
   second try of the same job proved it, so the job tries once more (both logs are kept,
   and only a proof passes).
-- No run follows the interface's procedure that tells release 2.1 from 2.0 as written
-  (the review's finding R39 changed its text only); the bench's directed tests cover bit
-  31 after arms to two slices, which the procedure rests on.
+- Release 2.1's own bench has no run that follows the interface's procedure that tells
+  release 2.1 from 2.0 as written (the review's finding R39 changed its text only).
+  Release 3.0's bench follows it (``release_procedure``), and it passes on release
+  2.1's RTL and fails as it should on release 2.0's and 1.0's.
+
+Release 3.0
+-----------
+
+Release 3.0 is the 1.2 GHz grade with its power recovered, and has release 2.1's
+function. Both levels were laid out again on release 2.0's outline, pins and pin order
+with a clock gate in front of every macro clock pin, so the block drops into the chip's
+floorplan in place of release 2.1 (*Release 3.0: the 1.2 GHz grade with its power
+recovered*). Nothing changes at the ports or registers (*Statistics engine interface*),
+and the procedure that tells release 2.1 from 2.0 reads release 3.0 as release 2.1.
+
+What the chip takes again, from ``build/views/release_3_0``: the GDS of both levels,
+every mask, since both levels are new layouts; the netlists with and without supplies;
+the SPEF; the Liberty views at each corner and the SDC of each mode and corner; the
+ScanDEF and chain tables, since the chains were stitched again; and the spare lists.
+The Liberty views carry timing only, so the new power figures below are for the chip's
+power budget and its grid.
+
+What the chip keeps: the LEF abstract's outline and pins, which ``make views`` holds
+to release 2.0's, so the floorplan, the routing over the block, the supply connection
+and the feed points of the IR analysis stand; the constraints; the register port, scan
+shift and resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Releases 2.0 and 2.1
+     - Release 3.0
+   * - Power at TT on the workload, block with its slices
+     - 378.6 mW
+     - 170.7 mW
+   * - Power at TT on the workload, one slice
+     - 83.4 mW
+     - 35.6 mW
+   * - Static IR drop at the top, VDD / VSS
+     - 0.77 / 0.89%
+     - 0.49 / 0.48%
+   * - Static IR drop in a slice, VDD / VSS
+     - 0.36 / 0.49%
+     - 0.24 / 0.23%
+
+The macros draw power through their clock pins only in cycles that use them, so the
+block's power now follows its traffic. Over the whole export test of the bench, which
+exports twice with no traffic and then four times while the update ports send (one
+at its full rate to one counter, three at 80% spread over their counters) under
+back-pressure on the stream, the block draws 168.1 mW and a slice 34.6 mW, an estimate from sign-off's power check
+with that test as the workload (``signoff/stats_*_1200_lp_export.toml``). That is
+below the workload's figure, since fewer updates arrive, while the frozen copy is read
+and zeroed and the FIFO is pushed and popped. A chip budget should take the workload's
+170.7 mW, at four updates a cycle, as the block's figure.
+
+Each level carries 160 spare cells and 16 tie cells in 16 clusters, as in release 2.0.
+At the top the clusters stand four to each quarter of the spine, so the quarter with the
+export merge and FIFO holds 44 cells, against 22 in release 2.0.
+
+Known limits and weaknesses of release 3.0:
+
+- A later metal-only ECO on release 3.0 should splice new branches into the existing
+  wiring of a net. Release 2.1's ECO stage let the router take up three long nets
+  again, which changed their M5 and M6 and so two more metal and two more via masks
+  than the hook-up needed.
+- The bench's twelve runs took 53 s together in sign-off's Verilator build on a loaded
+  machine, over sign-off's advice of 40 s, which slows its gate-level and mutant checks.
+- The gated clock check sees a missing or extra clock edge at a cycle's edge only. Gate
+  glitches and enable setup are timing questions, which sign-off's timing judges.
+- The deliberate bugs do not include one in the register reset or release procedure
+  tests' own cases. The procedure test was seen to fail on release 2.0's and 1.0's RTL.
 
 What was not checked
 --------------------

@@ -514,6 +514,78 @@ Each record named in the first column holds the cause, the fix and the report li
      - \-
      - 0
      - release 1.0 and 2.0 databases equal their digests; own checks 11 of 11 on each top
+   * - release 3.0 baseline top: release 2.1's netlist, release 2.0's scripts (release_3_0)
+     - 0b52eb7
+     - sign-off --only power,slack: 378.57 mW
+     - +31.0
+     - 0
+     - +2.1
+     - \-
+     - \-
+     - \-
+   * - release 3.0 slice attempt 1, gates with a 30 ps macro tap (release_3_0)
+     - 0b52eb7
+     - sign-off, FAIL (bench: planted upsets wait for a write clock edge in the model); 35.50 mW
+     - +36.3
+     - 0
+     - +11.1
+     - \-
+     - 0
+     - 2,868.2 um2 cells
+   * - release 3.0 slice attempt 2, macro tap 35 ps (release_3_0)
+     - 0b52eb7
+     - routed, flow's extraction
+     - +38.7
+     - 0
+     - +11.1
+     - \-
+     - 0
+     - \-
+   * - release 3.0 top, hold repair settings, five runs (release_3_0)
+     - 280b613
+     - routed, flow's extraction
+     - +22.7 to +5.4
+     - 0
+     - +6.6 to +13.3
+     - \-
+     - 0
+     - \-
+   * - release 3.0 top, kept layout, first whole sign-off run (release_3_0)
+     - 280b613
+     - sign-off, FAIL (levels and record only); 170.2 mW
+     - +33.2
+     - 0
+     - +8.4
+     - \-
+     - 0
+     - 2,355.2 um2 cells
+   * - release 3.0 slice record and release runs (release_3_0)
+     - f099495
+     - sign-off --record PASS (29 checks), --release PASS (30 checks); 35.62 mW
+     - +44.9
+     - 0
+     - +9.8
+     - \-
+     - 0
+     - 2,864.8 um2 cells
+   * - release 3.0 top record and release runs (release_3_0)
+     - dbf4d06
+     - sign-off --record PASS (30 checks), --release PASS (31 checks); 170.7 mW
+     - +33.2
+     - 0
+     - +8.4
+     - \-
+     - 0
+     - 2,355.2 um2 cells
+   * - release 3.0 power of the export test, both levels (release_3_0)
+     - dbf4d06
+     - sign-off --only power: slice 34.57 mW, block 168.09 mW (estimates)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of each level,
 which the sign-off command compares each new run with.
