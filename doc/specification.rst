@@ -1773,8 +1773,8 @@ which the tree taps like a register, so the top's clock stage no longer moves th
 SRAM pins (``flow/stats_engine_1200_lp/clock.tcl``). The tree drives each gate's
 pin through one small buffer, and in the finished top the SRAM pins arrive 9 to
 17 ps behind the registers' mean, against 22 to 61 ps behind in the baseline with
-release 2.0's scripts (R41, ``make lp-macro-clocks``). The gates sit 3 to 4 um from
-their SRAM pins, and 3.5 to 7.5 um in the slice.
+release 2.0's scripts (R41, ``make lp-macro-clocks``). The gates sit 2.6 to 4.0 um from
+their SRAM pins, and 3.5 to 7.4 um in the slice.
 
 Spare cells
 -----------

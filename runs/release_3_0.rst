@@ -222,7 +222,7 @@ Pictures
 
 ``make lp-pictures`` also writes both levels placed and the congestion after global
 routing (``release_3_0_*.png``). The gates sit next to the
-pins they drive: 3.5 to 7.5 um in the slice and 2.6 to 4.0 um in the spine (``make
+pins they drive: 3.5 to 7.4 um in the slice and 2.6 to 4.0 um in the spine (``make
 lp-macro-clocks``).
 
 Sign-off
