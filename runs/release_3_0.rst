@@ -259,6 +259,16 @@ Over the bench's whole export test, taken as the workload by
 beside the workload's figures: the test exports twice with no traffic and then four
 times with updates running at less than the workload's rate.
 
+Views
+-----
+
+``make views`` wrote release 3.0's views into ``build/views/release_3_0``, and its LEF
+has release 2.0's outline (349.44 by 174.72 um) and 373 pins. ``make views-readback``
+read every view of every release back and passed: for release 3.0 the netlists link
+with 22,407 scan flops against as many chain bits, the resolved constraints reproduce
+the signed-off setup and hold at each mode and corner, and the timing models agree with
+flat timing within 4.6 ps at the slow corner and 3.9 ps at the fast one (limit 5 ps).
+
 CI
 --
 
