@@ -332,3 +332,9 @@ lp-check-views: $(LP_SLICE_DIR)/place/stats_slice.odb $(LP_TOP_DIR)/place/stats_
 lp-test-own-checks: lp-check-views
 	@$(MAKE) --no-print-directory test-own-checks CHECK_STAGE=place PLACED_VIEWS=$(LP_PLACED_VIEWS) \
 		TOP_CHECK_DEF=$(LP_TOP_DIR)/place/stats_engine.def SLICE_CHECK_LEF=$(LP_SLICE_VIEWS)/stats_slice.lef
+
+# Release 3.0 rebuilt: its final databases must equal those of its release runs, whose
+# digests runs/release_3_0.sha256 keeps, so that a later ECO starts from them
+.PHONY: release-3-0-digests
+release-3-0-digests:
+	@sha256sum --check --strict runs/release_3_0.sha256
