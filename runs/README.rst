@@ -586,6 +586,15 @@ Each record named in the first column holds the cause, the fix and the report li
      - \-
      - \-
      - \-
+   * - make signoff from a clean checkout, eight configurations (release_3_0)
+     - dbf4d06
+     - sign-off, PASS on seven; release 2.0's top killed for lack of memory, PASS (30 checks) when run again alone; 154.6 minutes, make exit 2
+     - +33.2 (3.0 top), +44.9 (3.0 slice), older releases as released
+     - 0
+     - +8.4 (3.0 top), +9.8 (3.0 slice)
+     - \-
+     - 0
+     - release 1.0 and 2.0 databases equal their digests, release 3.0's equal the project's; own checks 11 of 11 on each top
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of each level,
 which the sign-off command compares each new run with.

@@ -278,6 +278,38 @@ in 19.5 minutes, beside the ``make signoff`` of the clean checkout below. Its lo
 function runs of release 3.0 with coverage and mutants (the slice 1,413 s, the top
 1,119 s), whose bench is slower than release 2.1's.
 
+Clean checkout
+--------------
+
+``make signoff`` ran in a clean clone of commit dbf4d06 with an empty HOME and took 154.6
+minutes. It rebuilt all five releases, releases 1.0 and 2.0 to their digests (eight
+``OK`` lines), and proved the netlists of the release 1.1 and 2.1 ECOs and of both
+levels of release 3.0 equal to their RTL (four ``eqcheck exit 0`` lines, release 2.1's
+on its first try). Release 3.0's final databases are byte for byte the project's (now
+``runs/release_3_0.sha256``). The verdicts:
+
+.. code-block:: text
+
+   stats_slice: SIGNOFF PASS stats_slice: 28 passed
+   stats_engine: SIGNOFF PASS stats_engine: 29 passed
+   stats_engine_eco: SIGNOFF PASS stats_engine_eco: 30 passed
+   stats_slice_1200: SIGNOFF PASS stats_slice_1200: 29 passed
+   stats_engine_1200: PASS  design       14 of 14 items passed, 86 s
+   stats_engine_1200_eco: SIGNOFF PASS stats_engine_1200_eco: 30 passed
+   stats_slice_1200_lp: SIGNOFF PASS stats_slice_1200_lp: 29 passed
+   stats_engine_1200_lp: SIGNOFF PASS stats_engine_1200_lp: 30 passed
+   own checks 11 of 11 on each of the five tops
+   make exit: 2
+
+Release 2.0's top has no verdict: the kernel's out-of-memory killer ended that run
+(``Killed``) while the four older tops were signed off side by side and CI ran on the
+same machine, which together asked for more than its 47 GB. The make therefore failed.
+The same run started again by hand in the same checkout, alone beside the release 3.0
+top, ended ``SIGNOFF PASS stats_engine_1200: 30 passed``, and the own checks of release
+2.0, which the make ran afterwards, read that run. So every configuration passed in the
+clean checkout, but not in one uninterrupted ``make signoff``. Each check counts one
+fewer than in the project, since the lock check has nothing to compare outside it.
+
 What failed on the way
 ----------------------
 
@@ -292,3 +324,5 @@ What failed on the way
   estimate takes the export test by its plus-arguments.
 - Three of the top's hold repair settings cost setup (attempt 2's table) and were
   dropped.
+- The clean checkout's ``make signoff`` lost release 2.0's top to the out-of-memory
+  killer while CI ran beside it (section Clean checkout).
