@@ -274,7 +274,8 @@ CI
 
 CI on a clean clone with an empty HOME passed 38 of 38 steps at commit 64d39f1 in 23.6
 minutes, beside the slice's record run on the same machine, and again at commit 2009ea7
-in 19.5 minutes, beside the ``make signoff`` of the clean checkout below. Its longest steps are the
+in 19.5 minutes, beside the ``make signoff`` of the clean checkout below, and at
+commit 8792bfb in 13.9 minutes alone on the machine. Its longest steps are the
 function runs of release 3.0 with coverage and mutants (the slice 1,413 s, the top
 1,119 s), whose bench is slower than release 2.1's.
 
