@@ -33,7 +33,9 @@ Clocks
 The two clocks are asynchronous to each other, and the block needs no phase
 relation between them. The block has no generated or divided clock. Every
 port is timed on one of these two clocks, so the chip logic on the other side
-of a port must run on the same clock, balanced to the block's clock pin.
+of a port must run on the same clock, balanced to the block's clock pin. Either
+clock may be stopped while the block is idle, with no update, record or register
+access in flight.
 
 The block's own trees add this insertion delay from the clock pin to the port
 registers (the mean arrival, which the port budgets count from). The chip's
@@ -334,8 +336,9 @@ In shift mode both clocks run at 100 MHz and ``scan_en`` is high. Every clock
 gate is enabled by ``scan_en``, so every flop shifts. The reset pins have no
 effect during shift, because every reset inside is synchronous and the scan
 flops take their scan input while ``scan_en`` is high. ``scan_en`` must be low
-in functional mode. Only functional mode and scan shift are constrained, and no
-capture mode is defined.
+in functional mode. After scan shift, both resets must be low together for at
+least eight ``reg_clk`` cycles, as at power-up. Only functional mode and scan shift
+are constrained, and no capture mode is defined.
 
 Hand-off views
 ==============

@@ -14,9 +14,10 @@ engine specification*.
 It describes releases 1.1, 2.0 and 2.1. Release 1.1 adds one interrupt cause, a dropped
 update (``IRQ_STATUS`` bit 3 and ``IRQ_ENABLE`` bit 3), and changes nothing else. In
 release 1.0 both bits read as zero and writes to them are ignored. Release 2.0 is a
-faster speed grade with release 1.1's function: ``core_clk`` runs at up to 1.2 GHz
-(833 ps) in place of 1.05 GHz, and every rule below that counts ``core_clk`` cycles
-stands as it is. Nothing else changes at the ports. Release 2.1 is release 2.0 with
+faster speed grade with release 1.1's function. Releases 1.0 and 1.1 run ``core_clk``
+at 1.05 GHz, and releases 2.0 to 3.0 at any frequency from 1.05 to 1.2 GHz (952 to
+833 ps). The rules of this document, and every count of ``core_clk`` cycles in them,
+hold in that range with ``reg_clk`` at 125 MHz. Nothing else changes at the ports. Release 2.1 is release 2.0 with
 one change, made in metal only: ``ECC_INJECT`` bit 31 reads 1 while an injection is
 armed in any slice (see `ECC errors and injection`_). In the earlier releases it
 follows only the last arm.
@@ -42,7 +43,8 @@ rising edge of its clock, and every output changes only after a rising edge.
      - in
      - 1
      -
-     - Core clock, 1.05 GHz (1.2 GHz in release 2.0)
+     - Core clock, 1.05 GHz (1.05 to 1.2 GHz from release 2.0), the range in
+       which the rules of this document hold, with ``reg_clk`` at 125 MHz
    * - ``reg_clk``
      - in
      - 1
@@ -536,8 +538,8 @@ set arms an injection in the slice of the chosen counter (index bits [1:0]).
 Once armed, the next write of that counter by its bank pipeline stores the word
 with data bit 0 flipped (single) or data bits 0 and 1 flipped (double), and the
 injection is then applied. A write with bit 31 low changes the fields that read
-back but neither arms nor disarms, and an armed injection keeps the counter it
-was armed with. A register read, read-and-clear or preset of that counter is a
+back but neither arms nor disarms, and an armed injection keeps the counter and
+the error type it was armed with. A register read, read-and-clear or preset of that counter is a
 bank pipeline write too, so it applies the arm like an update. Each slice holds
 one armed injection, so a new arm replaces one
 not yet applied in the same slice, while arms in different slices wait side by
@@ -607,8 +609,8 @@ software learns of drops without polling the four drop counts. It is set in the
 same ``core_clk`` cycle in which the drop count of that pipeline counts the
 drop, and also when that count is already saturated. A write that clears a drop
 count leaves the bit. As for the other bits, a drop in the cycle of a
-write-1-to-clear wins, and the bit stays set. Seen at the ports, a drop reaches
-its count a few cycles after its update is taken, and an update may wait in its
+write-1-to-clear wins, and the bit stays set. A drop is counted within 200
+``core_clk`` cycles of its update's transfer. An update may wait in its
 pipeline behind others, so a drop of an update sent shortly before the clearing
 write may land before or after it. That order is free. Software that clears bit
 3 and must know of every drop reads the drop counts after the write's
@@ -704,7 +706,10 @@ Epochs
 
 Copy A is active after a core reset, with active epoch number 0. A swap is
 requested by writing 1 to ``EPOCH_CTRL`` bit 0 or by the epoch timer. It is
-granted once no export is in progress. At the grant the active epoch number
+granted once no export is in progress. The first record of the export appears
+within 50 ``core_clk`` cycles of the request (the ``csr_req`` of the
+``EPOCH_CTRL`` write, or the timer's expiry), or of the ``exp_tlast`` transfer
+that a waiting request follows. At the grant the active epoch number
 increments modulo 4, updates go to the other copy, and the old copy is exported
 under the old number. Export busy (``EPOCH_CTRL`` bit 1) is high from the grant
 until the ``exp_tlast`` record has been transferred. ``IRQ_STATUS`` bit 2 is set
@@ -750,8 +755,10 @@ that counter.
        the preset values. Order free for updates in flight.
    * - Epoch swap and updates
      - Each update lands in the copy that is active when its bank grants it.
-       Updates in flight at the swap may fall in either epoch. Each update is
-       counted in exactly one epoch.
+       Updates in flight at the swap may fall in either epoch. An update
+       accepted at least 200 ``core_clk`` cycles before the swap request, or
+       before the ``exp_tlast`` transfer that a waiting request follows, lands
+       in the old epoch. Each update is counted in exactly one epoch.
    * - Epoch swap and read-and-clear
      - The operation acts on the copy that is active at its grant. If that is
        the old copy, the value it removes is not exported. The returned values,
@@ -790,9 +797,8 @@ clear sweep has ended, and then runs once.
      - within 8 ``core_clk`` edges
    * - ``updP_ready`` stays low after it falls
      - while ``core_rst_n`` is low and at least 256 cycles
-   * - ``updP_ready`` rises again after it falls, for the short pulses of the
-       testbench (up to about ten ``reg_clk`` cycles)
-     - within 1,000 ``core_clk`` cycles
+   * - ``updP_ready`` high again after ``core_rst_n`` rises
+     - within 300 ``core_clk`` cycles
    * - ``csr_ack`` low after ``reg_rst_n`` falls
      - within 5 ``reg_clk`` edges
    * - Register domain out of reset after ``reg_rst_n`` rises
@@ -868,7 +874,8 @@ A request that the requester raises again after dropping ``csr_req``, during
 the reset or after it, is a new access and gets its own answer, never the
 answer of the access before the reset. It is taken at once if it is first
 sampled high in the first four edges after ``reg_rst_n`` falls and the register
-side is idle, and otherwise at the 20th edge after ``reg_rst_n`` rises. For
+side is idle, and otherwise at the 20th edge after ``reg_rst_n`` rises. The
+register side is idle from the fourth ``reg_clk`` edge after ``csr_ack`` falls. For
 example, a read-and-clear of counter 130's packets word returns 10 and
 ``csr_ack`` falls. ``reg_rst_n`` then pulses for four cycles, and the requester
 raises a read of the bytes word while the register domain is still in reset.
@@ -957,11 +964,11 @@ registers hold its result until the next one.
 Software recovers a dropped result after a register domain reset as follows:
 
 1. Read ``RECOVERY_INDEX``. If bit 31 is 0, nothing was lost.
-2. Read ``RECOVERY_PACKETS`` and ``RECOVERY_BYTES`` and add them to the counts
-   of the counter in bits [10:0].
+2. Read ``RECOVERY_PACKETS`` and ``RECOVERY_BYTES``.
 3. Write ``RECOVERY_INDEX`` as the next access.
-4. If that write is not acknowledged, start again at step 1. While bit 31 stays
-   1 the registers hold the same result, so it is never counted twice.
+4. If that write is acknowledged, add the counts read in step 2 to the counter
+   in bits [10:0]. If not, start again at step 1. While bit 31 stays 1 the
+   registers hold the same result.
 
 For example, counter 5 holds 5 packets and a read-and-clear of it is taken, but
 ``reg_rst_n`` falls before ``csr_ack`` rises and the requester drops

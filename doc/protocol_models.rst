@@ -128,7 +128,10 @@ Decisions
   is delivered.
 * Software reads the recovery registers and writes ``RECOVERY_INDEX`` as its
   next access. A clear whose answer was lost is followed by a new read, and
-  while valid stays set it is the same result.
+  while valid stays set it is the same result. The model credits a recovered
+  result once, at the first read that returns it, so it checks what the
+  registers hold and not when software adds the counts, which the *Statistics
+  engine interface* gives in section Read-and-clear recovery.
 
 Counterexamples
 ---------------

@@ -777,9 +777,10 @@ planned size. Each entry costs about 330 cells a slice.
      - 13,401
 
 At 16 the slice is still 42% under the estimate, and nothing in the function is
-missing that would explain the gap. The deeper queues buy headroom for a single
-pipeline streaming into one bank (see `Credit round trip`_), and they cost
-area, which the slice width absorbs.
+missing that would explain the gap. What the deeper queues buy is room for a
+burst into one bank. When all four ports start to hammer one bank together, they
+take 49 updates at depth 4 and 113 at depth 16 before the first of them stalls
+(*Queue depth probe*). The cost is area, which the slice width absorbs.
 
 Slice area
 ----------
@@ -926,14 +927,18 @@ so a longer pipeline would need a wider window.
 Credit round trip
 -----------------
 
-A credit spent at T4 comes back after T5, S0, the S1 grant, the slice's
-``credit_return`` register and the top's counter update, about five to six
-cycles. Under the hammer each of the four queues of a bank is served every
-fourth cycle, so a queue needs about 6 / 4 = 1.5 credits in flight to stay
-served. Under uniform traffic each queue receives one update in eight cycles,
-under one credit in flight. A single pipeline streaming into one bank alone
-needs about six credits for one update per cycle, and the depth of 16 gives more
-than twice that. No requirement covers that case.
+A credit spent at a T4 edge can be spent again four edges later. The update
+spends one cycle in T5 and one in the slice input register (S0). An update that
+finds its queue empty is granted at S1 straight from that register, and the
+grant is registered into ``credit_return``, which reaches the top's credit
+counter with no register between. The counter takes the pulse at the third
+edge, and T4 sees the credit at the fourth. Under the hammer each of the four
+queues of a bank is served every fourth cycle, so a queue needs 4 / 4 = 1
+credit in flight to stay served. Under uniform traffic each queue receives one
+update in eight cycles, under one credit in flight. A single pipeline streaming
+into one bank alone needs four credits for one update per cycle, so every
+allowed depth from 4 to 16 sustains one update a cycle there. No requirement
+covers that case.
 
 The testbench measures 4.0 updates per cycle with ready never low on the
 uniform workload (``+test=workload``), and 1.0 update per cycle on a hammered

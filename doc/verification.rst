@@ -150,6 +150,22 @@ Weaknesses of the reset tests
   cases stands off the rising edges. The older reset cases were not searched for the
   same race.
 
+Interface bounds without a bench check
+--------------------------------------
+
+The interface gives these bounds, and the testbench was not extended for them: the
+register side idle from the fourth ``reg_clk`` edge after ``csr_ack`` falls; the first
+record within 50 ``core_clk`` cycles of a swap request; an update accepted 200 cycles
+before a swap request landing in the old epoch; a drop counted within 200 cycles of its
+update's transfer; the error type that an armed injection keeps; ``updP_ready`` high
+within 300 cycles after ``core_rst_n`` rises; stopping either clock while the block is
+idle; and a reset of both domains after scan shift. Whether some run would already
+catch a design that misses one of them was not examined, except for ``updP_ready``:
+the bench allows up to 1,000 cycles there (``SWEEP_MAX_CYCLES``). Every run uses its
+release's own ``core_clk`` period, 952 ps for releases 1.0 and 1.1 and 833 ps from
+release 2.0, with ``reg_clk`` at 8 ns, so releases 2.0 to 3.0 are not simulated at
+1.05 GHz, the slow end of the range in which the interface's rules hold.
+
 Surviving mutants
 -----------------
 

@@ -595,6 +595,15 @@ Each record named in the first column holds the cause, the fix and the report li
      - \-
      - 0
      - release 1.0 and 2.0 databases equal their digests, release 3.0's equal the project's; own checks 11 of 11 on each top
+   * - queue depth probe, release 3.0's RTL at depths 16 and 4 (queue_depth_probe)
+     - 56d0016
+     - RTL simulation, BENCH PASS at both depths: a single stream 1.000 a cycle; 113 and 49 updates taken before the first stall under the hammer
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of each level,
 which the sign-off command compares each new run with.
