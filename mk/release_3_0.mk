@@ -276,6 +276,25 @@ lp-macro-clocks:
 		|| { tail -5 $(LP_DIR)/macro_clocks/top_$(LP_STAGE).log; exit 1; }
 	@grep -h '^registers\|^macro clock' $(LP_DIR)/macro_clocks/slice_$(LP_STAGE).log $(LP_DIR)/macro_clocks/top_$(LP_STAGE).log
 
+# Scan enable tree of both levels under the scan enable mode, at SS and FF
+LP_SCAN_ENABLE_DIR := $(LP_DIR)/scan_enable
+
+.PHONY: lp-scan-enable
+lp-scan-enable: $(LP_SLICE_DIR)/finish/stats_slice.odb $(LP_TOP_DIR)/final/stats_engine.odb $(LP_SLICE_TIMING_VIEWS)
+	@mkdir -p $(LP_SCAN_ENABLE_DIR)
+	@for corner in slow fast; do \
+		$(call check_layout_run,flow/lib/scan_enable_report.tcl,REPORT_DESIGN=stats_slice REPORT_CORNER=$$corner \
+			REPORT_DB=$(LP_SLICE_DIR)/finish/stats_slice.odb REPORT_SPEF=$(LP_SLICE_DIR)/finish/stats_slice.spef \
+			REPORT_SDC=constraints/stats_slice_1200_scan_enable.sdc,$(LP_SCAN_ENABLE_DIR)/slice_$$corner.log) \
+			|| { tail -5 $(LP_SCAN_ENABLE_DIR)/slice_$$corner.log; exit 1; }; \
+		$(call check_layout_run,flow/lib/scan_enable_report.tcl,REPORT_DESIGN=stats_engine REPORT_CORNER=$$corner \
+			REPORT_DB=$(LP_TOP_DIR)/final/stats_engine.odb REPORT_SPEF=$(LP_TOP_DIR)/final/stats_engine.spef \
+			REPORT_SDC=constraints/stats_engine_1200_scan_enable.sdc,$(LP_SCAN_ENABLE_DIR)/top_$$corner.log) \
+			|| { tail -5 $(LP_SCAN_ENABLE_DIR)/top_$$corner.log; exit 1; }; \
+	done
+	@grep -h '^scan_en tree\|^enable' $(LP_SCAN_ENABLE_DIR)/slice_slow.log $(LP_SCAN_ENABLE_DIR)/slice_fast.log \
+		$(LP_SCAN_ENABLE_DIR)/top_slow.log $(LP_SCAN_ENABLE_DIR)/top_fast.log
+
 # Pictures of both levels: placement, routed, congestion and the spare cell map
 $(LP_TOP_DIR)/%/stats_engine.png: $(LP_TOP_DIR)/%/stats_engine.odb flow/stats_engine_1200_lp/picture.tcl flow/stats_engine/picture.tcl flow/lib/picture_view.tcl
 	@rm -f $@

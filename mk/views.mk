@@ -79,9 +79,11 @@ define views_eco21_lef
 endef
 
 # Release 3.0: the same set from its own databases of both levels, with the spare cell
-# lists. Its LEF must keep release 2.0's outline and pins.
+# lists and the constraints of the scan enable mode. Its LEF must keep release 2.0's
+# outline and pins.
 VIEWS_WITH_LP ?= 1
 VIEWS_LP_SETTINGS = VIEWS_WITH_ECO=0 VIEWS_WITH_GRADE=0 VIEWS_WITH_ECO21=0 VIEWS_WITH_LP=0 VIEWS_DIR=$(VIEWS_DIR)/release_3_0 \
+	VIEW_MODES="func shift scan_enable" \
 	VIEW_TOP_DB=$(LP_TOP_DIR)/final/stats_engine.odb VIEW_TOP_GDS=$(LP_TOP_DIR)/final/stats_engine.gds \
 	VIEW_SLICE_DB=$(LP_SLICE_DIR)/finish/stats_slice.odb VIEW_SLICE_VIEWS=$(LP_SLICE_VIEWS) \
 	VIEW_CONSTRAINTS=constraints/stats_engine_1200 VIEW_EXTRA_FILES="stats_engine_spares.txt stats_slice_spares.txt"

@@ -65,15 +65,15 @@ stats_engine_1200_lp,bench_workload_start_ns,5486.47
 stats_engine_1200_lp,cell_area_um2,2355.24
 stats_engine_1200_lp,core_area_um2,60477.7
 stats_engine_1200_lp,die_area_um2,61054.2
-stats_engine_1200_lp,excepted_endpoints,356
-stats_engine_1200_lp,exceptions,14
+stats_engine_1200_lp,excepted_endpoints,7724
+stats_engine_1200_lp,exceptions,20
 stats_engine_1200_lp,hold_slack_ns,0.008362
 stats_engine_1200_lp,max_delays_ns,10.833
 stats_engine_1200_lp,period_ns,0.833
 stats_engine_1200_lp,power_mw,170.704
 stats_engine_1200_lp,setup_slack_ns,0.033157
 stats_engine_1200_lp,synth_cells,12047
-stats_engine_1200_lp,timed_endpoints,16622
+stats_engine_1200_lp,timed_endpoints,28528
 stats_engine_1200_lp,wire_length_um,244273
 stats_engine_eco,bench_cycles,19208
 stats_engine_eco,bench_hammer_updates_per_cycle,1
@@ -146,5 +146,5 @@ stats_slice_1200_lp,period_ns,0.833
 stats_slice_1200_lp,power_mw,35.6153
 stats_slice_1200_lp,setup_slack_ns,0.044939
 stats_slice_1200_lp,synth_cells,13611
-stats_slice_1200_lp,timed_endpoints,20790
+stats_slice_1200_lp,timed_endpoints,36046
 stats_slice_1200_lp,wire_length_um,141276

@@ -22,6 +22,17 @@ sdc = ["constraints/stats_engine_1200_func.sdc"]
 name = "shift"
 sdc = ["constraints/stats_engine_1200_shift.sdc"]
 
+# Shift mode with scan_en free, which times the enable's own tree
+[[mode]]
+name = "scan_enable"
+sdc = ["constraints/stats_engine_1200_scan_enable.sdc"]
+
+[[timing.clock]]
+name = ["core_clk", "reg_clk"]
+modes = ["scan_enable"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
@@ -43,22 +54,22 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# Shift mode keeps the functional port delays.
+# Both shift-rate modes keep the functional port delays.
 [[timing.port]]
 name = ["upd*"]
-modes = ["shift"]
+modes = ["shift", "scan_enable"]
 input_ns = [0.0, 0.375]
 output_ns = [0.0, 0.375]
 
 [[timing.port]]
 name = ["exp_*"]
-modes = ["shift"]
+modes = ["shift", "scan_enable"]
 input_ns = [0.0, 0.416]
 output_ns = [0.0, 0.416]
 
 [[timing.port]]
 name = ["csr_*"]
-modes = ["shift"]
+modes = ["shift", "scan_enable"]
 input_ns = [0.0, 3.2]
 output_ns = [0.0, 3.2]
 
@@ -75,12 +86,12 @@ output_ns = [0.0, 0.167]
 
 [[timing.port]]
 name = ["scan_en", "scan_in"]
-modes = ["shift"]
+modes = ["shift", "scan_enable"]
 input_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = ["scan_out"]
-modes = ["shift"]
+modes = ["shift", "scan_enable"]
 output_ns = [0.0, 2.0]
 
 [[inserted]]
@@ -96,7 +107,7 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
-modes = ["func"]
+modes = ["func", "scan_enable"]
 reason = "asynchronous reset pins, each sampled by a synchronizer in its own domain before the stretch"
 
 # Register port handshake

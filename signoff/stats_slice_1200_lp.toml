@@ -22,6 +22,17 @@ sdc = ["constraints/stats_slice_1200_func.sdc"]
 name = "shift"
 sdc = ["constraints/stats_slice_1200_shift.sdc"]
 
+# Shift mode with scan_en free, which times the enable's own tree
+[[mode]]
+name = "scan_enable"
+sdc = ["constraints/stats_slice_1200_scan_enable.sdc"]
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["scan_enable"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
@@ -34,15 +45,15 @@ load_ff = 6
 
 # Spine interface budgets, at release 1.0's shares of the period: the top takes 40% of
 # it ahead of a slice input and 45% after an output, so the slice keeps 470 ps and
-# 428 ps for its side. Shift mode keeps the same delays.
+# 428 ps for its side. The two shift-rate modes keep the same delays.
 [[timing.port]]
 name = ["core_rst_n", "upd_*", "cmd_*", "inject_valid", "inject_bank", "inject_entry", "inject_double", "epoch_swap", "rec_credit"]
-modes = ["func", "shift"]
+modes = ["func", "shift", "scan_enable"]
 input_ns = [0.020, 0.333]
 
 [[timing.port]]
 name = ["credit_return", "rsp_*", "inject_done", "ecc_*", "rec_valid", "rec_data", "init_done"]
-modes = ["func", "shift"]
+modes = ["func", "shift", "scan_enable"]
 output_ns = [0.0, 0.375]
 
 # Scan ports get a fifth of the period in each mode.
@@ -58,12 +69,12 @@ output_ns = [0.0, 0.167]
 
 [[timing.port]]
 name = ["scan_en", "scan_in"]
-modes = ["shift"]
+modes = ["shift", "scan_enable"]
 input_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = ["scan_out"]
-modes = ["shift"]
+modes = ["shift", "scan_enable"]
 output_ns = [0.0, 2.0]
 
 # Scan is stitched in layout. The RTL ties scan_out low and leaves scan_in unread.

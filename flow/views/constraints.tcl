@@ -27,9 +27,14 @@ set channel [open $out_file]
 set text [read $channel]
 close $channel
 if {[regexp -line {^\s*source\M} $text]} { error "$out_file still sources a file" }
-set enable_value [dict get {func 0 shift 1} $mode]
-if {![regexp -line "^set_case_analysis $enable_value \\\[get_ports \\{scan_en\\}\\\]\$" $text]} {
-  error "$out_file does not hold scan_en at $enable_value"
+# The scan enable mode leaves it free, so that its own paths are timed.
+if {$mode eq "scan_enable"} {
+  if {[regexp -line {^set_case_analysis .*scan_en} $text]} { error "$out_file holds scan_en at a value" }
+} else {
+  set enable_value [dict get {func 0 shift 1} $mode]
+  if {![regexp -line "^set_case_analysis $enable_value \\\[get_ports \\{scan_en\\}\\\]\$" $text]} {
+    error "$out_file does not hold scan_en at $enable_value"
+  }
 }
 if {[regexp -line {^set_false_path -setup.*scan_en} $text] || [regexp {\-from \[get_ports \{scan_en\}\]} $text]} {
   error "$out_file carries the layout flow's exception on scan_en"
