@@ -189,8 +189,9 @@ to the block after the setup uncertainty of 30 ps.
 
 For hold, the minimum input and output delays are zero. An input may change
 right at the clock edge, and a receiver must accept an output that changes
-right after it. The hold uncertainty is 8 ps. ``scan_en``, ``scan_in`` and
-``scan_out`` are timed only in shift mode.
+right after it. The hold uncertainty is 8 ps. ``scan_in`` and ``scan_out`` are
+timed in shift mode, and the paths that start at ``scan_en`` only in release 3.0's
+scan enable mode (section Scan).
 
 The Liberty views give the same ports relative to the block's clock pin, with
 the block's insertion delay inside. These are the worst bits of each group at
@@ -337,8 +338,57 @@ gate is enabled by ``scan_en``, so every flop shifts. The reset pins have no
 effect during shift, because every reset inside is synchronous and the scan
 flops take their scan input while ``scan_en`` is high. ``scan_en`` must be low
 in functional mode. After scan shift, both resets must be low together for at
-least eight ``reg_clk`` cycles, as at power-up. Only functional mode and scan shift
-are constrained, and no capture mode is defined.
+least eight ``reg_clk`` cycles, as at power-up. No capture mode is defined.
+
+The functional constraints hold ``scan_en`` low and the shift constraints hold it
+high, so neither times the enable's own tree. Release 3.0 adds a third mode,
+``scan_enable``, with both clocks at 100 MHz and ``scan_en`` free, whose input delay
+is a fifth of the period (0 to 2 ns from the mean clock arrival). Its sign-off
+covers every SE pin and every clock gate's test enable at both levels, and the
+hand-off constraints of release 3.0 include it. The enable's tree in release 3.0,
+from the ``scan_en`` pin, with the latest arrival at SS and the earliest at FF
+(*Release 3.0 scan enable timing*):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - Endpoints
+     - Pins
+     - Latest at SS
+     - Earliest at FF
+     - Worst hold slack
+   * - SE of the top's scan flops
+     - 3,559
+     - 1,404.9 ps
+     - 87.8 ps
+     - +45.5 ps
+   * - Test enables of the top's clock gates
+     - 32
+     - 1,037.3 ps
+     - 221.9 ps
+     - +232.6 ps
+   * - ``scan_en`` pins of the slices
+     - 4
+     - 881.5 ps
+     - 258.8 ps
+     - +267.9 ps
+   * - SE of a slice's scan flops, from the slice pin
+     - 4,712
+     - 395.1 ps
+     - 56.5 ps
+     - +18.3 ps
+   * - Test enables of a slice's clock gates, from the slice pin
+     - 149
+     - 342.6 ps
+     - 64.7 ps
+     - +59.2 ps
+
+Setup has at least 6.35 ns to spare at SS. The scan flops include the 32 spare flops
+of each level, whose SE is on the enable. Through a slice the enable arrives at most
+881.5 + 395.1 = 1,276.6 ps after the pin at SS, so the whole tree settles within
+1.41 ns of the pin. In releases 1.0 to 2.1 no mode times the enable's own tree, and
+the chip must check it from the netlists and parasitics of those releases.
 
 Hand-off views
 ==============
@@ -421,11 +471,11 @@ check holding placement, base layers, clock tree and the masks from V6 up to rel
 2.0's, and the own checks pass 11 of 11 with release 2.0's slices.
 
 Release 3.0's release runs end SIGNOFF PASS on the slice (30 checks) and the top (31
-checks), with setup +44.9 ps in the slice and +33.2 ps at the top at SS against 833 ps,
-hold +9.8 ps and +8.4 ps, 35.6 mW a slice and 170.7 mW for the block on the workload,
-and IR drop 0.24% and 0.23% in a slice and 0.49% and 0.48% at the top. The own checks
-pass 11 of 11, flat timing of the top with its slices giving +28.3 ps setup at SS and
-+8.3 ps hold.
+checks) in three modes, the scan enable mode among them (section Scan), with setup
++44.9 ps in the slice and +33.2 ps at the top at SS against 833 ps, hold +9.8 ps and
++8.4 ps, 35.6 mW a slice and 170.7 mW for the block on the workload, and IR drop 0.24%
+and 0.23% in a slice and 0.49% and 0.48% at the top. The own checks pass 11 of 11,
+flat timing of the top with its slices giving +28.3 ps setup at SS and +8.3 ps hold.
 
 Release 1.0
 -----------
@@ -447,6 +497,12 @@ Its known weaknesses:
 - ``ECC_INJECT`` armed in two slices at once leaves both armed, which the
   interface documents.
 - The DRC deck samples its windows, as listed below.
+- No sign-off mode times the paths that start at ``scan_en``, since the functional
+  mode holds it low and shift mode high. This stays so in releases 1.1 to 2.1, and
+  the chip must check the enable's tree from their netlists (section Scan). The
+  comment on ``scan_en`` in the functional constraints, which are frozen with these
+  releases, says that sign-off times the enable at 100 MHz, which holds from release
+  3.0 only.
 - The block is about 80,300 placed standard cells and 65,136 logic cells over
   both levels, against the requirements' estimate of about 105,000, since the
   function needs no more at the largest queue depth allowed.
@@ -613,10 +669,13 @@ and the procedure that tells release 2.1 from 2.0 reads release 3.0 as release 2
 
 What the chip takes again, from ``build/views/release_3_0``: the GDS of both levels,
 every mask, since both levels are new layouts; the netlists with and without supplies;
-the SPEF; the Liberty views at each corner and the SDC of each mode and corner; the
-ScanDEF and chain tables, since the chains were stitched again; and the spare lists.
-The Liberty views carry timing only, so the new power figures below are for the chip's
-power budget and its grid.
+the SPEF; the Liberty views at each corner and the SDC of each mode and corner, with
+the scan enable mode as a third (section Scan); the ScanDEF and chain tables, since
+the chains were stitched again; and the spare lists. The Liberty views carry timing
+only, so the new power figures below are for the chip's power budget and its grid.
+They are written in functional mode, where ``scan_en`` is held low, so they carry no
+arc from ``scan_en``. The scan enable mode's constraints and the tree's delays in
+section Scan stand for it.
 
 What the chip keeps: the LEF abstract's outline and pins, which ``make views`` holds
 to release 2.0's, so the floorplan, the routing over the block, the supply connection

@@ -56,8 +56,9 @@ The top holds all other logic in a spine between the slices.
      - ``core_rst_n``, ``reg_rst_n``
      - Active low, asynchronous at the pins
    * - Modes
-     - ``func``, ``shift``
-     - ``shift`` runs both clocks at 100 MHz with ``scan_en`` high
+     - ``func``, ``shift``, ``scan_enable`` (from release 3.0)
+     - ``shift`` runs both clocks at 100 MHz with ``scan_en`` high, and
+       ``scan_enable`` runs them at 100 MHz with ``scan_en`` free
    * - Queue depth
      - ``QUEUE_DEPTH``
      - Entries per input queue, 16 (allowed 4 to 16), set in ``stats_pkg``
@@ -520,12 +521,19 @@ scan outputs low apart from the slices' pass-through.
 
 A chain must not end on the first stage of a synchronizer.
 
-The functional constraints hold ``scan_en`` low by case analysis. The layout flow
-leaves it free, so that the shift paths get hold repair too, and it drops the
-enable's setup at 952 ps at the top (``set_false_path -setup -from scan_en``). The
-enable only changes in shift mode, where sign-off times its paths at 100 MHz, so the
-exception removes no check that the design needs. Sign-off reads the constraints
-with the case analysis and never sees the exception.
+The functional constraints hold ``scan_en`` low by case analysis and the shift
+constraints hold it high, so neither mode times a path that starts at the enable. The
+layout flow leaves it free, so that the shift paths get hold repair too, and it drops
+the enable's setup at the functional period at the top (``set_false_path -setup -from
+scan_en``), because the enable only changes in shift mode. Sign-off reads the
+functional constraints with the case analysis and never sees that exception.
+
+From release 3.0 a third mode, ``scan_enable``, times the enable's own tree: both
+clocks at 100 MHz and the port delays of shift mode, with ``scan_en`` left free at a
+fifth of the period. It covers the SE pin of every scan flop and the test enable of
+every clock gate at both levels, and at the top the slices' ``scan_en`` pins against
+the setup and hold arcs of the slice's timing view. In releases 1.0 to 2.1 no mode
+times these paths.
 
 Clock gates are instantiated only through the ``clock_gate`` wrapper
 (``ICGx2_ASAP7_75t_R``). They sit on wide registers that load rarely, such as

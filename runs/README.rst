@@ -604,6 +604,33 @@ Each record named in the first column holds the cause, the fix and the report li
      - \-
      - \-
      - \-
+   * - release 3.0 scan enable mode, slice, first release run (release_3_0_scan_enable)
+     - 56d0016, the new mode uncommitted
+     - sign-off --release, FAIL on record only (timed endpoints 36,046 against 20,790)
+     - +44.9
+     - 0
+     - +9.8
+     - \-
+     - 0
+     - \-
+   * - release 3.0 scan enable mode, record runs (release_3_0_scan_enable)
+     - 13bf0ac, the new mode uncommitted
+     - sign-off --record, rows written; slice FAIL on lock (a frozen SDC's comment, edit taken back), top FAIL on crossings (resets unlisted in the new mode) and levels
+     - +44.9 (slice), +33.2 (top)
+     - 0
+     - +9.8 (slice), +8.4 (top)
+     - \-
+     - 0
+     - \-
+   * - release 3.0 scan enable mode, release runs (release_3_0_scan_enable)
+     - 59635ef
+     - sign-off --release PASS, slice 30 checks, top 31; enable paths setup +7,426.0 / +6,350.5 ps, hold +18.3 / +45.5 ps
+     - +44.9 (slice), +33.2 (top)
+     - 0
+     - +9.8 (slice), +8.4 (top)
+     - \-
+     - 0
+     - \-
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of each level,
 which the sign-off command compares each new run with.
