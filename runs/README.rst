@@ -631,6 +631,15 @@ Each record named in the first column holds the cause, the fix and the report li
      - \-
      - 0
      - \-
+   * - make signoff-3.0 from a clean checkout, with the scan enable mode (release_3_0_scan_enable)
+     - 526f312
+     - sign-off PASS on both levels (29 and 30 checks, lock N/A outside the project), own checks 11 of 11; 5,473 s, make exit 0
+     - +44.9 (slice), +33.2 (top)
+     - 0
+     - +9.8 (slice), +8.4 (top)
+     - \-
+     - 0
+     - releases 1.0, 2.0 and 3.0 databases equal their digests
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of each level,
 which the sign-off command compares each new run with.

@@ -128,6 +128,20 @@ other, which the crossing bound takes.
 CI on a clean clone of 59635ef with an empty HOME passed 38 of 38 steps in 980 s,
 beside the top's release run.
 
+``make signoff-3.0`` in a clean clone of 526f312 rebuilt releases 1.0, 2.0 and 3.0 and
+ended with make's exit 0 after 5,473 s, alone on the machine. Releases 1.0 and 2.0
+equal their digests in the make, and release 3.0's databases equal
+``runs/release_3_0.sha256`` (checked by hand with ``sha256sum --check`` in that clone,
+since that digest check is not part of the make). Both levels ended SIGNOFF PASS with
+the third mode (slice 29 checks, top 30, ``lock`` not applicable outside the project),
+with the figures above, and the own checks passed 11 of 11:
+
+.. code-block:: text
+
+   SIGNOFF PASS stats_slice_1200_lp: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS stats_engine_1200_lp: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   own checks on the final data of release 3.0: 11 passed, 0 failed
+
 What failed or was not checked
 ------------------------------
 
