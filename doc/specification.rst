@@ -787,8 +787,10 @@ planned size. Each entry costs about 330 cells a slice.
 At 16 the slice is still 42% under the estimate, and nothing in the function is
 missing that would explain the gap. What the deeper queues buy is room for a
 burst into one bank. When all four ports start to hammer one bank together, they
-take 49 updates at depth 4 and 113 at depth 16 before the first of them stalls
-(*Queue depth probe*). The cost is area, which the slice width absorbs.
+take 49 updates at depth 4 and 113 at depth 16 up to and including the core_clk edge
+at which the first of them holds updP_valid high with updP_ready low; ports not yet
+stalled still transfer at that edge (*Queue depth probe*). The cost is area, which
+the slice width absorbs.
 
 Slice area
 ----------

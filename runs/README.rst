@@ -597,7 +597,7 @@ Each record named in the first column holds the cause, the fix and the report li
      - release 1.0 and 2.0 databases equal their digests, release 3.0's equal the project's; own checks 11 of 11 on each top
    * - queue depth probe, release 3.0's RTL at depths 16 and 4 (queue_depth_probe)
      - 56d0016
-     - RTL simulation, BENCH PASS at both depths: a single stream 1.000 a cycle; 113 and 49 updates taken before the first stall under the hammer
+     - RTL simulation, BENCH PASS at both depths: a single stream 1.000 a cycle; 113 and 49 updates taken under the hammer up to and including the edge of the first stall
      - \-
      - \-
      - \-

@@ -12,8 +12,16 @@ given the probe below. Both ran in the four-state simulator at 833 ps with seed 
 The probe first streams pipeline 0 alone into bank 1 of slice 1 (six counters, every
 cycle) and counts the updates that the port takes in 1,000 cycles after 200 cycles of
 warm-up. It then starts all four pipelines on the same bank from idle and counts the
-updates taken until the first port holds ``updP_valid`` high with ``updP_ready`` low,
-and the bank's grants (``s2_valid``) in the same cycles.
+updates taken up to and including the ``core_clk`` edge at which the first port holds
+``updP_valid`` high with ``updP_ready`` low, and the bank's grants (``s2_valid``) in the
+same cycles. The bench's port monitor counts a transfer and marks a stall at the same
+edge, so the count includes what the ports not yet stalled transfer at that edge. The
+probe's output was not kept beyond the figures below, so how many ports transferred at
+that edge, and the count before it, are not given here.
+
+The first version of this record and of the specification's sentence said these updates
+were taken "before the first stall", which left out that the stalling edge is counted.
+The figures are unchanged; the wording now says which edges they cover.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +29,7 @@ and the bank's grants (``s2_valid``) in the same cycles.
    * - ``QUEUE_DEPTH``
      - Single stream, updates in 1,000 cycles
      - Hammer, cycles to the first stall
-     - Updates taken by then
+     - Updates taken, the stalling edge included
      - Granted by the bank
      - Held in the block
    * - 16
@@ -38,9 +46,9 @@ and the bank's grants (``s2_valid``) in the same cycles.
      - 44
 
 The single stream runs at one update a cycle at both depths, which agrees with a credit
-round trip of four cycles and four credits needed. The burst that the ports take before
-the first stall grows by 64 updates from depth 4 to 16, and the updates held in the
-block by 48, four queues of 12 more entries each.
+round trip of four cycles and four credits needed. The burst that the ports take up to
+and including the first stall grows by 64 updates from depth 4 to 16, and the updates
+held in the block by 48, four queues of 12 more entries each.
 
 What was not measured: any depth between 4 and 16, other seeds, and the gate-level
 netlists.
